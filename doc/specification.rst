@@ -1,0 +1,309 @@
+Gordes-HOS specification
+========================
+
+Gordes-HOS takes the four sample lanes of a phased-array user terminal, each on its own recovered clock, and turns them
+into two beams inside the modem's 1 GHz core clock domain. Every lane is aligned, derotated once for the serving beam
+and once for the target beam, and the lanes are summed per beam. The serving beam goes to the demodulator. Two trackers
+follow the serving and the target beam, and at a frame boundary named by software the serving tracker takes over the
+target's state while every lane swaps its phasor sets, so that the demodulator sees the new beam from one sample to the
+next.
+
+The block is built as one lane partition, ``hos_lane``, placed four times (``u_lane0`` to ``u_lane3``), and the top,
+``hos_top``, which holds the combiner, the two trackers with their eight SRAMs, the handover controller and the register
+port. Ports and registers are listed in :doc:`interface`. This page gives the behaviour, the arithmetic (bit-exact, as
+the reference model in ``tb/hos_model_pkg.sv`` computes it), the timing of events, and the floorplan and clocking.
+
+Number formats
+--------------
+
+All samples are two's complement. ``sat_n(x)`` clamps ``x`` to the range of an ``n``-bit signed number, and ``>>>`` is an
+arithmetic right shift, so ``(x + 2^(k-1)) >>> k`` rounds half up.
+
+A lane word is 40 bits and holds two complex 10-bit samples, the older one in the low half:
+
+=========== ==================
+Bits        Field
+=========== ==================
+``[9:0]``   sample 0, I
+``[19:10]`` sample 0, Q
+``[29:20]`` sample 1, I
+``[39:30]`` sample 1, Q
+=========== ==================
+
+A core-side sample (``smp_data``, ``dmd_data``) is 32 bits, I in ``[31:16]`` and Q in ``[15:0]``.
+
+Core timing and slots
+---------------------
+
+Each lane delivers one word every 4 ns, so the core clock sees one word per lane every four cycles. We call these four
+cycles a word slot, and the top and all four partitions count them with a 2-bit slot counter that leaves reset in the
+same cycle everywhere. The cycles of a slot carry:
+
+==== =============================
+Slot Work in the lane multiplier
+==== =============================
+0    serving beam, sample 0
+1    target beam, sample 0
+2    serving beam, sample 1
+3    target beam, sample 1
+==== =============================
+
+So the serving beam comes out at one sample every two cycles, which is the rate at ``dmd_data`` (``dmd_valid`` high in one
+cycle of two).
+
+Lane partition
+--------------
+
+Lane input
+~~~~~~~~~~
+
+``lane_data`` and ``lane_valid`` are captured on the falling edge of ``lane_rclk``, which gives the PHY's abutting
+launch half a period of hold margin without delay cells, and are moved to the rising edge in the next flop. Every word
+with ``lane_valid`` high is written into the elastic buffer. Words with ``lane_valid`` low are dropped, and the lane does
+not accept words while ``lane_rst_n`` is low or while the core side is in reset.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+The elastic buffer has 16 entries of 40 bits. Each entry has its own clock gate on ``lane_rclk``, enabled when the write
+pointer selects it. Write and read pointers are 5 bits, counted in binary and sent across in Gray code through two-flop
+synchronizers. The buffer's job is only to change clock, so a word's marker flag is computed after the read, in the core
+domain, where the marker register lives.
+
+The core side runs a small state machine:
+
+=========== ==========================================================================================================
+State       Behaviour
+=========== ==========================================================================================================
+``STOP``    Either side is in reset (the lane side's stop flag, synchronized, is high). Nothing is read. ``dsk_ready``
+            is low.
+``FILL``    Both sides are out of reset. The synchronized write pointer at entry is recorded as ``w0``. When the
+            synchronized write pointer is 8 or more past ``w0``, the read pointer is loaded with the synchronized write
+            pointer minus 8 (centring) and the state goes to ``RUN``.
+``RUN``     One word is read at every word slot. ``dsk_ready`` is high while the lane is also locked.
+=========== ==========================================================================================================
+
+In ``RUN`` the observed occupancy ``occ = (wptr_sync - rptr) mod 32`` is checked before every read. ``occ = 0`` or
+``occ >= 24`` is an underflow, and ``15 <= occ <= 23`` an overflow. Either one sets its sticky bit in ``LANE_ERR`` and
+sends the buffer back to ``FILL``, which drops the lane from the combiner, centres it again and, once it is locked and
+ready, starts a new deskew round for all lanes. A pulse on ``dsk_centre`` in ``RUN`` loads the read pointer with the
+synchronized write pointer minus 8 in that cycle. ``FILL`` and ``STOP`` ignore it.
+
+Reset state crosses both ways. The lane side keeps a stop flag, set while its own reset or the synchronized core reset
+is active. The write pointer is cleared only one ``lane_rclk`` edge after the stop flag is set, so the core side, which
+receives the stop flag through a synchronizer of the same depth as the pointer's, always sees the stop before any
+pointer jump reaches it. Entries are never cleared by reset.
+
+Marker search and lock
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each word read in ``RUN`` is compared with the 40-bit marker ``{MARKER_HI[7:0], MARKER_LO}``. The lock machine counts
+words since the last marker (``since``, 1 on the word after a marker) against ``MARKER_SPACING`` (``S``, at least 63):
+
+- Unlocked: a marker with ``since = S`` adds one good marker, any other marker restarts the count at one. The third good
+  marker in a row locks the lane.
+- Locked: when ``since = S`` and the word is a marker, the miss count clears. When ``since = S`` and it is not, the miss
+  count rises and ``since`` restarts as if a marker had been there. Markers elsewhere are ignored. The fourth miss in a
+  row unlocks the lane.
+- Leaving ``RUN`` clears the lock.
+
+Deskew line
+~~~~~~~~~~~
+
+The deskew line is a circular buffer of 32 entries, each a word, its marker flag and a valid bit. It is written at
+every word slot with the word just read (valid low outside ``RUN``), at write index ``widx``, which every lane steps at
+the same slot, so the index is the same in all four lanes. An entry is read in its slot before it is rewritten, so the
+output word at delay ``d`` is the one written ``d`` slots earlier, with ``d`` from 1 to 32 (32 is coded as 0 on
+``dsk_delay``). ``dsk_go`` loads ``dsk_delay`` into the lane's delay register.
+
+``dsk_marker`` pulses for one cycle when a marker word is written while the lane is locked. The top time-stamps the
+pulse with its own slot count, which equals the write index of every lane.
+
+NCO and phasors
+~~~~~~~~~~~~~~~
+
+Each lane has two phasor banks. Bank ``k`` holds a phase accumulator ``acc[k]`` (32 bits), a Doppler word ``dop[k]`` (32
+bits) and a steering phase ``steer[k]`` (16 bits). A bank select ``sel`` names the serving bank, the other bank is the
+target's. At every sample, each bank is used once (the serving bank in slot 0 or 2, the target bank in slot 1 or 3) and
+its accumulator then advances by its Doppler word, modulo 2^32. All accumulators are 0 after core reset.
+
+The phase of a sample is ``phi = (steer[k] - acc[k][31:16])[15:2]``, 14 bits. Its phasor ``(c, s)`` is ``cos`` and
+``sin`` of ``2*pi*(phi + 0.5)/16384``, scaled by 32767, from two octant tables of 2,048 entries:
+
+``S[r] = round(32767 * sin(pi/4 * (r + 0.5) / 2048))`` and ``C[r] = round(32767 * cos(pi/4 * (r + 0.5) / 2048))``
+
+With octant ``o = phi[13:11]``, ``r = phi[10:0]`` and ``q = 2047 - r``:
+
+===== ========== ==========
+``o`` ``c``      ``s``
+===== ========== ==========
+0     ``C[r]``   ``S[r]``
+1     ``S[q]``   ``C[q]``
+2     ``-S[r]``  ``C[r]``
+3     ``-C[q]``  ``S[q]``
+4     ``-C[r]``  ``-S[r]``
+5     ``-S[q]``  ``-C[q]``
+6     ``S[r]``   ``-C[r]``
+7     ``C[q]``   ``-S[q]``
+===== ========== ==========
+
+The half-step offset makes the mirrored octants exact, so no entry is shared between two phases. The tables are
+generated by ``scripts/gen_nco_table.py`` into ``rtl/hos_nco_table.sv``.
+
+``nco_load`` loads ``dop[sel]`` from ``nco_dop_srv`` and ``dop[~sel]`` from ``nco_dop_tgt``. ``STEER_SRV`` and
+``STEER_TGT`` write ``steer[sel]`` and ``steer[~sel]``. ``nco_swap`` flips ``sel`` at the first edge after which the next
+cycle is a serving slot (0 or 2), so the serving and target products of one sample always come from one bank setting.
+
+Complex multiplier
+~~~~~~~~~~~~~~~~~~
+
+A sample ``(xI, xQ)`` times the phasor gives, with 27-bit sums,
+
+``yI = sat16((xI*c - xQ*s + 256) >>> 9)`` and ``yQ = sat16((xI*s + xQ*c + 256) >>> 9)``.
+
+The multiplier is pipelined over three stages (products, sum, round and saturate). Both samples of a marker word come
+out as zero, with ``smp_marker`` high. ``smp_valid`` is the valid bit of the deskew entry.
+
+Top
+---
+
+Deskew controller
+~~~~~~~~~~~~~~~~~
+
+The controller keeps the set of lanes that are enabled (``CTRL.lane_en``), ready (``dsk_ready``) and aligned. Only
+aligned lanes are summed.
+
+- When a lane becomes enabled and ready, the controller clears every aligned bit and pulses ``dsk_centre`` to all four
+  lanes in one cycle, so that every running lane is centred again in the same slot and earlier wander cannot add to the
+  input skew. It then waits for a round.
+- A lane that stops being enabled or ready leaves the aligned set at once. The others stay aligned.
+- A round opens at the first ``dsk_marker`` of an enabled, ready lane after the centring, at slot count ``t0``. Every
+  other enabled, ready lane must report by ``t0 + 31``. If one does not, the round is discarded (``ERR.round``) and the
+  next report opens a new round, so markers of two rounds are never paired.
+- When all have reported, with ``t_max`` the latest report, each lane ``i`` gets ``dsk_delay = (t_max - t_i + 1) mod
+  32`` and ``dsk_go``. All reported lanes then join the aligned set in the same cycle. Their markers leave the deskew
+  lines in the same slot.
+
+Input skew of up to 30 words, plus one word from slot rounding and lane phase, gives report spreads of up to 31 slots and
+delays of 1 to 32, which the line covers.
+
+Combiner
+~~~~~~~~
+
+In each cycle, the samples of the aligned lanes whose ``smp_valid`` is high are added, and the sum is rounded to 16 bits:
+``sat16((sum + 2) >>> 2)``, separately for I and Q. Serving cycles drive ``dmd_data`` with ``dmd_valid`` high while the
+aligned set is not empty, and feed the serving tracker. Target cycles feed the target tracker. A beam sample with an
+empty aligned set reaches its tracker as zero.
+
+Trackers
+~~~~~~~~
+
+Both trackers are ``hos_tracker`` with ``NCORR`` lag correlators (set to 12 after the first synthesis, see the run
+records). A refresh lasts ``R = ceil(128 / NCORR) * 128`` cycles (1,408 at ``NCORR = 12``, 2,048 at 8) and covers
+``N = R / 2`` beam samples. ``NCORR`` must lie between 8 and 12, because a history bank holds 1,024 samples.
+
+*Sample writer.* Each beam sample is cut to 8 bits, ``q = sat8((v + 128) >>> 8)`` for I and Q, and four samples are
+packed into a 64-bit word, sample 0 in ``[15:0]`` with I in the upper byte. One word is written every 8 cycles into the
+write bank, from address 0 at the start of every refresh. At the end of a refresh the two history banks swap.
+
+*Pilot.* The pilot is a 128-chip complex code, restarted for each correlation pass. An 8-bit shift register starts at
+``8'h5A``. In each chip ``k`` it gives ``cI[k] = 1 - 2*state[0]`` and ``cQ[k] = 1 - 2*state[1]``, and then steps to
+``{state[6:0], state[7] ^ state[5] ^ state[4] ^ state[3]}``. The window is centred on the Doppler estimate, which the
+lanes already remove, so the pilot is not rotated.
+
+*Correlation.* With ``s[n]`` the ``n``-th sample of the read bank and ``W`` the window start, lag ``L`` (0 to 127) is
+
+``lag[L] = sum over k = 0..127 of s[W + L + k] * conj(c[k])``,
+
+that is ``sI*cI + sQ*cQ`` for I and ``sQ*cI - sI*cQ`` for Q, as 32-bit sums. Pass ``p`` works on lags ``p*NCORR`` to
+``p*NCORR + NCORR - 1`` (those past 127 are not written), one chip per cycle. The history read bank is read once every
+four cycles for the sample stream, and in the idle cycles the next pass's first ``NCORR - 1`` samples are read into a
+shadow register, which loads the delay line in parallel at the pass boundary. Each pass's sums are written into the
+lag write bank during the next pass. The lag banks swap one pipeline depth after the history banks, when the last pass's
+writes are done.
+
+*Window.* ``W = D_int - 64``, where ``D_int = D[15:6]`` is the integer part of the delay estimate ``D`` (unsigned, 6
+fraction bits). ``D`` is held between ``64*64`` and ``(W_max + 64)*64``, ``W_max = N - 255``. ``W`` is taken at the start
+of the refresh in which the bank is correlated.
+
+*Loops.* After each lag-bank swap, the loop engine reads the 128 lag words of the read bank. With the magnitude ``m[L] =
+|lag_I[L]| + |lag_Q[L]|``, the peak ``P`` is the first lag of the largest ``m``, ``E = m[P-1]`` (0 at ``P = 0``) and
+``Lt = m[P+1]`` (0 at ``P = 127``).
+
+- Delay: ``e = ((W + P - D_int) << 6) + f``, with ``f = 8`` if ``Lt > E``, ``-8`` if ``E > Lt``, else 0, and
+  ``D <= clamp(D + (e >>> KD))``.
+- Doppler: the prompt is ``lag[64]``. With ``c`` and ``p`` the current and the previous prompt, each component cut to
+  ``sat16``, ``x = cQ*pI - cI*pQ`` and ``dop <= dop + (x >>> KF)`` modulo 2^32. The current prompt then becomes the
+  previous one. The first prompt after reset, or after a write of ``TRK_DOP``, only sets the previous prompt.
+
+The loops update only while ``TRK_CTRL.loop_en`` is set. A new ``dop`` is sent to the lanes with ``nco_load``, the
+serving tracker's on ``nco_dop_srv`` and the target's on ``nco_dop_tgt``. A write of ``TRK_DELAY`` or ``TRK_DOP`` sets
+the value directly.
+
+The Doppler word is a phase step per beam sample. If the beam turns by ``f`` cycles per sample, the prompt turns by
+``2*pi*f*N`` per refresh, so the loop can pull in Doppler offsets up to ``1/(2N)`` cycles per sample.
+
+Handover
+~~~~~~~~
+
+The handover controller counts frames (16 bits) at each ``dmd_frame_start`` and holds one armed frame ``F``. A write of
+``HO_ARM`` is checked at once against the count ``n`` as it stands after any frame start of the same edge: it is accepted
+if ``(F - n) mod 2^16`` lies between 1 and 2^15, and otherwise discarded with the sticky bit ``ERR.late``. An accepted arm
+replaces an older one. The bit ``next`` ("the next frame is the armed one") is decided when the arm is accepted, directly
+from the written frame, and again whenever the count changes, so an arm for the next frame is ready even when it lands in
+the cycle before the frame start.
+
+Counting the edge that registers ``dmd_frame_start`` as edge 0:
+
+==== ===============================================================================================================
+Edge Event
+==== ===============================================================================================================
+0    frame start in the east-edge input flop
+1    frame count advances, the swap flop is set from the input flop and ``next``, the armed frame is cleared
+2    the serving tracker takes the target tracker's state (one enable from the swap flop), ``nco_swap`` is registered
+     inside each partition
+3, 4 ``sel`` flips at the first serving slot, in all four lanes in the same cycle
+==== ===============================================================================================================
+
+The transferred state is ``D``, ``dop``, the loop settings, and the previous prompt. The transfer also cancels any
+pending loop write-back and restarts the serving tracker's refresh and history writer. The serving loops then hold their
+transferred values (the lane NCOs keep running) until the first lag results computed from samples taken after the swap.
+``nco_load`` is held off from the swap pulse until ``sel`` has flipped, so the lanes never load one bank with the other
+beam's word.
+
+Register port
+~~~~~~~~~~~~~
+
+The CPU raises ``reg_req`` with ``reg_addr``, ``reg_we`` and ``reg_wdata`` stable. The request is registered on
+``reg_clk`` and synchronized into ``core_clk``, where the access is made. A done flag is synchronized back, and
+``reg_ack`` rises with ``reg_rdata`` valid. When the CPU drops ``reg_req``, the block drops ``reg_ack``. The address,
+data and read data are held stable while the synchronized flags move, so they cross as qualified data. A round trip
+takes about 3 ``reg_clk`` cycles plus the lane bus's few core cycles.
+
+Resets
+------
+
+Each clock domain has its own active-low reset port, asserted asynchronously and released through a two-flop
+synchronizer. Every other flop takes a synchronous reset from the synchronizer output.
+
+=================== ===============================================================================================
+Reset alone         Effect
+=================== ===============================================================================================
+``core_rst_n``      The top and all four partitions' core logic: slot counters, buffers' read side, deskew, NCOs,
+                    trackers, handover, register file. Every lane's write side sees the core stop and stops accepting
+                    words. ``dmd_valid`` is low and ``dmd_frame_start`` is ignored. A register request waits, and is
+                    made once the reset has ended.
+``lane_rst_nN``     Lane ``N``'s ``lane_rclk`` logic. The lane stops accepting words, its buffer goes to ``STOP``, and
+                    it leaves the combiner. The other lanes keep running. After the reset, the lane fills, centres,
+                    locks and rejoins through a new deskew round, in which all enabled lanes are centred again.
+``reg_rst_n``       The ``reg_clk`` front end. ``reg_ack`` stays low and requests are ignored until the reset ends.
+                    A request in flight in the core finishes there, and its result is not returned.
+=================== ===============================================================================================
+
+Floorplan and clocking
+----------------------
+
+The floorplan and the clock structure follow the data flow. Sizes are first estimates from the plan and are replaced by
+the measured ones at RTL freeze.
+
+.. The flow section is completed with the measured outline.
