@@ -306,4 +306,62 @@ Floorplan and clocking
 The floorplan and the clock structure follow the data flow. Sizes are first estimates from the plan and are replaced by
 the measured ones at RTL freeze.
 
-.. The flow section is completed with the measured outline.
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every core-side pin of the partition is registered inside it and driven from, or read by, a flop of the top, so a
+budget is a split of one 1,000 ps period between the two levels. The top's share covers the flop's clock-to-output
+(about 60 ps at SS), a buffered wire of up to 40 um from the south band to the partition's south edge (about 120 ps),
+the 15 ps of nominal skew between partition pins and the OCV on the unshared clock paths (about 40 ps). We round that
+up and give the partition the rest:
+
+================================= ========== ========== =========================================================
+Partition pins                    Max (ps)   Min (ps)   Reason
+================================= ========== ========== =========================================================
+core-side inputs                  400        0          top flop and wire, 235 ps, plus margin
+core-side outputs                 450        0          wire and top flop setup, plus margin
+``lane_data``, ``lane_valid``     1,650      0          the top's 1,600 ps plus its port buffer (about 30 ps)
+scan ports (shift only)           2,000      2,000      of a 10 ns shift period
+================================= ========== ========== =========================================================
+
+The lane inputs count from the ``lane_rclk`` pin. Capture on the falling edge leaves ``2,000 - 1,650 - setup -
+120`` ps, about 200 ps plus the lane clock's insertion, for the wire from the pin to the capture flop, and the hold
+check has half a period of margin.
+
+Clock budgets
+~~~~~~~~~~~~~
+
+======================= ================ ====================================================================
+Item                    Limit            Split
+======================= ================ ====================================================================
+core_clk insertion      600 ps at SS     300 ps trunk and H-tree to each partition pin, 250 ps inside a
+                                         partition, top sinks balanced to the partitions' mean, 50 ps margin
+core_clk skew           100 ps with OCV  25 ps nominal inside a partition, 15 ps between partition pins, top
+                                         sinks within 15 ps of the partitions' mean, about 43 ps of OCV on the
+                                         unshared paths (5% of about 860 ps)
+lane_rclk               350 ps, 80 ps    insertion from the partition pin and skew, all inside the partition
+Gray pointer bits       800 ps, 150 ps   to the first synchronizer flop, spread over a bus; the elastic buffer
+                                         and its synchronizers are placed as one compact group
+======================= ================ ====================================================================
+
+Floorplan
+~~~~~~~~~
+
+The partitions sit in a row along the north edge, lane 0 in the west, so each lane's pins are directly above its
+partition and the PHYs abut them. Their core-side pins are on the south edge, facing the top's logic. The top's logic
+and the eight SRAMs fill the south band. From west to east: the PLL keep-out in the south-west corner (a square of one
+sixth of the die width, with no rows, no cells and no M1 to M7 wires or straps), the serving tracker with its four SRAMs
+on the south edge, the handover controller with both trackers' state registers face to face, the target tracker with
+its SRAMs, and the register port and demodulator interface against the east edge. The combiner sits in the middle of
+the band, just below the partitions' south edges. SRAMs stay in R0 or MY, because their pins are on one long side, and
+face the tracker logic. Each 128x64 pair is stacked in one column.
+
+Free area in the channels between partitions counts towards the top's 52% but holds almost no logic, so the channels
+are 2 um wide and the south band holds the top's logic at about 58% local density. ``core_clk`` enters on the west edge
+just north of the keep-out, runs on a planned trunk to the centre below the partition row, and an H-tree takes it to the
+four partitions' ``core_clk`` pins. The top's sinks are tapped from the centre of the H-tree, so that most of their path
+is shared with the partitions'.
+
+The plan's estimates (about 2,600 um2 of cells per partition, 2,700 um2 for the top, 4,250 um2 of SRAM) gave a die of
+about 198 x 152 um. The outline is computed by the floorplan scripts from the measured cell areas, and the figures of
+each run are in the run records.

@@ -1,0 +1,111 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by working concrete cases through it: area
+and pin counts against the floorplan, timing budgets across the boundaries and corners, the clock and power plans and
+the design's own hazards. A second reading of the plan added cases D1 to D3. Each row gives the failing case, its
+severity, what the design does about it, and the test or run that covers it. Bench runs are named by their plusargs
+(``+test=NAME``) in the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The south band was too small. A 200 x 155 um die with 44 x 100 um partitions and 5 um channels leaves about
+       3,955 um2 for 2,700 um2 of top cells (68% locally), because channel area counts as free but holds no logic.
+     - serious
+     - Channels of 2 um, the partition row spans the width, the band's height is set by a stacked 128x64 pair, and
+       the outline is derived from measured areas.
+     - floorplan check on the placed top (utilization by the specification's formula and the band's density)
+   * - R2
+     - A correlator pass needs 128 + NCORR - 1 samples, so passes of 135 cycles made a refresh longer than the history
+       bank and the banks swapped under a running pass.
+     - serious
+     - The next pass's first NCORR - 1 samples are prefetched into a shadow register in the idle read cycles and loaded
+       in parallel. The lag banks swap one pipeline depth after the history banks.
+     - ``+test=registers``: every lag of a refresh bit-exact against the model, refresh period measured
+   * - R3
+     - The core_clk skew split (40 + 30 + 30 ps) left nothing for 5% OCV on about 860 ps of unshared path, and top
+       sinks tapped near the clock entry shared almost none of it.
+     - serious
+     - Nominal 25 / 15 / 15 ps, top sinks tapped from the H-tree centre, about 98 ps with OCV.
+     - flat timing check: skew over top and partition sinks at SS with derates
+   * - R4
+     - Deskew was one word short. 30 words of skew arrive 30 or 31 slots apart, and delays of 1 to 31 covered only 30.
+     - serious
+     - An entry is read in its slot before it is rewritten, so delays run from 1 to 32 (32 coded as 0).
+     - ``+test=stress``: 30 words of skew over lane phases, bit-exact
+   * - R5
+     - A handover moved the tracker state but not the refresh. The serving tracker correlated old-beam history against
+       the new state, and a loop write-back just after a bank swap could overwrite the transferred state.
+     - serious
+     - The transfer cancels pending write-backs, restarts the serving refresh and history writer, moves the previous
+       prompt with the state, and the loops hold until results from post-swap samples.
+     - ``+test=handover``: handovers at several points of a refresh, including the write-back window
+   * - R6
+     - The Doppler was removed twice: the lanes derotate by the tracker's estimate and the pilot was rotated by it too,
+       so the loop settled at half the Doppler.
+     - serious
+     - The pilot is not rotated. The window is centred on the estimate, which the lanes already remove.
+     - ``+test=doppler``: a Doppler step settles on the full value
+   * - R7
+     - A reset of one side left the elastic buffer at a random depth, and a lane reset jumped the Gray pointer by
+       several bits in one edge.
+     - serious
+     - Reset state crosses both ways through synchronizers, the pointer is cleared one edge after the stop flag, and
+       the buffer refills, centres and rejoins through a deskew round.
+     - ``+test=resets``: each reset alone in mid-traffic, and an access in the first cycle after it
+   * - R8
+     - A switch armed for a frame that had passed fired 2^16 frames later, after the counter wrapped.
+     - serious
+     - An arm is checked when written, within a half-range window, and is otherwise discarded with a sticky late bit.
+     - ``+test=handover``: arms for a past frame, the current frame and in a frame-start cycle
+   * - R9
+     - The deskew paired markers of different rounds. A round opened between two lanes' markers aligned them 40 words
+       apart without any flag.
+     - serious
+     - A round opens at the first report and closes after 31 slots. Markers are at least 63 words apart.
+     - ``+test=stress``: deskew started at every point of the marker period
+   * - R10
+     - The SRAM Liberty is typical only, and the 10% derate understates SS by about 0.1 ns.
+     - minor
+     - SRAM paths are designed for 0.35 ns clock-to-output and 0.08 ns setup, and such figures are marked as estimates.
+     - placed timing report of the SRAM paths (run records)
+   * - R11
+     - A 64-bit lag word read as two 32-bit accesses could mix two refreshes.
+     - minor
+     - A read of I latches Q.
+     - ``+test=registers``: a lag word read across a bank swap
+   * - R12
+     - The swap reached the lanes 6 cycles after the frame start at the pin.
+     - minor
+     - The next-frame decision is made during the previous frame and the swap flop is fed from the input flop, so the
+       swap lands at most 5 cycles after the pin.
+     - ``+test=handover``: assertion on the swap cycle in all four lanes
+   * - D1
+     - After one lane restarts, wander that moved the other buffers (occupancy 8 to 6) adds to the input skew. With 30
+       words of skew, the restarted lane reports 32 slots after the others and the next round pairs markers 63 words
+       apart, without an error bit.
+     - serious
+     - A lane that becomes ready makes the deskew controller centre every running lane in the same cycle
+       (``dsk_centre``) before it opens a round.
+     - ``+test=review``: lane reset after wander, with 30 words of skew
+   * - D2
+     - If valid starts late after reset, or pauses for 8 words, reading starts with the pointers together, and the core
+       side reads entries before or while they are written. The lane stayed in the combiner with bad data.
+     - serious
+     - The buffer centres only after 8 new words are written, and an underflow or overflow restarts the lane (drop,
+       refill, centre, deskew).
+     - ``+test=review``: valid held low for 8 slots after reset, and an 8-word pause in traffic
+   * - D3
+     - An arm for the next frame accepted in the cycle before the frame start was lost without a late flag, because
+       the "next frame is armed" bit was decided one cycle too late.
+     - serious
+     - The bit is set from the written frame in the cycle that accepts the arm.
+     - ``+test=handover``: an arm for the next frame written in the cycle before the frame start fires
