@@ -1,0 +1,72 @@
+// Marker search and lock. Every word read in RUN is compared with the marker in the slot after the read, and the
+// lock machine counts words since the last marker against the marker spacing in the slot after that. Three good
+// markers in a row lock the lane, four missed markers in a row unlock it, and leaving RUN clears everything.
+module hos_lane_lock (
+  input  logic        clk,
+  input  logic        srst_n,
+  input  logic [1:0]  slot,
+  input  logic        running,
+  input  logic [39:0] word,
+  input  logic        word_valid,
+  input  logic [39:0] marker,
+  input  logic [15:0] spacing,
+  output logic        is_marker,
+  output logic        locked
+);
+
+  logic [15:0] since;
+  logic [1:0]  good;
+  logic [1:0]  missed;
+  logic        at_spacing;
+
+  // Compare in slot 1
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      is_marker <= 1'b0;
+    end else if (slot == 2'd1) begin
+      is_marker <= word_valid && (word == marker);
+    end
+  end
+
+  // Lock machine in slot 2
+  assign at_spacing = (since == spacing);
+
+  always_ff @(posedge clk) begin
+    if (!srst_n || !running) begin
+      locked <= 1'b0;
+      since  <= '0;
+      good   <= '0;
+      missed <= '0;
+    end else if (slot == 2'd2 && word_valid) begin
+      if (!locked) begin
+        if (is_marker) begin
+          since <= 16'd1;
+          if (!at_spacing) begin
+            good <= 2'd1;
+          end else if (good == 2'd2) begin
+            locked <= 1'b1;
+            good   <= '0;
+            missed <= '0;
+          end else begin
+            good <= good + 2'd1;
+          end
+        end else begin
+          since <= since + 16'd1;
+        end
+      end else if (at_spacing) begin
+        since <= 16'd1;
+        if (is_marker) begin
+          missed <= '0;
+        end else if (missed == 2'd3) begin
+          locked <= 1'b0;
+          missed <= '0;
+        end else begin
+          missed <= missed + 2'd1;
+        end
+      end else begin
+        since <= since + 16'd1;
+      end
+    end
+  end
+
+endmodule
