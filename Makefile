@@ -1,0 +1,123 @@
+# Gordes-HOS physical flow: synthesis to GDS for the lane partition and the top
+#
+#   make hos_lane-place       one level up to a stage
+#   make hos_lane             one level to its last stage
+#   make hos_lane-picture     a PNG of the latest layout of a level
+#
+# A stage runs again only when the content of its inputs or settings changes.
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.NOTPARALLEL:
+.SUFFIXES:
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export THREADS
+export STAGE_HOOKS
+BUILD := build
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+
+LEVELS := hos_lane hos_top
+STAGES := synth floorplan scan place cts route views
+
+# Settings of a level, read from its Tcl file: $(call setting,LEVEL,NAME)
+setting = $(shell printf 'source flow/platform.tcl\nsource flow/%s.cfg.tcl\nputs [set %s]\n' $(1) $(2) | PLATFORM_DIR=$(PLATFORM_DIR) tclsh)
+
+# Settings of a stage: every variable of the level's file that starts with the prefix
+settings = $(shell printf 'source flow/platform.tcl\nsource flow/%s.cfg.tcl\nforeach v [lsort [info globals %s_*]] { puts "$$v=[set $$v]" }\n' $(1) $(2) | PLATFORM_DIR=$(PLATFORM_DIR) tclsh | sha256sum)
+
+# A stamp holds the sum of the stage's inputs and is rewritten only when that sum changes
+define stamp
+@mkdir -p $(@D)
+@{ echo '$(strip $(2))'; sha256sum $(1) | cut -c1-64; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# Run one stage with its log and wall time
+define run_stage
+@mkdir -p $(OUT)/logs $(OUT)/reports
+@echo "== $(LEVEL) $(1)"
+@start=$$(date +%s); \
+  $(2) > $(OUT)/logs/$(1).out 2>&1 || { tail -40 $(OUT)/logs/$(1).out; exit 1; }; \
+  echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(OUT)/logs/$(1).time
+endef
+
+FORCE:
+.PHONY: FORCE all $(LEVELS) $(foreach l,$(LEVELS),$(addprefix $(l)-,$(STAGES) picture clean)) tool-versions
+
+all: hos_lane hos_top
+
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+# The rules of one level; $(1) is the level, $(2) its stages
+define level_rules
+$(1): $(1)-$(lastword $(2))
+$(1)-synth: $(BUILD)/$(1)/synth/1_synth.v
+$(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
+$(1)-scan: $(BUILD)/$(1)/3_scan.odb
+$(1)-place: $(BUILD)/$(1)/4_place.odb
+$(1)-cts: $(BUILD)/$(1)/5_cts.odb
+$(1)-route: $(BUILD)/$(1)/6_route.odb
+$(1)-views: $(BUILD)/$(1)/7_views.done
+
+$(1)-clean:
+	rm -rf $(BUILD)/$(1)
+
+$(1)-picture: OUT := $(BUILD)/$(1)
+$(1)-picture:
+	QT_QPA_PLATFORM=offscreen DEF=$$$$(ls -t $$(OUT)/*.def $$(OUT)/final/*.def 2>/dev/null | head -1) \
+	  OUT=$$(OUT) LEVEL=$(1) $(OPENROAD) -exit -no_splash -no_init flow/picture.tcl
+
+$(BUILD)/$(1)/%: LEVEL := $(1)
+$(BUILD)/$(1)/%: OUT := $(BUILD)/$(1)
+$(BUILD)/$(1)/%: SDC_FUNC ?= constraints/$(1).func.sdc
+$(BUILD)/$(1)/%: SDC_FILES ?= $$(wildcard constraints/$(1).*.sdc constraints/port_*.sdc)
+$(BUILD)/$(1)/%: STAGE_ENV = LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$$(SDC_FUNC)
+
+$(BUILD)/$(1)/synth/1_synth.sum: FORCE
+	$$(call stamp,$$(call setting,$(1),rtl_files) $$(SDC_FILES) tools/synth.tcl tools/tools.mk flow/platform.tcl \
+	  $$(call setting,$(1),synth_inputs),$$(call settings,$(1),synth) $$(call setting,$(1),rtl_files) $$(PLATFORM_DIR))
+$(BUILD)/$(1)/synth/1_synth.v: $(BUILD)/$(1)/synth/1_synth.sum
+	$$(call run_stage,1_synth,$$(STAGE_ENV) $$(SYNTH_RUN))
+
+$(BUILD)/$(1)/2_floorplan.sum: $(BUILD)/$(1)/synth/1_synth.v FORCE
+	$$(call stamp,$$< $$(SDC_FILES) flow/floorplan.tcl flow/pdn.tcl flow/common.tcl flow/platform.tcl \
+	  $$(call setting,$(1),floorplan_inputs),$$(call settings,$(1),design) $$(call settings,$(1),floorplan) $$(THREADS))
+$(BUILD)/$(1)/3_scan.sum: $(BUILD)/$(1)/2_floorplan.odb FORCE
+	$$(call stamp,$$< $$(SDC_FILES) flow/scan.tcl flow/common.tcl,$$(call settings,$(1),scan))
+$(BUILD)/$(1)/4_place.sum: $(BUILD)/$(1)/3_scan.odb FORCE
+	$$(call stamp,$$< $$(SDC_FILES) flow/place.tcl flow/scan_chains.tcl flow/common.tcl,\
+	  $$(call settings,$(1),scan) $$(call settings,$(1),place) $$(THREADS))
+$(BUILD)/$(1)/5_cts.sum: $(BUILD)/$(1)/4_place.odb FORCE
+	$$(call stamp,$$< $$(SDC_FILES) flow/cts.tcl flow/common.tcl,$$(call settings,$(1),cts) $$(THREADS))
+$(BUILD)/$(1)/6_route.sum: $(BUILD)/$(1)/5_cts.odb FORCE
+	$$(call stamp,$$< $$(SDC_FILES) flow/route.tcl flow/gds.py flow/common.tcl,$$(call settings,$(1),route) $$(THREADS))
+$(BUILD)/$(1)/7_views.sum: $(BUILD)/$(1)/6_route.odb FORCE
+	$$(call stamp,$$< $$(SDC_FILES) flow/views.tcl flow/common.tcl,$$(call settings,$(1),views))
+
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.sum
+	$$(call run_stage,2_floorplan,$$(STAGE_ENV) $$(PNR_RUN) $$(OUT)/logs/2_floorplan.log flow/floorplan.tcl)
+$(BUILD)/$(1)/3_scan.odb: $(BUILD)/$(1)/3_scan.sum
+	$$(call run_stage,3_scan,$$(STAGE_ENV) $$(PNR_RUN) $$(OUT)/logs/3_scan.log flow/scan.tcl)
+$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.sum
+	$$(call run_stage,4_place,$$(STAGE_ENV) $$(PNR_RUN) $$(OUT)/logs/4_place.log flow/place.tcl)
+$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.sum
+	$$(call run_stage,5_cts,$$(STAGE_ENV) $$(PNR_RUN) $$(OUT)/logs/5_cts.log flow/cts.tcl)
+$(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.sum
+	$$(call run_stage,6_route,$$(STAGE_ENV) KLAYOUT=$(KLAYOUT) $$(PNR_RUN) $$(OUT)/logs/6_route.log flow/route.tcl)
+
+# Each corner's views in a session of its own
+$(BUILD)/$(1)/7_views.done: $(BUILD)/$(1)/7_views.sum
+	$$(call run_stage,7_views_SS,$$(STAGE_ENV) CORNER=SS $$(PNR_RUN) $$(OUT)/logs/7_views_SS.log flow/views.tcl)
+	$$(call run_stage,7_views_TT,$$(STAGE_ENV) CORNER=TT $$(PNR_RUN) $$(OUT)/logs/7_views_TT.log flow/views.tcl)
+	$$(call run_stage,7_views_FF,$$(STAGE_ENV) CORNER=FF $$(PNR_RUN) $$(OUT)/logs/7_views_FF.log flow/views.tcl)
+	touch $$@
+endef
+
+$(eval $(call level_rules,hos_lane,$(STAGES)))
+$(eval $(call level_rules,hos_top,$(filter-out views,$(STAGES))))

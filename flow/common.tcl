@@ -1,0 +1,122 @@
+# Session set-up of the layout stages: views, corners, settings and shared steps
+
+set level $::env(LEVEL)
+set out $::env(OUT)
+set sdc_file $::env(SDC)
+source flow/platform.tcl
+source flow/$level.cfg.tcl
+file mkdir $out/reports
+
+# Physical views, every flavour, since repair may take SLVT
+read_lef $tech_lef
+foreach lef [cell_lefs {RVT LVT SLVT}] { read_lef $lef }
+foreach name $macro_names { read_lef [macro_lef $name] }
+foreach lef $block_lefs { read_lef $lef }
+
+# Timing views: slow and fast corners, cells first so that they set the units
+define_corners slow fast
+foreach lib [cell_libs SS {RVT LVT SLVT}] { read_liberty -corner slow $lib }
+foreach lib [cell_libs FF {RVT LVT SLVT}] { read_liberty -corner fast $lib }
+foreach name $macro_names {
+  read_liberty -corner slow [macro_lib $name]
+  read_liberty -corner fast [macro_lib $name]
+}
+foreach lib $block_libs_ss { read_liberty -corner slow $lib }
+foreach lib $block_libs_ff { read_liberty -corner fast $lib }
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set tie_low {TIELOx1_ASAP7_75t_R L}
+set tie_high {TIEHIx1_ASAP7_75t_R H}
+set tap_cell TAPCELL_ASAP7_75t_R
+set hold_buffer BUFx2_ASAP7_75t_R
+
+# Stage hooks, where the tool set provides one
+proc run_hook {name} {
+  set file $::env(STAGE_HOOKS)/$name.tcl
+  if {[file exists $file]} { uplevel #0 [list source $file] }
+}
+
+# The functional constraints hold scan_en at 0. It is left free in layout, so that the shift paths through
+# the scan muxes get hold repair in the same sessions.
+proc read_constraints {} {
+  read_sdc $::sdc_file
+  unset_case_analysis [get_ports scan_en]
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+}
+
+proc load_stage {name} {
+  read_db $::out/$name.odb
+  read_constraints
+}
+
+proc save_stage {name args} {
+  write_db $::out/$name.odb
+  if {"-def" in $args} { write_def $::out/$name.def }
+}
+
+# Worst and total negative slack of each clock, setup and hold, at both corners
+proc report_clock_slack {file} {
+  set report [open $file w]
+  puts $report [format "%-12s %-6s %-5s %10s %12s %8s" clock corner check wns_ps tns_ps failing]
+  foreach clock [lsort [lmap c [all_clocks] { get_name $c }]] {
+    foreach corner {slow fast} {
+      foreach {check delay} {setup max hold min} {
+        set paths [find_timing_paths -path_group $clock -path_delay $delay -corner $corner \
+                     -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+        set wns 0.0
+        set tns 0.0
+        foreach path $paths {
+          set slack [get_property $path slack]
+          set wns [expr {min($wns, $slack)}]
+          set tns [expr {$tns + $slack}]
+        }
+        if {![llength $paths]} {
+          set worst [find_timing_paths -path_group $clock -path_delay $delay -corner $corner -group_path_count 1]
+          if {[llength $worst]} { set wns [get_property [lindex $worst 0] slack] }
+        }
+        puts $report [format "%-12s %-6s %-5s %10.1f %12.1f %8d" $clock $corner $check $wns $tns [llength $paths]]
+      }
+    }
+  }
+  close $report
+  puts [exec cat $file]
+}
+
+# Cell area without taps and fill, in um2
+proc cell_area {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
+    if {[$master isBlock]} continue
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return $area
+}
+
+# Pins: each fixed one within a micron of its share of the edge, every other on the first edge that names it
+proc constrain_pins {} {
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set edge_length [dict create top [$die dx] bottom [$die dx] left [$die dy] right [$die dy]]
+  set taken {}
+  foreach {port edge share} $::floorplan_fixed_pins {
+    set centre [expr {$share * [dict get $edge_length $edge] / $dbu}]
+    set_io_pin_constraint -pin_names [get_ports $port] \
+      -region $edge:[format %.3f [expr {$centre - 0.5}]]-[format %.3f [expr {$centre + 0.5}]]
+    lappend taken $port
+  }
+  foreach {edge patterns} $::floorplan_pin_edges {
+    set ports {}
+    foreach pattern $patterns {
+      foreach port [get_ports -quiet $pattern] {
+        if {[get_name $port] in $taken} continue
+        lappend taken [get_name $port]
+        lappend ports $port
+      }
+    }
+    if {[llength $ports]} { set_io_pin_constraint -region $edge:* -pin_names $ports }
+  }
+}

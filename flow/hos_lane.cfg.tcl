@@ -1,0 +1,39 @@
+# Lane partition settings
+
+set design_top hos_lane
+set rtl_files {
+  rtl/hos_clock_gate.sv rtl/hos_sync.sv rtl/hos_reset_sync.sv rtl/hos_lane_input.sv rtl/hos_elastic_buffer.sv
+  rtl/hos_lane_lock.sv rtl/hos_deskew_line.sv rtl/hos_nco_table.sv rtl/hos_nco.sv rtl/hos_cmul.sv
+  rtl/hos_lane_regs.sv rtl/hos_lane.sv
+}
+set macro_names {}
+set block_names {}
+set block_lefs {}
+set block_libs_ss {}
+set block_libs_ff {}
+
+# Synthesis
+set synth_inputs {}
+set synth_kept_clock_gates {}
+
+# Floorplan: the specification's utilization, and a tall outline so that four partitions span the top
+set floorplan_kind partition
+set floorplan_inputs {}
+set floorplan_utilization 0.58
+set floorplan_aspect 2.2
+set floorplan_margin_x 0.864
+set floorplan_margin_y 1.08
+set floorplan_macro_halo 2.0
+set floorplan_supply_pin_layer M6
+set floorplan_routing {set_routing_layers -signal M2-M6 -clock M4-M6}
+set floorplan_fixed_pins {core_clk bottom 0.5}
+set floorplan_pin_edges {top {lane_*} bottom {*}}
+
+# Scan: chains 0 and 1 on the lane clock, 2 to 7 on the core clock
+set scan_excluded {}
+set scan_chains {lane_rclk {0 1} core_clk {2 3 4 5 6 7}}
+set scan_max_length 500
+set scan_sync_first_stages {*.meta*}
+
+# Placement
+set place_density 0.65
