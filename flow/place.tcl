@@ -33,3 +33,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/repo
 puts [format "Placement: cell area %.1f um2" [cell_area]]
 
 save_stage 4_place -def
+
+# Congestion estimate only: the routes are not kept
+global_route -allow_congestion -verbose -congestion_report_file $out/reports/place_congestion.rpt
