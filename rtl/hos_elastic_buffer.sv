@@ -157,7 +157,7 @@ module hos_elastic_buffer (
             state <= RUN;
           end
         end
-        RUN: begin
+        default: begin  // RUN
           if (stop_sync) begin
             state <= STOP;
           end else if (read_slot && (too_empty || too_full)) begin
@@ -167,9 +167,6 @@ module hos_elastic_buffer (
           end else if (read_slot) begin
             rd_valid <= 1'b1;
           end
-        end
-        default: begin
-          state <= STOP;
         end
       endcase
     end
