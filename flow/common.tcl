@@ -13,16 +13,23 @@ foreach lef [cell_lefs {RVT LVT SLVT}] { read_lef $lef }
 foreach name $macro_names { read_lef [macro_lef $name] }
 foreach lef $block_lefs { read_lef $lef }
 
-# Timing views: slow and fast corners, cells first so that they set the units
-define_corners slow fast
-foreach lib [cell_libs SS {RVT LVT SLVT}] { read_liberty -corner slow $lib }
-foreach lib [cell_libs FF {RVT LVT SLVT}] { read_liberty -corner fast $lib }
-foreach name $macro_names {
-  read_liberty -corner slow [macro_lib $name]
-  read_liberty -corner fast [macro_lib $name]
+# Timing views: slow and fast corners, cells first so that they set the units. A session that writes a
+# partition's views loads one corner alone (CORNER), or every view would get the slow clock-to-output.
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+  foreach lib [cell_libs $corner {RVT LVT SLVT}] { read_liberty $lib }
+  foreach name $macro_names { read_liberty [macro_lib $name] }
+} else {
+  define_corners slow fast
+  foreach lib [cell_libs SS {RVT LVT SLVT}] { read_liberty -corner slow $lib }
+  foreach lib [cell_libs FF {RVT LVT SLVT}] { read_liberty -corner fast $lib }
+  foreach name $macro_names {
+    read_liberty -corner slow [macro_lib $name]
+    read_liberty -corner fast [macro_lib $name]
+  }
+  foreach lib $block_libs_ss { read_liberty -corner slow $lib }
+  foreach lib $block_libs_ff { read_liberty -corner fast $lib }
 }
-foreach lib $block_libs_ss { read_liberty -corner slow $lib }
-foreach lib $block_libs_ff { read_liberty -corner fast $lib }
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set tie_low {TIELOx1_ASAP7_75t_R L}
@@ -43,6 +50,9 @@ proc read_constraints {} {
   unset_case_analysis [get_ports scan_en]
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
+
+  # The platform takes clock wires at 51 ohm/um; the tree is routed mostly on M5, which has 19
+  set_wire_rc -clock -layer M5
 }
 
 proc load_stage {name} {

@@ -11,6 +11,8 @@ set block_names {}
 set block_lefs {}
 set block_libs_ss {}
 set block_libs_ff {}
+set block_gds {}
+set block_libs_tt {}
 
 # Synthesis
 set synth_inputs {}
@@ -37,3 +39,17 @@ set scan_sync_first_stages {*.meta*}
 
 # Placement
 set place_density 0.65
+
+# Clock tree: a BUFx12 tree on M5 wires, skew bounded so that it is not spent on data paths
+set cts_buffers {BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_max_skew 25
+set cts_hold_margin 10
+
+# Routing: fill and decaps of every flavour, placed before the detailed route
+set route_fillers {}
+foreach vt {R L SL} {
+  lappend route_fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt \
+    DECAPx4_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx10_ASAP7_75t_$vt
+}
+set route_gds_allow_empty {}
