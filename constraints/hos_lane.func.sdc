@@ -1,0 +1,3 @@
+# hos_lane, functional mode
+set hos_mode func
+source [file join [file dirname [info script]] hos_lane.common.sdc]

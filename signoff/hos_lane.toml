@@ -1,0 +1,49 @@
+# Lane partition: implementation settings and the partition's own port budgets
+include = "signoff/hos_lane.limits.toml"
+design = "designs/hos_lane.json"
+
+[files]
+synth = "build/hos_lane/synth/1_synth.v"
+def = "build/hos_lane/final/hos_lane.def"
+gds = "build/hos_lane/final/hos_lane.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hos_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hos_lane.shift.sdc"]
+
+# The partition is tested inside the top's bench, which also simulates the SRAMs
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+# Port budgets, split with the top as the specification derives them
+[[timing.port]]
+name = ["lane_data", "lane_valid"]
+input_ns = [0.0, 1.65]
+against = "pin"
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+input_pct = [20, 20]
+output_pct = [20, 20]
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan; the scan ports are tied off in the RTL"
