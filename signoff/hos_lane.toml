@@ -47,3 +47,29 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; the scan ports are tied off in the RTL"
+
+# Clock crossings, all inside the elastic buffer, and the lane reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buffer.wptr_gray"]
+reason = "Gray-coded write pointer, so one bit moves per word; bounded to 800 ps in the SDC"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buffer.stop"]
+reason = "lane-side stop flag, a level that is held while either side is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["srst_n"]
+reason = "core reset state, a level, so the lane side stops accepting words while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_buffer.g_entry*.stored"]
+reason = "buffer entries, read by the core side only after the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n"]
+reason = "asynchronous lane reset, released through its own two-flop synchronizer"
