@@ -21,11 +21,18 @@ module hos_deskew_ctrl (
   output logic            round_discard
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     HUNT,
-    OPEN
+    OPEN,
+    RELEASE,
+    JOIN
   } state_t;
+
+  // A go given in the last cycle of a word slot moves the lanes' deskew reads from the next slot, and the first sample
+  // read with the new delay reaches the combiner's adders 10 cycles later. The lanes join the aligned set then, so no
+  // sum mixes old and new delays.
+  localparam logic [3:0] JOIN_CYCLES = 4'd10;
 
   // Partition outputs, taken straight into flops
   logic [3:0] marker_q;
@@ -62,12 +69,9 @@ module hos_deskew_ctrl (
   logic [3:0]      fresh;
   logic [3:0]      reported_all;
   logic [3:0][4:0] stamp;
-  logic [3:0][4:0] stamp_next;
   logic [4:0]      round_start;
-  logic [4:0]      latest;
-  logic [4:0]      latest_next;
   logic [4:0]      age;
-  logic [3:0]      blank;
+  logic [2:0]      blank;
   logic            opening;
   logic            complete;
   logic            timeout;
@@ -80,17 +84,28 @@ module hos_deskew_ctrl (
   assign reported_all  = reported_kept | fresh;
   assign age           = word_count - round_start;
 
-  assign opening  = (state == HUNT) && (blank == 4'd0) && (|reports);
-  assign complete = (opening || state == OPEN) && (reported_all == eligible);
+  assign opening  = (state == HUNT) && (blank == 3'd0) && (|reports);
+  assign complete = (opening || state == OPEN) && (|reported_all) && (reported_all == eligible);
   assign timeout  = (state == OPEN) && !complete && (age == 5'd31) && (slot == 2'd3);
 
+  // Delays from the latest report of the lanes still in the round
+  logic [3:0]      release_lanes;
+  logic [3:0]      release_kept;
+  logic [3:0][4:0] offset;
+  logic [4:0]      offset_max;
+  logic [3:0]      join_count;
+
+  assign release_kept = release_lanes & eligible;
+
   always_comb begin
+    offset_max = '0;
     for (int lane = 0; lane < 4; lane++) begin
-      stamp_next[lane] = fresh[lane] ? word_count : stamp[lane];
+      offset[lane] = stamp[lane] - round_start;
+      if (release_kept[lane] && offset[lane] > offset_max) begin
+        offset_max = offset[lane];
+      end
     end
   end
-
-  assign latest_next = (|fresh) ? word_count : latest;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -98,6 +113,7 @@ module hos_deskew_ctrl (
       eligible_q    <= '0;
       reported      <= '0;
       blank         <= '0;
+      join_count    <= '0;
       aligned       <= '0;
       dsk_go        <= '0;
       dsk_centre    <= 1'b0;
@@ -107,48 +123,73 @@ module hos_deskew_ctrl (
       dsk_go        <= '0;
       dsk_centre    <= 1'b0;
       round_discard <= 1'b0;
-      if (blank != 4'd0) begin
-        blank <= blank - 4'd1;
+      aligned       <= aligned & eligible;
+      if (blank != 3'd0) begin
+        blank <= blank - 3'd1;
+      end
+      if (join_count != 4'd0) begin
+        join_count <= join_count - 4'd1;
       end
 
+      // Reports of words read before the centring reached the lanes arrive up to 7 cycles after dsk_centre. They are
+      // ignored, because their stamps would pair a lane's old position with the others' new ones.
       if (|joined) begin
         state      <= HUNT;
         reported   <= '0;
         aligned    <= '0;
         dsk_centre <= 1'b1;
-        blank      <= 4'd15;
-      end else if (complete) begin
-        state    <= IDLE;
-        reported <= '0;
-        aligned  <= (aligned & eligible) | reported_all;
-        dsk_go   <= reported_all;
-      end else if (timeout) begin
-        state         <= HUNT;
-        reported      <= '0;
-        aligned       <= aligned & eligible;
-        round_discard <= 1'b1;
+        blank      <= 3'd7;
       end else begin
-        if (opening) begin
-          state <= OPEN;
-        end
-        if (opening || state == OPEN) begin
-          reported <= reported_all;
-        end
-        aligned <= aligned & eligible;
+        case (state)
+          HUNT, OPEN: begin
+            if (complete) begin
+              state    <= RELEASE;
+              reported <= '0;
+            end else if (timeout) begin
+              state         <= HUNT;
+              reported      <= '0;
+              round_discard <= 1'b1;
+            end else if (opening || state == OPEN) begin
+              state    <= OPEN;
+              reported <= reported_all;
+            end
+          end
+          RELEASE: begin
+            if (slot == 2'd2) begin
+              state      <= JOIN;
+              dsk_go     <= release_kept;
+              join_count <= JOIN_CYCLES - 4'd1;
+            end
+          end
+          JOIN: begin
+            if (join_count == 4'd0) begin
+              state   <= IDLE;
+              aligned <= (aligned & eligible) | release_kept;
+            end
+          end
+          default: begin
+          end
+        endcase
       end
     end
   end
 
   // Stamps and delays are plain data, qualified by the round state
   always_ff @(posedge clk) begin
-    stamp  <= stamp_next;
-    latest <= latest_next;
     if (opening) begin
       round_start <= word_count;
     end
+    for (int lane = 0; lane < 4; lane++) begin
+      if ((opening || state == OPEN) && fresh[lane]) begin
+        stamp[lane] <= word_count;
+      end
+    end
     if (complete) begin
+      release_lanes <= reported_all;
+    end
+    if (state == RELEASE) begin
       for (int lane = 0; lane < 4; lane++) begin
-        dsk_delay[lane] <= latest_next - stamp_next[lane] + 5'd1;
+        dsk_delay[lane] <= offset_max - offset[lane] + 5'd1;
       end
     end
   end

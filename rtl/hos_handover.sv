@@ -104,9 +104,8 @@ module hos_handover (
         armed_frame <= arm_frame;
         next_armed  <= (arm_frame == count_next_plus1);
       end else if (fire) begin
-        armed       <= 1'b0;
-        armed_frame <= '0;
-        next_armed  <= 1'b0;
+        armed      <= 1'b0;
+        next_armed <= 1'b0;
       end else begin
         next_armed <= armed && (armed_frame == count_next_plus1);
       end
