@@ -2,11 +2,12 @@
 // markers and delayed in the deskew line, and each of its two samples is derotated once by the serving and once by
 // the target phasor bank. Every core-side input is registered on entry and every output leaves from a flop.
 //
-// Word-slot schedule, with the slot counter reading 0 to 3 and m the word slot:
-//   (m,0) buffer read    (m,1) marker compare    (m,2) lock machine    (m,3) deskew write and read
-//   (m+1,k) sample select and NCO output, then products, sum, round: the product of slot k is on smp_data at (m+2,k)
-// The multiplier path is 4 cycles from the deskew read edge to smp_data, the NCO path 8 cycles from the bank use in
-// cycle (m,k) to the product at (m+2,k), so a product always leaves in the slot that it belongs to.
+// In each word slot we read the buffer in slot 0, compare with the marker in slot 1, run the lock machine in slot 2,
+// and write and read the deskew line at the edge that ends slot 3. The word read from the line is multiplied in the
+// next word slot, and its product for slot k is on smp_data in slot k of the word slot after that. The pipeline is
+// 4 cycles from the deskew read to smp_data (sample select, products, sum, round) and 8 cycles from a phasor bank's
+// use to smp_data, so every product leaves in its own slot. dsk_marker rises in slot 0 for the word written at the
+// end of the previous word slot. A dsk_go on the pin in one word slot sets the deskew read of the next.
 module hos_lane (
   input  logic        lane_rclk,
   input  logic        lane_rst_n,
