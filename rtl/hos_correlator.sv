@@ -12,33 +12,28 @@ module hos_correlator (
 );
 
   // Chip term: I = sI*cI + sQ*cQ, Q = sQ*cI - sI*cQ
-  logic signed [9:0] sample_i;
-  logic signed [9:0] sample_q;
-  logic signed [9:0] term_i;
-  logic signed [9:0] term_q;
-  logic              term_first;
+  logic signed [16:0] sample_i;
+  logic signed [16:0] sample_q;
+  logic signed [16:0] term_i;
+  logic signed [16:0] term_q;
 
-  assign sample_i = 10'(signed'(sample[15:8]));
-  assign sample_q = 10'(signed'(sample[7:0]));
-
-  always_ff @(posedge clk) begin
-    term_i     <= (chip_i ? -sample_i : sample_i) + (chip_q ? -sample_q : sample_q);
-    term_q     <= (chip_i ? -sample_q : sample_q) + (chip_q ? sample_i : -sample_i);
-    term_first <= first;
-  end
+  assign sample_i = 17'(signed'(sample[15:8]));
+  assign sample_q = 17'(signed'(sample[7:0]));
+  assign term_i = (chip_i ? -sample_i : sample_i) + (chip_q ? -sample_q : sample_q);
+  assign term_q = (chip_i ? -sample_q : sample_q) + (chip_q ? sample_i : -sample_i);
 
   // Accumulators, 17 bits: 128 terms of at most 256 in magnitude
   logic signed [16:0] sum_i;
   logic signed [16:0] sum_q;
 
   always_ff @(posedge clk) begin
-    sum_i <= (term_first ? 17'sd0 : sum_i) + 17'(term_i);
-    sum_q <= (term_first ? 17'sd0 : sum_q) + 17'(term_q);
+    sum_i <= (first ? 17'sd0 : sum_i) + term_i;
+    sum_q <= (first ? 17'sd0 : sum_q) + term_q;
   end
 
   // Hold chain, {Q, I}
   always_ff @(posedge clk) begin
-    if (term_first) begin
+    if (first) begin
       hold_out <= {sum_q, sum_i};
     end else if (hold_shift) begin
       hold_out <= hold_in;

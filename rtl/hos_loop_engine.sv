@@ -43,15 +43,17 @@ module hos_loop_engine #(
   localparam logic signed [18:0] DELAY_MIN = 19'(64 * 64);
   localparam logic signed [18:0] DELAY_MAX = 19'((SAMPLES - 255 + 64) * 64);
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     READ,
     DRAIN,
+    OFFSET,
     ERROR,
     STEP,
     CLAMP,
     MULTIPLY,
-    SCALE
+    SCALE,
+    DONE
   } state_t;
 
   state_t state;
@@ -59,6 +61,7 @@ module hos_loop_engine #(
   logic [9:0] run_window;
   logic [6:0] read_index;
   logic   search_done;
+  logic [4:0] shift_count;
 
   // Lag read port
   logic issue_loop;
@@ -101,20 +104,9 @@ module hos_loop_engine #(
     data_index <= mid_index;
   end
 
-  // Register reads
-  always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      lag_resp <= 1'b0;
-    end else begin
-      lag_resp <= data_en & ~data_loop;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (data_en && !data_loop) begin
-      lag_word <= word;
-    end
-  end
+  // Register reads take the word in the cycle it leaves the bank
+  assign lag_resp = data_en & ~data_loop;
+  assign lag_word = word;
 
   // Magnitudes, m = |I| + |Q|
   logic        searching;
@@ -186,42 +178,50 @@ module hos_loop_engine #(
     end
   end
 
-  // Delay loop: e = ((W + P - D_int) << 6) + f, D <= clamp(D + (e >>> KD))
-  logic signed [11:0] error_int;
-  logic signed [4:0]  error_fine;
+  // Delay loop: e = ((W + P - D_int) << 6) + f, D <= clamp(D + (e >>> KD)). The shifts by KD and KF are done one bit
+  // per cycle in place.
+  logic               fine_up;
+  logic               fine_down;
+  logic signed [11:0] offset;
   logic signed [17:0] error;
-  logic signed [17:0] step;
   logic signed [18:0] delay_sum;
+  logic [4:0]         shift_left;
 
-  assign error = {error_int, 6'd0} + 18'(error_fine);
-  assign delay_sum = 19'(delay) + 19'(step);
+  assign delay_sum = 19'(delay) + 19'(error);
 
   always_ff @(posedge clk) begin
-    if (state == ERROR) begin
-      error_int <= 12'(run_window) - 12'd64 + 12'(peak) - 12'(delay[15:6]);
-      if (late > early) begin
-        error_fine <= 5'sd8;
-      end else if (early > late) begin
-        error_fine <= -5'sd8;
-      end else begin
-        error_fine <= 5'sd0;
+    case (state)
+      OFFSET: begin
+        offset    <= 12'(run_window) - 12'd64 + 12'(peak);
+        fine_up   <= late > early;
+        fine_down <= early > late;
       end
-    end
-    if (state == STEP) begin
-      step <= error >>> gain_delay;
-    end
-    if (state == CLAMP) begin
-      if (delay_sum < DELAY_MIN) begin
-        delay_next <= DELAY_MIN[15:0];
-      end else if (delay_sum > DELAY_MAX) begin
-        delay_next <= DELAY_MAX[15:0];
-      end else begin
-        delay_next <= delay_sum[15:0];
+      ERROR: begin
+        error[17:6] <= offset - 12'(delay[15:6]) - 12'(fine_down);
+        error[5:0]  <= fine_down ? 6'd56 : (fine_up ? 6'd8 : 6'd0);
+        shift_left  <= {1'b0, gain_delay};
       end
-    end
+      STEP: begin
+        if (shift_left != 5'd0) begin
+          error      <= error >>> 1;
+          shift_left <= shift_left - 5'd1;
+        end
+      end
+      CLAMP: begin
+        if (delay_sum < DELAY_MIN) begin
+          delay_next <= DELAY_MIN[15:0];
+        end else if (delay_sum > DELAY_MAX) begin
+          delay_next <= DELAY_MAX[15:0];
+        end else begin
+          delay_next <= delay_sum[15:0];
+        end
+      end
+      default: begin
+      end
+    endcase
   end
 
-  // Doppler loop: x = cQ*pI - cI*pQ by shift and add, two 16-cycle passes into one sum
+  // Doppler loop: x = cQ*pI - cI*pQ by shift and add, two 16-cycle passes into one sum, then x >>> KF
   function automatic logic [15:0] saturate16(input logic [16:0] value);
     if (value[16] != value[15]) begin
       return value[16] ? 16'h8000 : 16'h7fff;
@@ -232,8 +232,6 @@ module hos_loop_engine #(
 
   logic [15:0] current_i;
   logic [15:0] current_q;
-  logic [15:0] other_i;
-  logic [15:0] other_q;
   logic [33:0] multiplicand;
   logic [15:0] multiplier;
   logic [3:0]  bit_count;
@@ -246,44 +244,47 @@ module hos_loop_engine #(
   assign current_q = saturate16(prompt_q);
   assign addend = multiplier[0] ? multiplicand : 34'd0;
   assign negate = (bit_count == 4'd15) ^ second;
+  assign dop_step = product[31:0];
+  assign dop_valid = prev_valid;
 
   always_ff @(posedge clk) begin
-    if (state == ERROR) begin
-      other_i   <= prev_i;
-      other_q   <= prev_q;
-      dop_valid <= prev_valid;
-    end
-    if (state == CLAMP) begin
-      multiplicand <= 34'(signed'(current_q));
-      multiplier   <= other_i;
-      bit_count    <= 4'd0;
-      second       <= 1'b0;
-      product      <= 34'd0;
-    end
-    if (state == MULTIPLY) begin
-      product    <= product + (addend ^ {34{negate}}) + 34'(negate);
-      bit_count  <= bit_count + 4'd1;
-      if (bit_count == 4'd15 && !second) begin
-        multiplicand <= 34'(signed'(current_i));
-        multiplier   <= other_q;
-        second       <= 1'b1;
-      end else begin
-        multiplicand <= multiplicand << 1;
-        multiplier   <= multiplier >> 1;
+    case (state)
+      CLAMP: begin
+        multiplicand <= 34'(signed'(current_q));
+        multiplier   <= prev_i;
+        bit_count    <= 4'd0;
+        second       <= 1'b0;
+        product      <= 34'd0;
       end
-    end
-    if (state == SCALE) begin
-      dop_step <= 32'($signed(product[32:0]) >>> gain_doppler);
-    end
+      MULTIPLY: begin
+        product   <= product + (addend ^ {34{negate}}) + 34'(negate);
+        bit_count <= bit_count + 4'd1;
+        if (bit_count == 4'd15 && !second) begin
+          multiplicand <= 34'(signed'(current_i));
+          multiplier   <= prev_q;
+          second       <= 1'b1;
+        end else begin
+          multiplicand <= multiplicand << 1;
+          multiplier   <= multiplier >> 1;
+        end
+        shift_count <= gain_doppler;
+      end
+      SCALE: begin
+        if (shift_count != 5'd0) begin
+          product     <= {product[33], product[33:1]};
+          shift_count <= shift_count - 5'd1;
+        end
+      end
+      default: begin
+      end
+    endcase
   end
 
   // Sequence
   always_ff @(posedge clk) begin
     if (!srst_n || cancel) begin
       state <= IDLE;
-      done  <= 1'b0;
     end else begin
-      done <= 1'b0;
       case (state)
         IDLE: begin
           if (start) begin
@@ -301,14 +302,19 @@ module hos_loop_engine #(
         end
         DRAIN: begin
           if (search_done) begin
-            state <= ERROR;
+            state <= OFFSET;
           end
+        end
+        OFFSET: begin
+          state <= ERROR;
         end
         ERROR: begin
           state <= STEP;
         end
         STEP: begin
-          state <= CLAMP;
+          if (shift_left == 5'd0) begin
+            state <= CLAMP;
+          end
         end
         CLAMP: begin
           state <= MULTIPLY;
@@ -318,14 +324,19 @@ module hos_loop_engine #(
             state <= SCALE;
           end
         end
+        SCALE: begin
+          if (shift_count == 5'd0) begin
+            state <= DONE;
+          end
+        end
         default: begin
           state <= IDLE;
-          done  <= run_valid;
         end
       endcase
     end
   end
 
+  assign done = (state == DONE) & run_valid;
   assign snapshot = (state == ERROR);
 
 endmodule

@@ -66,7 +66,6 @@ module hos_sample_writer (
 
   // Packing
   logic [1:0]  slot;
-  logic [47:0] partial;
   logic [7:0]  next_addr;
   logic [1:0]  place;
 
@@ -95,14 +94,11 @@ module hos_sample_writer (
     end
   end
 
+  // Samples are packed straight into the write word. The next sample lands two cycles after the last one of a word,
+  // so the word is still stable in the cycle it is written.
   always_ff @(posedge clk) begin
     if (in_stb) begin
-      case (place)
-        2'd0: partial[15:0] <= in_sample;
-        2'd1: partial[31:16] <= in_sample;
-        2'd2: partial[47:32] <= in_sample;
-        default: wr_data <= {in_sample, partial};
-      endcase
+      wr_data[16*place +: 16] <= in_sample;
     end
   end
 

@@ -24,17 +24,9 @@ module hos_sram_256x64 (
     .ce_in   (macro_ce)
   );
 
-  // Output register, loaded only in the cycle after a read
-  logic read_done;
-
+  // Output register. It follows rd_out every cycle, so read data is valid exactly two edges after the address.
   always_ff @(posedge clk) begin
-    read_done <= macro_ce & ~we;
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_done) begin
-      rdata <= macro_rdata;
-    end
+    rdata <= macro_rdata;
   end
 
 endmodule

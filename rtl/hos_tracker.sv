@@ -31,7 +31,7 @@ module hos_tracker #(
   localparam int LEAD = 11;
 
   // Swap the lag banks in the cycle of the last write-back of the refresh's final pass.
-  localparam int LAG_SWAP = NCORR + 2;
+  localparam int LAG_SWAP = NCORR + 1;
 
   // Refresh and correlation counters
   logic [10:0] refresh_cycle;
@@ -158,6 +158,17 @@ module hos_tracker #(
 
   assign load = (chip == 7'd127);
 
+  // Chip 0 flag, registered because it fans out to every accumulator bit
+  logic chip_zero;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      chip_zero <= 1'b0;
+    end else begin
+      chip_zero <= load;
+    end
+  end
+
   hos_corr_feed #(
     .NCORR  (NCORR),
     .PASSES (PASSES)
@@ -197,14 +208,14 @@ module hos_tracker #(
       .sample     (taps[16*j +: 16]),
       .chip_i     (chip_i),
       .chip_q     (chip_q),
-      .first      (chip == 7'd0),
+      .first      (chip_zero),
       .hold_shift (hold_shift),
       .hold_in    (hold[j + 1]),
       .hold_out   (hold[j])
     );
   end
 
-  // Lag write-back: the sums of a pass are captured in chip 1 of the next pass and written one per cycle
+  // Lag write-back: the sums of a pass are captured in chip 0 of the next pass and written one per cycle
   logic [4:0]  write_left;
   logic [7:0]  write_lag;
   logic [3:0]  finished_pass;
@@ -222,7 +233,7 @@ module hos_tracker #(
       lag_wr_en  <= 1'b0;
     end else begin
       lag_wr_en <= 1'b0;
-      if (chip == 7'd1) begin
+      if (chip_zero) begin
         write_left <= 5'(NCORR);
         write_lag  <= 8'(finished_pass * NCORR);
       end else if (hold_shift) begin
