@@ -1,0 +1,3 @@
+# hos_top, functional mode
+set hos_mode func
+source [file join [file dirname [info script]] hos_top.common.sdc]
