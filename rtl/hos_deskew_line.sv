@@ -9,7 +9,7 @@ module hos_deskew_line (
   input  logic [39:0] wr_word,
   input  logic        wr_marker,
   input  logic        wr_valid,
-  input  logic        locked,
+  input  logic        report,
   input  logic        go,
   input  logic [4:0]  go_delay,
   output logic [39:0] rd_word,
@@ -86,7 +86,7 @@ module hos_deskew_line (
       if (write_slot) begin
         rd_valid <= entry_valid[read_index];
       end
-      marker_pulse <= write_slot && wr_marker && locked;
+      marker_pulse <= write_slot && report;
     end
   end
 

@@ -153,6 +153,7 @@ module hos_lane (
   logic [39:0] marker;
   logic [15:0] spacing;
   logic        is_marker;
+  logic        report;
   logic        locked;
 
   hos_lane_lock u_lock (
@@ -165,6 +166,7 @@ module hos_lane (
     .marker     (marker),
     .spacing    (spacing),
     .is_marker  (is_marker),
+    .report     (report),
     .locked     (locked)
   );
 
@@ -184,7 +186,7 @@ module hos_lane (
     .wr_word      (rd_word),
     .wr_marker    (is_marker),
     .wr_valid     (rd_valid),
-    .locked       (locked),
+    .report       (report),
     .go           (go),
     .go_delay     (go_delay),
     .rd_word      (line_word),

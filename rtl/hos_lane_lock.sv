@@ -1,6 +1,7 @@
 // Marker search and lock. Every word read in RUN is compared with the marker in the slot after the read, and the
 // lock machine counts words since the last marker against the marker spacing in the slot after that. Three good
-// markers in a row lock the lane, four missed markers in a row unlock it, and leaving RUN clears everything.
+// markers in a row lock the lane, four missed markers in a row unlock it, and leaving RUN clears everything. A marker
+// is reported for the deskew only when the lane was locked before that word.
 module hos_lane_lock (
   input  logic        clk,
   input  logic        srst_n,
@@ -11,6 +12,7 @@ module hos_lane_lock (
   input  logic [39:0] marker,
   input  logic [15:0] spacing,
   output logic        is_marker,
+  output logic        report,
   output logic        locked
 );
 
@@ -30,6 +32,14 @@ module hos_lane_lock (
 
   // Lock machine in slot 2
   assign at_spacing = (since == spacing);
+
+  always_ff @(posedge clk) begin
+    if (!srst_n || !running) begin
+      report <= 1'b0;
+    end else if (slot == 2'd2) begin
+      report <= is_marker && locked;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!srst_n || !running) begin
