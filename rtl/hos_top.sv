@@ -1,9 +1,8 @@
 // Gordes-HOS top.
-// Four lane partitions deliver derotated samples of both beams, which the combiner sums over the aligned lanes for the
-// demodulator and the two trackers. The deskew controller aligns the lanes from their marker reports, the handover
-// controller swaps the beams at an armed frame, and the register port reaches the top's registers, both trackers and
-// the lanes. The core reset reaches the partitions and the top's slot counter through flops of equal latency, so every
-// slot counter in the block leaves reset in the same cycle.
+// The combiner sums the derotated samples of the aligned lanes for the demodulator and the two trackers, after the
+// deskew controller has aligned the lanes from their marker reports. The handover controller swaps the beams at an
+// armed frame, and the register port reaches the top's registers, both trackers and the lanes. The core reset reaches
+// the partitions and the top's slot counter through flops of equal latency, so every slot counter leaves reset together.
 module hos_top (
   input  logic        core_clk,
   input  logic        core_rst_n,
