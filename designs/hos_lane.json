@@ -66,8 +66,8 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=registers +seed=1"
+      "+test=workload",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

@@ -105,8 +105,8 @@
     "inc": [],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=registers +seed=1"
+      "+test=workload",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

@@ -58,8 +58,45 @@ name = ["scan_in", "scan_out"]
 input_pct = [20, 20]
 output_pct = [20, 20]
 
+# Power over the workload's steady window, which the bench marks
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; the scan ports are tied off in the RTL"
+
+# Register port crossings between reg_clk and core_clk, and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_front.req_flag"]
+reason = "request flag, a level of the four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.done"]
+reason = "done flag, a level of the four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_front.req_we", "u_reg_front.req_addr", "u_reg_front.req_wdata"]
+reason = "held request, copied in the core only once the synchronized request flag is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.rdata"]
+reason = "read data, held by the core while done is high and taken by the front end on the synchronized done flag"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+reason = "asynchronous resets, each released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["lane_rst_n0", "lane_rst_n1", "lane_rst_n2", "lane_rst_n3"]
+reason = "lane resets go straight to the partitions, whose own runs check the reset synchronizer behind each pin"
