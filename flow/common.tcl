@@ -106,23 +106,46 @@ proc cell_area {} {
   return $area
 }
 
-# Pins: each fixed one within a micron of its share of the edge, every other on the first edge that names it
+# Pins. A fixed one lies within a micron of its place along its edge, given in um as an expression of
+# die_width and die_height. A port that reaches a partition's pin is placed straight across from that pin on
+# the edge named for it. Every other port goes on the first edge whose patterns name it.
 proc constrain_pins {} {
-  set die [[ord::get_db_block] getDieArea]
+  set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set edge_length [dict create top [$die dx] bottom [$die dx] left [$die dy] right [$die dy]]
+  set die [$block getDieArea]
+  set die_width [expr {double([$die dx]) / $dbu}]
+  set die_height [expr {double([$die dy]) / $dbu}]
   set taken {}
-  foreach {port edge share} $::floorplan_fixed_pins {
-    set centre [expr {$share * [dict get $edge_length $edge] / $dbu}]
+
+  foreach {port edge position} $::floorplan_fixed_pins {
+    set centre [expr $position]
     set_io_pin_constraint -pin_names [get_ports $port] \
       -region $edge:[format %.3f [expr {$centre - 0.5}]]-[format %.3f [expr {$centre + 0.5}]]
     lappend taken $port
   }
+
+  foreach {edge patterns} $::floorplan_aligned_pins {
+    foreach pattern $patterns {
+      foreach port [get_ports -quiet $pattern] {
+        set bterm [$block findBTerm [get_name $port]]
+        foreach iterm [[$bterm getNet] getITerms] {
+          if {![[[$iterm getInst] getMaster] isBlock]} continue
+          set box [$iterm getBBox]
+          set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+          set y [expr {$edge eq "top" ? $die_height : 0}]
+          place_pin -pin_name [get_name $port] -layer M5 -location [list $x $y] -pin_size {0.024 0.192}
+          lappend taken [get_name $port]
+        }
+      }
+    }
+  }
+
   foreach {edge patterns} $::floorplan_pin_edges {
     set ports {}
     foreach pattern $patterns {
       foreach port [get_ports -quiet $pattern] {
         if {[get_name $port] in $taken} continue
+        if {[[$block findBTerm [get_name $port]] getSigType] in {POWER GROUND}} continue
         lappend taken [get_name $port]
         lappend ports $port
       }

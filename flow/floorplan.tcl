@@ -43,4 +43,4 @@ constrain_pins
 place_pins -hor_layers M4 -ver_layers M5
 
 report_design_area
-save_stage 2_floorplan
+save_stage 2_floorplan -def

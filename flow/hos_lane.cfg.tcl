@@ -18,17 +18,19 @@ set block_libs_tt {}
 set synth_inputs {}
 set synth_kept_clock_gates {}
 
-# Floorplan: the specification's utilization, and a tall outline so that four partitions span the top
+# Floorplan: the specification's utilization. Four partitions and their channels span the top, whose south band
+# needs about 200 um for the keep-out, six SRAM columns and the east-edge logic, hence the aspect (height over width)
 set floorplan_kind partition
 set floorplan_inputs {}
 set floorplan_utilization 0.58
-set floorplan_aspect 2.2
+set floorplan_aspect 1.4
 set floorplan_margin_x 0.864
 set floorplan_margin_y 1.08
 set floorplan_macro_halo 2.0
 set floorplan_supply_pin_layer M6
 set floorplan_routing {set_routing_layers -signal M2-M6 -clock M4-M6}
-set floorplan_fixed_pins {core_clk bottom 0.5}
+set floorplan_fixed_pins {core_clk bottom {$die_width / 2}}
+set floorplan_aligned_pins {}
 set floorplan_pin_edges {top {lane_*} bottom {*}}
 
 # Scan: chains 0 and 1 on the lane clock, 2 to 7 on the core clock

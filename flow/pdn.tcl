@@ -21,10 +21,11 @@ if {$floorplan_supply_pin_layer eq "M7"} {
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 
-# SRAMs take M4 pins from M5 straps; partitions take M6 pins from the top's M7 straps
+# SRAMs take M4 pins from M5 straps; partitions take M6 pins from the top's M7 straps. The SRAM grid's halo is
+# half the rows' halo, so that the core straps reach the rails on the cut rows' edges.
 if {[llength $macro_names]} {
   define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_names \
-    -halo [lrepeat 4 $floorplan_macro_halo]
+    -halo [lrepeat 4 [expr {$floorplan_macro_halo / 2}]]
   add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.76 -offset 1.2
   add_pdn_connect -grid sram -layers {M4 M5}
   add_pdn_connect -grid sram -layers {M5 M6}

@@ -11,5 +11,6 @@ read_def $::env(DEF)
 
 set image $::env(OUT)/[file rootname [file tail $::env(DEF)]].png
 gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution 0.05 $image
+set die [[ord::get_db_block] getDieArea]
+save_image -resolution [expr {[$die dx] / 1000.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}] $image
 puts "wrote $image"
