@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """SLVT share of the standard cells, per level and over the whole design, from the final netlists."""
 
+import argparse
 import re
 import sys
 
@@ -57,36 +58,41 @@ def tally(modules, name, stop=(), seen=()):
 
 
 def main():
-    if len(sys.argv) < 4:
-        print("usage: slvt_share.py TOP PARTITION NETLIST...")
-        print("slvt: FAIL (no inputs)")
-        return 1
-    top, partition, paths = sys.argv[1], sys.argv[2], sys.argv[3:]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--partition", help="module placed as a partition of the top")
+    parser.add_argument("netlists", nargs="+")
+    args = parser.parse_args()
+    top, partition = args.top, args.partition
     try:
-        modules = read_modules(paths)
-        for name in (top, partition):
+        modules = read_modules(args.netlists)
+        for name in filter(None, (top, partition)):
             if name not in modules:
-                raise ValueError(f"no module {name} in {' '.join(paths)}")
-        copies = sum(m.get(partition, 0) for m in modules.values())
-        rows = [(partition, *tally(modules, partition)),
-                (f"{top} without partitions", *tally(modules, top, stop=(partition,))),
-                (f"{top} with {copies} x {partition}", *tally(modules, top))]
+                raise ValueError(f"no module {name} in {' '.join(args.netlists)}")
+        if partition:
+            copies = sum(m.get(partition, 0) for m in modules.values())
+            rows = [(partition, *tally(modules, partition)),
+                    (f"{top} without partitions", *tally(modules, top, stop=(partition,))),
+                    (f"{top} with {copies} x {partition}", *tally(modules, top))]
+        else:
+            rows = [(top, *tally(modules, top))]
     except (OSError, ValueError) as error:
-        print(f"slvt: FAIL (cannot judge: {error})")
+        print(f"slvt {top}: FAIL (cannot judge: {error})")
         return 1
 
     failed = False
-    print(f"{'level':40} {'SLVT':>8} {'cells':>8} {'share':>7}  limit")
+    print(f"slvt {top}: SLVT cells (_SL) over all logic cells, without fill, decap and taps")
+    print(f"  {'level':40} {'SLVT':>8} {'cells':>8} {'share':>7}  limit")
     for label, cells, slvt in rows:
         if cells == 0:
-            print(f"{label:40} {'-':>8} {0:>8} {'-':>7}  no cells  FAIL")
+            print(f"  {label:40} {'-':>8} {0:>8} {'-':>7}  no cells  FAIL")
             failed = True
             continue
         share = 100.0 * slvt / cells
         ok = share < LIMIT_PCT
         failed |= not ok
-        print(f"{label:40} {slvt:8d} {cells:8d} {share:6.1f}%  < {LIMIT_PCT:.0f}%  {'ok' if ok else 'FAIL'}")
-    print(f"slvt: {'FAIL' if failed else 'PASS'}")
+        print(f"  {label:40} {slvt:8d} {cells:8d} {share:6.1f}%  < {LIMIT_PCT:.0f}%  {'ok' if ok else 'FAIL'}")
+    print(f"slvt {top}: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0
 
 

@@ -174,6 +174,8 @@ module x_after_reset_tb;
 
   // Stimulus
   initial begin
+    $display("x_after_reset hos_top: control signals from an all-X start, from %0d core cycles after each reset",
+             SETTLE_CYCLES);
     core_rst_n      = 1'b0;
     reg_rst_n       = 1'b0;
     lane_rst_n      = '0;
@@ -214,12 +216,12 @@ module x_after_reset_tb;
     access(1'b0, 12'h002, '0);
 
     repeat (RUN_CYCLES) @(posedge core_clk);
-    $display("x_after_reset: %0d samples of 47 control signals, %0d unknown (limit 0), %0d register accesses",
+    $display("x_after_reset hos_top: %0d samples of 47 control signals, %0d unknown (limit 0), %0d register accesses",
              samples, unknown, accesses);
     if (unknown == 0 && accesses == 6 && samples > 0) begin
-      $display("x_after_reset: PASS");
+      $display("x_after_reset hos_top: PASS");
     end else begin
-      $display("x_after_reset: FAIL");
+      $display("x_after_reset hos_top: FAIL");
       $error("control outputs unknown after reset");
     end
     $finish;

@@ -1,0 +1,161 @@
+# Project checks that the sign-off command does not make, included by the root Makefile after the tool set's
+# include. PNR runs the OpenROAD scripts. SIM_RUN compiles and runs a four-state simulation from a file list,
+# SIM_TOP names the bench's top and SIM_GATES turns off the cell models' timing checks.
+#
+#   make checks              every check on the latest layouts
+#   make check-cases         every check on its bad inputs, each of which it must fail
+
+CHECKS_OUT := build/checks
+CHECKS_THREADS := 2
+CHECKS_PNR = $(PNR) -exit -no_splash -threads $(CHECKS_THREADS)
+CHECKS_PLATFORM = $(FLOW_HOME)/platforms/asap7
+PARTITION_PATHS := u_lane0 u_lane1 u_lane2 u_lane3
+
+# Latest layout of a level: the final one where it exists, else the placed one
+final = build/$(1)/final/$(1)
+latest_def = $(firstword $(wildcard $(call final,$(1)).def) build/$(1)/4_place.def)
+
+# $(call run_check,NAME,COMMAND): the full log goes to the build folder, the check's own lines to the screen. A check
+# passes only with exit status 0 and its own PASS line.
+define run_check
+@mkdir -p $(CHECKS_OUT)
+@status=0; ( $(2) ) > $(CHECKS_OUT)/$(1).log 2>&1 || status=$$?; \
+  if grep -q '^$(firstword $(subst -, ,$(1))) .*: \(PASS\|FAIL\)' $(CHECKS_OUT)/$(1).log; then \
+    sed -n '/^$(firstword $(subst -, ,$(1))) /,$$p' $(CHECKS_OUT)/$(1).log | grep -v '^\[' ; \
+  else tail -20 $(CHECKS_OUT)/$(1).log; echo "$(1): FAIL (no verdict, exit status $$status)"; exit 1; fi; \
+  grep -q '^$(firstword $(subst -, ,$(1))) .*: PASS' $(CHECKS_OUT)/$(1).log && test $$status -eq 0
+endef
+
+# The same, for a bad input: the check must give its own FAIL verdict
+define expect_fail
+@mkdir -p $(CHECKS_OUT)/cases
+@( $(2) ) > $(CHECKS_OUT)/cases/$(1).log 2>&1 || true; \
+  sed -n '/^$(firstword $(subst -, ,$(1))) /,$$p' $(CHECKS_OUT)/cases/$(1).log | grep -v '^\[' | tail -40; \
+  if grep -q '^$(firstword $(subst -, ,$(1))) .*: FAIL' $(CHECKS_OUT)/cases/$(1).log; then \
+    echo "case $(1): failed as it must"; else echo "case $(1): NOT FAILED"; exit 1; fi
+endef
+
+CHECKS := check-floorplan-hos_lane check-gray-hos_lane check-slvt-hos_lane check-scan-hos_lane check-xprop \
+          check-floorplan-hos_top check-gray-hos_top check-slvt check-timing check-scan-hos_top
+CHECK_CASES := case-floorplan-pins case-floorplan-chain case-floorplan-keepout case-floorplan-sram case-gray case-slvt case-timing \
+               case-scan-netlist case-scan-report case-xprop
+
+.PHONY: checks check-cases sim-tools $(CHECKS) $(CHECK_CASES)
+
+checks:
+	@failed=0; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); done; \
+	  echo "checks: $$failed of $(words $(CHECKS)) failed"; test $$failed -eq 0
+
+check-cases:
+	@failed=0; for case in $(CHECK_CASES); do $(MAKE) --no-print-directory $$case || failed=$$((failed + 1)); done; \
+	  echo "check cases: $$failed of $(words $(CHECK_CASES)) not failed"; test $$failed -eq 0
+
+# 1. Floorplan and scan rules
+
+check-floorplan-hos_lane check-floorplan-hos_top: check-floorplan-%:
+	$(call run_check,floorplan-$*,PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=$* DEF=$(call latest_def,$*) \
+	  SDC=constraints/$*.func.sdc CHAINS_OUT=$(CHECKS_OUT)/$*.chains CHAIN_REPORT=build/$*/reports/scan_chains.rpt \
+	  $(CHECKS_PNR) checks/floorplan.tcl)
+
+# 2. Gray pointer buses: routed with extracted parasitics where the final views exist, else placed
+
+gray_inputs_hos_lane = $(if $(wildcard $(call final,hos_lane).spef),\
+  NETLISTS=$(call final,hos_lane).v SPEF=$(call final,hos_lane).spef PROPAGATED=1,DEF=build/hos_lane/4_place.def)
+gray_inputs_hos_top = NETLISTS="$(call final,hos_top).v $(call final,hos_lane).v" SPEF=$(call final,hos_top).spef \
+  PARTITION_SPEF=$(call final,hos_lane).spef PARTITION_PATHS="$(PARTITION_PATHS)" PROPAGATED=1
+
+check-gray-hos_lane check-gray-hos_top: check-gray-%:
+	$(call run_check,gray_bus-$*,PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=$* $(gray_inputs_$*) \
+	  $(CHECKS_PNR) checks/gray_bus.tcl)
+
+# 3. SLVT share
+
+check-slvt-hos_lane:
+	$(call run_check,slvt-hos_lane,python3 checks/slvt_share.py --top hos_lane $(call final,hos_lane).v)
+
+check-slvt:
+	$(call run_check,slvt-hos_top,python3 checks/slvt_share.py --top hos_top --partition hos_lane \
+	  $(call final,hos_top).v $(call final,hos_lane).v)
+
+# 4. Flat timing over the top and its four partitions
+
+check-timing:
+	$(call run_check,timing-hos_top,PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=hos_top CORNERS="SS FF" \
+	  NETLISTS="$(call final,hos_top).v $(call final,hos_lane).v" SPEF=$(call final,hos_top).spef \
+	  PARTITION_SPEF=$(call final,hos_lane).spef PARTITION_PATHS="$(PARTITION_PATHS)" \
+	  PARTITION_SDC=constraints/hos_lane.common.sdc $(CHECKS_PNR) checks/flat_timing.tcl)
+
+# 5. Scan shift through every chain of the final netlists
+
+scan_inputs_hos_lane = --top hos_lane --netlist $(call final,hos_lane).v --chains build/hos_lane/reports/scan_chains.rpt
+scan_inputs_hos_top = --top hos_top --netlist $(call final,hos_top).v --netlist $(call final,hos_lane).v \
+  --chains build/hos_lane/reports/scan_chains.rpt --top-chains build/hos_top/reports/scan_chains.rpt \
+  --partitions 4 --models $(CHECKS_PLATFORM)/verilog/fakeram7_128x64.sv \
+  --models $(CHECKS_PLATFORM)/verilog/fakeram_256x64.v
+
+check-scan-hos_lane check-scan-hos_top: check-scan-%: sim-tools
+	$(call run_check,scan_shift-$*,PLATFORM_DIR=$(CHECKS_PLATFORM) python3 checks/scan_shift.py $(scan_inputs_$*) \
+	  --out $(CHECKS_OUT)/scan_$* && $(SIM_RUN) -f $(CHECKS_OUT)/scan_$*/files.f $(SIM_TOP) scan_shift_tb $(SIM_GATES))
+
+# 6. Four-state run of the RTL from an all-X start. The RTL's own assertions fail in the first cycle, before the
+# reset flops have loaded, so only the bench's verdict counts here and not the simulator's exit status.
+
+xprop_files = $(1) $(CHECKS_PLATFORM)/verilog/fakeram7_128x64.sv $(CHECKS_PLATFORM)/verilog/fakeram_256x64.v \
+  "-v $(CHECKS_PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" checks/x_after_reset_tb.sv
+
+check-xprop: sim-tools
+	@mkdir -p $(CHECKS_OUT)/xprop
+	@printf '%s\n' $(call xprop_files,$(wildcard rtl/*.sv)) > $(CHECKS_OUT)/xprop/files.f
+	$(call run_check,x_after_reset,{ $(SIM_RUN) -f $(CHECKS_OUT)/xprop/files.f $(SIM_TOP) x_after_reset_tb || true; })
+
+sim-tools:
+	@test -n "$(SIM_RUN)" || { echo "checks: SIM_RUN is not set by the tool set's include"; exit 1; }
+
+# Bad inputs, each of which its check must fail
+
+case_level_pins := hos_lane
+case_level_chain := hos_lane
+case_level_keepout := hos_top
+case_level_sram := hos_top
+
+case-floorplan-pins case-floorplan-chain case-floorplan-keepout case-floorplan-sram: case-floorplan-%:
+	@mkdir -p $(CHECKS_OUT)/cases
+	python3 tests/cases/floorplan/damage_def.py $* $(call latest_def,$(case_level_$*)) $(CHECKS_OUT)/cases/floorplan_$*.def
+	$(call expect_fail,floorplan-$*,PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=$(case_level_$*) \
+	  DEF=$(CHECKS_OUT)/cases/floorplan_$*.def SDC=constraints/$(case_level_$*).func.sdc \
+	  CHAINS_OUT=$(CHECKS_OUT)/cases/floorplan_$*.chains $(CHECKS_PNR) checks/floorplan.tcl)
+
+case-gray:
+	$(call expect_fail,gray_bus-slow-bit,PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=hos_lane NETLISTS=tests/cases/gray/slow_bit.v \
+	  $(CHECKS_PNR) checks/gray_bus.tcl)
+
+case-slvt:
+	$(call expect_fail,slvt-heavy,python3 checks/slvt_share.py --top hos_top --partition hos_lane tests/cases/slvt/slvt_heavy.v)
+
+case-timing:
+	$(call expect_fail,timing-slow-path,PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=hos_top CORNERS="SS FF" \
+	  NETLISTS="tests/cases/timing/hos_top.v tests/cases/timing/hos_lane.v" PARTITION_PATHS="$(PARTITION_PATHS)" \
+	  SDC=tests/cases/timing/case.sdc $(CHECKS_PNR) checks/flat_timing.tcl)
+
+case-scan-netlist: sim-tools
+	@mkdir -p $(CHECKS_OUT)/cases
+	python3 tests/cases/scan/break_chain.py $(call final,hos_lane).v $(CHECKS_OUT)/cases/hos_lane_broken.v
+	$(call expect_fail,scan_shift-broken-chain,PLATFORM_DIR=$(CHECKS_PLATFORM) python3 checks/scan_shift.py --top hos_lane \
+	  --netlist $(CHECKS_OUT)/cases/hos_lane_broken.v --chains build/hos_lane/reports/scan_chains.rpt \
+	  --out $(CHECKS_OUT)/cases/scan_broken && $(SIM_RUN) -f $(CHECKS_OUT)/cases/scan_broken/files.f \
+	  $(SIM_TOP) scan_shift_tb $(SIM_GATES))
+
+case-scan-report: sim-tools
+	@mkdir -p $(CHECKS_OUT)/cases
+	python3 tests/cases/scan/wrong_length.py build/hos_lane/reports/scan_chains.rpt $(CHECKS_OUT)/cases/wrong_length.rpt
+	$(call expect_fail,scan_shift-wrong-length,PLATFORM_DIR=$(CHECKS_PLATFORM) python3 checks/scan_shift.py --top hos_lane \
+	  --netlist $(call final,hos_lane).v --chains $(CHECKS_OUT)/cases/wrong_length.rpt \
+	  --out $(CHECKS_OUT)/cases/scan_wrong && $(SIM_RUN) -f $(CHECKS_OUT)/cases/scan_wrong/files.f \
+	  $(SIM_TOP) scan_shift_tb $(SIM_GATES))
+
+case-xprop: sim-tools
+	@mkdir -p $(CHECKS_OUT)/cases/xprop
+	sh tests/cases/xprop/unreset_error.sh $(CHECKS_OUT)/cases/xprop
+	@printf '%s\n' $(call xprop_files,$$(cat $(CHECKS_OUT)/cases/xprop/rtl.list)) > $(CHECKS_OUT)/cases/xprop/files.f
+	$(call expect_fail,x_after_reset-unreset-error,{ $(SIM_RUN) -f $(CHECKS_OUT)/cases/xprop/files.f \
+	  $(SIM_TOP) x_after_reset_tb || true; })
