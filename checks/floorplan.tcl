@@ -143,6 +143,14 @@ set keepout [list $die_x0 $die_y0 [expr {$die_x0 + $keepout_side}] [expr {$die_y
 
 # Utilization
 
+# The top's rows are cut away under the partitions, so its core is the box around rows, partitions and SRAMs
+if {!$partition} {
+  foreach inst [concat $partitions $srams] {
+    lassign [rect [$inst getBBox]] x0 y0 x1 y1
+    lassign $core_rect cx0 cy0 cx1 cy1
+    set core_rect [list [expr {min($x0, $cx0)}] [expr {min($y0, $cy0)}] [expr {max($x1, $cx1)}] [expr {max($y1, $cy1)}]]
+  }
+}
 set core_area [expr {([lindex $core_rect 2] - [lindex $core_rect 0]) * ([lindex $core_rect 3] - [lindex $core_rect 1])}]
 if {$partition} {
   set utilization [expr {100.0 * $cell_area / $core_area}]
@@ -336,18 +344,11 @@ foreach clock [all_clocks] {
   }
 }
 
-# First synchronizer stages: named meta in the synchronizers, or fed straight from another domain
+# First synchronizer stages, by the flow's own name patterns
+if {![info exists scan_sync_first_stages]} { set scan_sync_first_stages {*.meta*} }
 proc first_stage {inst} {
-  if {[string match *meta* [$inst getName]]} { return 1 }
-  set d [$inst findITerm D]
-  if {$d eq "NULL" || [$d getNet] eq "NULL"} { return 0 }
-  foreach driver [[$d getNet] getITerms] {
-    if {![$driver isOutputSignal]} continue
-    set source [$driver getInst]
-    set source_name [plain $source]
-    set name [plain $inst]
-    if {[dict exists $::domain_of $source_name] && [dict exists $::domain_of $name] &&
-        [dict get $::domain_of $source_name] ne [dict get $::domain_of $name]} { return 1 }
+  foreach pattern $::scan_sync_first_stages {
+    if {[string match $pattern [plain $inst]]} { return 1 }
   }
   return 0
 }
