@@ -40,7 +40,8 @@ CHECKS := check-floorplan-hos_lane check-gray-hos_lane check-slvt-hos_lane check
 CHECK_CASES := case-floorplan-pins case-floorplan-chain case-floorplan-keepout case-floorplan-sram case-gray case-slvt case-timing \
                case-scan-netlist case-scan-report case-xprop
 
-.PHONY: checks check-cases sim-tools $(CHECKS) $(CHECK_CASES)
+.PHONY: checks check-cases sim-tools $(CHECKS) $(CHECK_CASES) check-timing-func check-timing-shift check-timing-clocks \
+  case-timing-func case-timing-clocks
 
 checks:
 	@failed=0; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); done; \
@@ -77,13 +78,22 @@ check-slvt:
 	$(call run_check,slvt-hos_top,python3 checks/slvt_share.py --top hos_top --partition hos_lane \
 	  $(call final,hos_top).v $(call final,hos_lane).v)
 
-# 4. Flat timing over the top and its four partitions
+# 4. Flat timing over the top and its four partitions: each mode at SS and FF, then the clock trees at SS
 
-check-timing:
-	$(call run_check,timing-hos_top,PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=hos_top CORNERS="SS FF" \
-	  NETLISTS="$(call final,hos_top).v $(call final,hos_lane).v" SPEF=$(call final,hos_top).spef \
-	  PARTITION_SPEF=$(call final,hos_lane).spef PARTITION_PATHS="$(PARTITION_PATHS)" \
-	  PARTITION_SDC=constraints/hos_lane.common.sdc $(CHECKS_PNR) checks/flat_timing.tcl)
+flat_views = PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=hos_top PROPAGATED=1 \
+  NETLISTS="$(call final,hos_top).v $(call final,hos_lane).v" SPEF=$(call final,hos_top).spef \
+  PARTITION_SPEF=$(call final,hos_lane).spef PARTITION_PATHS="$(PARTITION_PATHS)" \
+  PARTITION_SDC=constraints/hos_lane.common.sdc
+
+check-timing: check-timing-func check-timing-shift check-timing-clocks
+
+check-timing-func check-timing-shift: check-timing-%:
+	$(call run_check,timing-hos_top-$*,$(flat_views) MODE=$* CORNERS="SS FF" SDC=constraints/hos_top.$*.sdc \
+	  $(CHECKS_PNR) checks/flat_timing.tcl)
+
+check-timing-clocks:
+	$(call run_check,timing-hos_top-clocks,$(flat_views) MODE=clocks CORNERS=SS SDC=constraints/hos_top.func.sdc \
+	  $(CHECKS_PNR) checks/flat_timing.tcl)
 
 # 5. Scan shift through every chain of the final netlists
 
@@ -132,10 +142,14 @@ case-gray:
 case-slvt:
 	$(call expect_fail,slvt-heavy,python3 checks/slvt_share.py --top hos_top --partition hos_lane tests/cases/slvt/slvt_heavy.v)
 
-case-timing:
-	$(call expect_fail,timing-slow-path,PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=hos_top CORNERS="SS FF" \
-	  NETLISTS="tests/cases/timing/hos_top.v tests/cases/timing/hos_lane.v" PARTITION_PATHS="$(PARTITION_PATHS)" \
-	  SDC=tests/cases/timing/case.sdc $(CHECKS_PNR) checks/flat_timing.tcl)
+case-timing: case-timing-func case-timing-clocks
+
+case-timing-func case-timing-clocks: case-timing-%:
+	python3 tests/cases/timing/make_case.py $(CHECKS_OUT)/cases/timing
+	$(call expect_fail,timing-slow-clock-$*,PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=hos_top MODE=$* \
+	  CORNERS="$(if $(filter clocks,$*),SS,SS FF)" SDC=$(CHECKS_OUT)/cases/timing/case.sdc \
+	  NETLISTS="$(CHECKS_OUT)/cases/timing/hos_top.v $(CHECKS_OUT)/cases/timing/hos_lane.v" \
+	  $(CHECKS_PNR) checks/flat_timing.tcl)
 
 case-scan-netlist: sim-tools
 	@mkdir -p $(CHECKS_OUT)/cases
