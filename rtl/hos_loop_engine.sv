@@ -30,6 +30,7 @@ module hos_loop_engine #(
   input  logic [63:0] rdata1,
   output logic        snapshot,
   output logic        done,
+  output logic        loops_valid,
   output logic [6:0]  peak,
   output logic [16:0] prompt_i,
   output logic [16:0] prompt_q,
@@ -336,7 +337,8 @@ module hos_loop_engine #(
     end
   end
 
-  assign done = (state == DONE) & run_valid;
+  assign done = (state == DONE);
+  assign loops_valid = run_valid;
   assign snapshot = (state == ERROR);
 
 endmodule

@@ -56,8 +56,9 @@ module hos_tracker #(
     end
   end
 
-  // Bank selects, window and the validity of the lags. Lags are good for the loops only when the bank they come from
-  // was written over a whole refresh after reset or after the last transfer.
+  // Bank selects, window and the validity of the lags. A refresh cut short by a transfer, and the part-refresh after
+  // reset, end with no lag swap, so the read bank keeps the last whole results. Lags are good for the loops only when
+  // the bank they come from was written over a whole refresh after reset or after the last transfer.
   logic       hist_write_bank;
   logic       lag_write_bank;
   logic       lag_swap;
@@ -65,9 +66,10 @@ module hos_tracker #(
   logic [9:0] pending_int;
   logic       corr_valid;
   logic       pending_valid;
+  logic       natural_start;
   logic [15:0] delay;
 
-  assign lag_swap = (corr_cycle == 11'(LAG_SWAP));
+  assign lag_swap = (corr_cycle == 11'(LAG_SWAP)) & natural_start;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -77,6 +79,7 @@ module hos_tracker #(
       pending_int     <= 10'd64;
       corr_valid      <= 1'b0;
       pending_valid   <= 1'b0;
+      natural_start   <= 1'b0;
     end else begin
       if (xfer_take || refresh_end) begin
         hist_write_bank <= ~hist_write_bank;
@@ -90,7 +93,9 @@ module hos_tracker #(
       if (xfer_take) begin
         corr_valid    <= 1'b0;
         pending_valid <= 1'b0;
+        natural_start <= 1'b0;
       end else if (refresh_end) begin
+        natural_start <= 1'b1;
         corr_valid    <= 1'b1;
         pending_valid <= corr_valid;
         pending_int   <= window_int;
@@ -298,6 +303,7 @@ module hos_tracker #(
   logic [63:0] lag_word;
   logic        snapshot;
   logic        done;
+  logic        loops_valid;
   logic [6:0]  peak;
   logic [16:0] prompt_i;
   logic [16:0] prompt_q;
@@ -333,6 +339,7 @@ module hos_tracker #(
     .rdata1       (lag_rdata[1]),
     .snapshot     (snapshot),
     .done         (done),
+    .loops_valid  (loops_valid),
     .peak         (peak),
     .prompt_i     (prompt_i),
     .prompt_q     (prompt_q),
@@ -364,6 +371,7 @@ module hos_tracker #(
     .refresh_done (lag_swap),
     .snapshot     (snapshot),
     .done         (done),
+    .loops_valid  (loops_valid),
     .peak         (peak),
     .prompt_i     (prompt_i),
     .prompt_q     (prompt_q),

@@ -23,6 +23,7 @@ module hos_tracker_regs (
   input  logic        refresh_done,
   input  logic        snapshot,
   input  logic        done,
+  input  logic        loops_valid,
   input  logic [6:0]  peak,
   input  logic [16:0] prompt_i,
   input  logic [16:0] prompt_q,
@@ -115,15 +116,17 @@ module hos_tracker_regs (
         last_peak     <= peak;
         last_prompt_i <= prompt_i;
         last_prompt_q <= prompt_q;
-        prev_i        <= saturate16(prompt_i);
-        prev_q        <= saturate16(prompt_q);
-        prev_valid    <= 1'b1;
-        if (loop_en && !delay_touched) begin
-          delay <= delay_next;
-        end
-        if (loop_en && dop_valid && !dop_touched) begin
-          dop      <= dop + dop_step;
-          dop_load <= 1'b1;
+        if (loops_valid) begin
+          prev_i     <= saturate16(prompt_i);
+          prev_q     <= saturate16(prompt_q);
+          prev_valid <= 1'b1;
+          if (loop_en && !delay_touched) begin
+            delay <= delay_next;
+          end
+          if (loop_en && dop_valid && !dop_touched) begin
+            dop      <= dop + dop_step;
+            dop_load <= 1'b1;
+          end
         end
       end
 
