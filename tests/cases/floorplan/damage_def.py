@@ -4,7 +4,7 @@
 pins     a lane pin of the partition moves to the south edge
 chain    one scan flop loses its scan input, which cuts its chain in two
 keepout  a standard cell of the top moves into the south-west keep-out
-sram     an SRAM of the top is flipped to MX
+sram     an SRAM of the top is flipped about the x axis (FS in DEF, MX in the database)
 """
 
 import re
@@ -30,7 +30,7 @@ def damage(mode, text):
 
     if mode == "sram":
         pattern = re.compile(r"^(\s+- \S+ fakeram\w+ \+ (?:PLACED|FIXED) \( -?\d+ -?\d+ \) )\w+", re.M)
-        return pattern.sub(lambda m: f"{m.group(1)}MX", text, count=1)
+        return pattern.sub(lambda m: f"{m.group(1)}FS", text, count=1)
 
     raise ValueError(f"unknown fault {mode}")
 
