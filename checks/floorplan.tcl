@@ -105,7 +105,7 @@ if {[catch {
 
 set block [ord::get_db_block]
 if {$block eq "NULL" || [llength [$block getInsts]] == 0} { fail_now "no cells in $::env(DEF)" }
-set dbu [$block getDefUnits]
+set dbu [$block getDbUnitsPerMicron]
 set die_rect [rect [$block getDieArea]]
 set core_rect [rect [$block getCoreArea]]
 lassign $die_rect die_x0 die_y0 die_x1 die_y1
@@ -254,7 +254,6 @@ if {$partition} {
 
 set wrong_side {}
 set lane_spans {}
-set clock_pins_low 0
 set pins 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -285,7 +284,6 @@ foreach bterm [$block getBTerms] {
     set keepout_top [lindex $keepout 3]
     if {$y <= $keepout_top || $y > $keepout_top + $keepout_side} {
       lappend wrong_side "$name:[format %.1f [um [expr {$y - $die_y0}]]]um_up"
-      incr clock_pins_low
       continue
     }
   } elseif {[string match scan_* $name]} {
