@@ -88,23 +88,35 @@ module hos_deskew_ctrl (
   assign complete = (opening || state == OPEN) && (|reported_all) && (reported_all == eligible);
   assign timeout  = (state == OPEN) && !complete && (age == 5'd31) && (slot == 2'd3);
 
-  // Delays from the latest report of the lanes still in the round
+  // Delays from the latest report of the lanes still in the round, in two register steps after the round closes
   logic [3:0]      release_lanes;
   logic [3:0]      release_kept;
+  logic [3:0]      release_go;
   logic [3:0][4:0] offset;
+  logic [3:0][4:0] offset_kept;
+  logic [1:0][4:0] offset_pair;
   logic [4:0]      offset_max;
+  logic [1:0]      settle;
   logic [3:0]      join_count;
 
   assign release_kept = release_lanes & eligible;
 
   always_comb begin
-    offset_max = '0;
     for (int lane = 0; lane < 4; lane++) begin
-      offset[lane] = stamp[lane] - round_start;
-      if (release_kept[lane] && offset[lane] > offset_max) begin
-        offset_max = offset[lane];
-      end
+      offset_kept[lane] = release_kept[lane] ? offset[lane] : 5'd0;
     end
+    for (int half = 0; half < 2; half++) begin
+      offset_pair[half] = (offset_kept[2 * half] > offset_kept[2 * half + 1]) ? offset_kept[2 * half]
+                                                                              : offset_kept[2 * half + 1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      offset[lane] <= stamp[lane] - round_start;
+    end
+    offset_max <= (offset_pair[0] > offset_pair[1]) ? offset_pair[0] : offset_pair[1];
+    release_go <= release_kept;
   end
 
   always_ff @(posedge clk) begin
@@ -113,6 +125,7 @@ module hos_deskew_ctrl (
       eligible_q    <= '0;
       reported      <= '0;
       blank         <= '0;
+      settle        <= '0;
       join_count    <= '0;
       aligned       <= '0;
       dsk_go        <= '0;
@@ -126,6 +139,9 @@ module hos_deskew_ctrl (
       aligned       <= aligned & eligible;
       if (blank != 3'd0) begin
         blank <= blank - 3'd1;
+      end
+      if (settle != 2'd0) begin
+        settle <= settle - 2'd1;
       end
       if (join_count != 4'd0) begin
         join_count <= join_count - 4'd1;
@@ -145,6 +161,7 @@ module hos_deskew_ctrl (
             if (complete) begin
               state    <= RELEASE;
               reported <= '0;
+              settle   <= 2'd2;
             end else if (timeout) begin
               state         <= HUNT;
               reported      <= '0;
@@ -155,16 +172,16 @@ module hos_deskew_ctrl (
             end
           end
           RELEASE: begin
-            if (slot == 2'd2) begin
+            if (settle == 2'd0 && slot == 2'd2) begin
               state      <= JOIN;
-              dsk_go     <= release_kept;
+              dsk_go     <= release_go;
               join_count <= JOIN_CYCLES - 4'd1;
             end
           end
           JOIN: begin
             if (join_count == 4'd0) begin
               state   <= IDLE;
-              aligned <= (aligned & eligible) | release_kept;
+              aligned <= (aligned & eligible) | (release_go & eligible);
             end
           end
           default: begin

@@ -32,15 +32,19 @@ module hos_handover (
   output logic        nco_load
 );
 
-  // Input flops, east edge
+  // Input flops, east edge. The frame start is taken twice, because the copy for the counters fans out to some forty
+  // loads and would slow the arm check, which must settle in the same cycle.
   logic        start_q;
+  logic        start_check;
   logic [15:0] symcount_q;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      start_q <= 1'b0;
+      start_q     <= 1'b0;
+      start_check <= 1'b0;
     end else begin
-      start_q <= dmd_frame_start;
+      start_q     <= dmd_frame_start;
+      start_check <= dmd_frame_start;
     end
   end
 
@@ -65,7 +69,7 @@ module hos_handover (
   end
 
   assign count_next       = start_q ? count_plus1 : frame_count;
-  assign count_next_plus1 = start_q ? count_plus2 : count_plus1;
+  assign count_next_plus1 = start_check ? count_plus2 : count_plus1;
 
   // Arm check: accepted if the written frame lies 1 to 2^15 frames ahead of the count after this edge
   logic [15:0] ahead_now;
@@ -79,7 +83,7 @@ module hos_handover (
   assign ahead_after  = arm_frame - count_plus1;
   assign window_now   = (ahead_now != 16'd0) && (!ahead_now[15] || ahead_now == 16'h8000);
   assign window_after = (ahead_after != 16'd0) && (!ahead_after[15] || ahead_after == 16'h8000);
-  assign accept       = arm_we && (start_q ? window_after : window_now);
+  assign accept       = arm_we && (start_check ? window_after : window_now);
   assign fire         = start_q && next_armed;
 
   always_ff @(posedge clk) begin
