@@ -3,7 +3,19 @@
 source flow/common.tcl
 load_stage 4_place
 
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+if {$cts_trunk_port ne ""} {
+  # Planned trunk and H-tree first; the tree builder then works below the tap alone
+  source flow/clock_trunk.tcl
+  detailed_placement
+  clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew \
+    -clk_nets [concat $tree_nets $cts_other_nets]
+  hang_macro_clocks
+  foreach net $trunk_nets { set_dont_touch [get_nets [$net getName]] }
+  foreach inst $trunk_insts { set_dont_touch [get_cells [$inst getName]] }
+  detailed_placement
+} else {
+  clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+}
 run_hook cts_tree
 
 # Port budgets now count from the tree's mean arrival, so the constraints are read again
@@ -22,6 +34,7 @@ run_hook cts_repair
 estimate_parasitics -placement
 report_design_area
 report_clock_slack $out/reports/cts_slack.rpt
+if {$cts_trunk_port ne ""} { report_clock_balance $out/reports/cts_balance.rpt }
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $out/reports/cts_paths.rpt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >> $out/reports/cts_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/cts_drv.rpt

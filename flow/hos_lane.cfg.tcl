@@ -47,6 +47,7 @@ set cts_buffers {BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_max_skew 25
 set cts_hold_margin 10
+set cts_trunk_port {}
 
 # Routing: fill and decaps of every flavour, placed before the detailed route
 set route_fillers {}

@@ -65,3 +65,24 @@ set scan_sync_first_stages {*.meta*}
 
 # Placement
 set place_density 0.62
+
+# Clock tree: core_clk on a planned trunk and H-tree (flow/clock_trunk.tcl), the top's sinks and reg_clk by
+# the tree builder, BUFx12 trees on M5 wires
+set cts_buffers {BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_max_skew 25
+set cts_hold_margin 10
+set cts_trunk_port core_clk
+set cts_trunk_buffer BUFx16f_ASAP7_75t_L
+set cts_trunk_step 40
+set cts_trunk_depth 3
+set cts_other_nets {reg_clk}
+set cts_tap_stages 1
+
+# Routing: fill and decaps of every flavour; the fakeram SRAMs have no layout of their own
+set route_fillers {}
+foreach vt {R L SL} {
+  lappend route_fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt \
+    DECAPx4_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx10_ASAP7_75t_$vt
+}
+set route_gds_allow_empty {fakeram.*}

@@ -94,11 +94,12 @@ foreach column $columns {
   lassign $column stack orientation width height
   set y $core_y0
   foreach inst $stack {
-    # Macros on the 0.432 um grid in x and on the row grid in y
-    set placed_x [expr {0.432 * round($x / 0.432)}]
-    place_macro -macro_name [$inst getName] -location [list $placed_x $y] -orientation $orientation -exact
+    # Without -exact, place_macro moves the macro so that its M4 pins lie on the top's tracks
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
     set y [expr {$y + [um [[$inst getMaster] getHeight]]}]
+    puts [format "Floorplan: %s %s at %.3f %.3f um" [$inst getName] $orientation \
+            [um [lindex [$inst getLocation] 0]] [um [lindex [$inst getLocation] 1]]]
   }
   set x [expr {$x + $width + ($index % 2 == 0 ? $pin_channel : 2 * $halo)}]
   incr index
