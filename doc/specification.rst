@@ -259,7 +259,7 @@ Counting the edge that registers ``dmd_frame_start`` as edge 0:
 Edge Event
 ==== ===============================================================================================================
 0    frame start in the east-edge input flop
-1    frame count advances, the swap flop is set from the input flop and ``next``, the armed frame is cleared
+1    frame count advances, the swap flop is set from the input flop and ``next``, the armed bit is cleared
 2    the serving tracker takes the target tracker's state (one enable from the swap flop), ``nco_swap`` is registered
      inside each partition
 3, 4 ``sel`` flips at the first serving slot, in all four lanes in the same cycle
