@@ -30,7 +30,7 @@ module hos_tracker #(
   // and one stream read, each back two edges later, before it can load.
   localparam int LEAD = 11;
 
-  // Swap the lag banks in the cycle of the last write-back of the refresh's final pass.
+  // Swap the lag banks one cycle after the last write-back of the refresh's final pass.
   localparam int LAG_SWAP = NCORR + 1;
 
   // Refresh and correlation counters
@@ -220,7 +220,8 @@ module hos_tracker #(
     );
   end
 
-  // Lag write-back: the sums of a pass are captured in chip 0 of the next pass and written one per cycle
+  // Lag write-back: the sums of a pass are captured in chip 0 of the next pass, and the hold chain then presents one
+  // per cycle straight to the lag write bank. Lags past 127 are not written.
   logic [4:0]  write_left;
   logic [7:0]  write_lag;
   logic [3:0]  finished_pass;
@@ -235,29 +236,22 @@ module hos_tracker #(
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       write_left <= 5'd0;
-      lag_wr_en  <= 1'b0;
-    end else begin
-      lag_wr_en <= 1'b0;
-      if (chip_zero) begin
-        write_left <= 5'(NCORR);
-        write_lag  <= 8'(finished_pass * NCORR);
-      end else if (hold_shift) begin
-        write_left <= write_left - 5'd1;
-        write_lag  <= write_lag + 8'd1;
-        lag_wr_en  <= ~write_lag[7];
-      end
+      write_lag  <= 8'd0;
+    end else if (chip_zero) begin
+      write_left <= 5'(NCORR);
+      write_lag  <= 8'(finished_pass * NCORR);
+    end else if (hold_shift) begin
+      write_left <= write_left - 5'd1;
+      write_lag  <= write_lag + 8'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hold_shift) begin
-      lag_wr_bank <= lag_write_bank;
-      lag_wr_addr <= write_lag[6:0];
-      lag_wr_data <= {32'(signed'(hold[0][33:17])), 32'(signed'(hold[0][16:0]))};
-    end
-  end
+  assign lag_wr_en = hold_shift & ~write_lag[7];
+  assign lag_wr_bank = lag_write_bank;
+  assign lag_wr_addr = write_lag[6:0];
+  assign lag_wr_data = {15'd0, hold[0][33:17], 15'd0, hold[0][16:0]};
 
-  // Lag banks, I of a lag in [31:0] and Q in [63:32]
+  // Lag banks, I of a lag in [16:0] and Q in [48:32], the other bits 0. The sums are sign-extended where they are read.
   logic        lag_rd_en;
   logic        lag_rd_bank;
   logic [6:0]  lag_rd_addr;

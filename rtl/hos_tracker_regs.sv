@@ -57,6 +57,9 @@ module hos_tracker_regs (
 
   logic write;
   logic read;
+  logic unused_lag_bits;
+
+  assign unused_lag_bits = ^{lag_word[63:49], lag_word[31:17]};
 
   assign write = reg_sel & reg_we & (reg_addr[7:3] == 5'd0);
   assign read = reg_sel & ~reg_we;
@@ -192,8 +195,8 @@ module hos_tracker_regs (
         lag_req <= 1'b0;
       end
       if (lag_resp) begin
-        reg_rdata <= lag_word[31:0];
-        lag_q     <= lag_word[63:32];
+        reg_rdata <= 32'(signed'(lag_word[16:0]));
+        lag_q     <= 32'(signed'(lag_word[48:32]));
         reg_ack   <= 1'b1;
       end
     end
