@@ -198,8 +198,8 @@ empty aligned set reaches its tracker as zero.
 Trackers
 ~~~~~~~~
 
-Both trackers are ``hos_tracker`` with ``NCORR`` lag correlators (set to 12 after the first synthesis, see the run
-records). A refresh lasts ``R = ceil(128 / NCORR) * 128`` cycles (1,408 at ``NCORR = 12``, 2,048 at 8) and covers
+Both trackers are ``hos_tracker`` with ``NCORR`` lag correlators (set to 8 after the first synthesis, see the run
+records). A refresh lasts ``R = ceil(128 / NCORR) * 128`` cycles (2,048 at ``NCORR = 8``, 1,408 at 12) and covers
 ``N = R / 2`` beam samples. ``NCORR`` must lie between 8 and 12, because a history bank holds 1,024 samples.
 
 *Sample writer.* Each beam sample is cut to 8 bits, ``q = sat8((v + 128) >>> 8)`` for I and Q, and four samples are

@@ -43,7 +43,7 @@ module hos_top (
   output logic [43:0] scan_out
 );
 
-  localparam int NCORR = 12;
+  localparam int NCORR = 8;
 
   // Resets
   logic       core_srst_n;
