@@ -16,7 +16,7 @@ proc judge {name value limit ok} {
 }
 
 set parasitics [expr {$spef ne "" ? "extracted" : ($from_netlists ? "no wire" : "placement estimate")}]
-puts "timing $level $mode: [llength [get_cells -hierarchical *]] cells, $parasitics parasitics, corners $corners"
+puts "timing $level $mode: [llength [get_cells -hierarchical *]] instances, $parasitics parasitics, corners $corners"
 
 # Worst slack of every clock
 

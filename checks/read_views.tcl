@@ -24,7 +24,12 @@ foreach name $macro_names { read_lef [macro_lef $name] }
 # A placed level sees its partitions through their own views; a flat one reads their netlists
 if {$from_netlists} {
   foreach netlist [env_list NETLISTS] { read_verilog $netlist }
-  link_design $design_top
+  # Parasitics of a partition instance go in with read_spef -path, which needs the hierarchy kept
+  if {$partition_paths ne ""} {
+    link_design -hier $design_top
+  } else {
+    link_design $design_top
+  }
 } else {
   foreach lef $block_lefs { read_lef $lef }
   foreach lib $block_libs_ss { read_liberty -corner [lindex $corners 0] $lib }
@@ -46,6 +51,7 @@ if {[env_list SDC] ne "" && $partition_paths ne ""} {
     foreach line $lines {
       if {[regexp {^set (\w+) \[get_cells (\S+)\]$} $line -> name pattern]} {
         set exception_cells($name) [get_cells -quiet $path/$pattern]
+        if {![llength $exception_cells($name)]} { error "no cells match $path/$pattern" }
       } elseif {[regexp {^(set_max_delay|set_false_path)\s.*-from \$(\w+) -to \$(\w+)$} $line -> command from to]} {
         regsub {\-from \$\w+ -to \$\w+$} $line "" head
         {*}$head -from $exception_cells($from) -to $exception_cells($to)
@@ -53,7 +59,7 @@ if {[env_list SDC] ne "" && $partition_paths ne ""} {
       }
     }
   }
-  puts "read_views: [expr {[info exists promoted] ? $promoted : 0}] crossing exceptions applied to $partition_paths"
+  puts "read_views: [expr {[info exists promoted] ? $promoted : 0}] crossing exceptions of the partition applied to $partition_paths"
 }
 
 # Parasitics

@@ -31,7 +31,9 @@ def read_modules(paths):
                 found = INSTANCE.match(statement)
                 if found and found.group(1) not in KEYWORDS:
                     counts[found.group(1)] = counts.get(found.group(1), 0) + 1
-            modules[name] = counts
+            # A netlist may carry an empty stub of a partition that another file defines in full
+            if name not in modules or sum(counts.values()) > sum(modules[name].values()):
+                modules[name] = counts
     return modules
 
 
