@@ -11,7 +11,7 @@ CHECKS_PNR = $(PNR) -exit -no_splash -threads $(CHECKS_THREADS)
 CHECKS_PLATFORM = $(FLOW_HOME)/platforms/asap7
 PARTITION_PATHS := u_lane0 u_lane1 u_lane2 u_lane3
 
-# Latest layout of a level: the final one where it exists, else the placed one
+# Latest layout of a level: the final one where it exists, else the placed one. FLOORPLAN_DEF_<level> picks another.
 final = build/$(1)/final/$(1)
 latest_def = $(firstword $(wildcard $(call final,$(1)).def) build/$(1)/4_place.def)
 
@@ -54,7 +54,7 @@ check-cases:
 # 1. Floorplan and scan rules
 
 check-floorplan-hos_lane check-floorplan-hos_top: check-floorplan-%:
-	$(call run_check,floorplan-$*,PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=$* DEF=$(call latest_def,$*) \
+	$(call run_check,floorplan-$*,PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=$* DEF=$(or $(FLOORPLAN_DEF_$*),$(call latest_def,$*)) \
 	  SDC=constraints/$*.func.sdc CHAINS_OUT=$(CHECKS_OUT)/$*.chains CHAIN_REPORT=build/$*/reports/scan_chains.rpt \
 	  $(CHECKS_PNR) checks/floorplan.tcl)
 
