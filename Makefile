@@ -47,7 +47,7 @@ define run_stage
 endef
 
 FORCE:
-.PHONY: FORCE all $(LEVELS) $(foreach l,$(LEVELS),$(addprefix $(l)-,$(STAGES) picture clean)) tool-versions
+.PHONY: FORCE all handoff $(LEVELS) $(foreach l,$(LEVELS),$(addprefix $(l)-,$(STAGES) picture clean)) tool-versions
 
 all: hos_lane hos_top
 
@@ -120,4 +120,23 @@ $(BUILD)/$(1)/7_views.done: $(BUILD)/$(1)/7_views.sum
 endef
 
 $(eval $(call level_rules,hos_lane,$(STAGES)))
-$(eval $(call level_rules,hos_top,$(filter-out views,$(STAGES))))
+$(eval $(call level_rules,hos_top,$(STAGES)))
+
+# The top starts from the partition's routed views
+build/hos_top/synth/1_synth.sum build/hos_top/2_floorplan.sum: build/hos_lane/7_views.done
+
+# Views for chip integration, from a clean checkout
+HANDOFF := $(BUILD)/handoff
+handoff: hos_top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	for level in hos_lane hos_top; do \
+	  cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.lef $(HANDOFF)/; \
+	  for corner in SS TT FF; do cp $(BUILD)/$$level/final/$${level}_$$corner.lib $(HANDOFF)/; done; \
+	  for corner in SS FF; do cp $(BUILD)/$$level/final/$$level.spef $(HANDOFF)/$${level}_$$corner.spef; done; \
+	  for mode in func shift; do cp constraints/$$level.$$mode.sdc $(HANDOFF)/; done; \
+	done
+	cp constraints/hos_lane.common.sdc constraints/hos_top.common.sdc constraints/port_drivers.sdc $(HANDOFF)/
+	cp $(BUILD)/hos_lane/final/hos_lane.v $(HANDOFF)/
+	cat $(BUILD)/hos_lane/final/hos_lane.v $(BUILD)/hos_top/final/hos_top.v > $(HANDOFF)/hos_top.v
+	ls -l $(HANDOFF)

@@ -96,12 +96,31 @@ foreach side {0 1} {
 }
 
 # Tap for the top's own sinks, from the centre. Its tree is shorter than the partitions' own, so the tap waits
-# behind a few extra stages.
-set net $root
-for {set stage 1} {$stage <= $cts_tap_stages} {incr stage} {
-  set net [trunk_buffer clk_tap_delay_$stage $centre_x [expr {$tree_y - 2 * $row_height}] $net]
+# behind a few extra stages; balance_tap sets their number once the tree is built.
+proc tap_delay {stages} {
+  set tap_input [$::tap_inst findITerm A]
+  $tap_input disconnect
+  foreach inst $::tap_delays {
+    set output [[$inst findITerm Y] getNet]
+    set ::trunk_nets [lsearch -all -inline -exact -not $::trunk_nets $output]
+    set ::trunk_insts [lsearch -all -inline -exact -not $::trunk_insts $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  set ::tap_delays {}
+  set net $::root
+  lassign [$::tap_inst getLocation] x y
+  set x [expr {$x + [$::trunk_master getWidth] / 2}]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set net [trunk_buffer clk_tap_delay_$stage $x $y $net]
+    lappend ::tap_delays [lindex $::trunk_insts end]
+  }
+  $tap_input connect $net
 }
-set tap [trunk_buffer clk_tap $centre_x [expr {$tree_y - 2 * $row_height}] $net]
+set tap [trunk_buffer clk_tap $centre_x [expr {$tree_y - 2 * $row_height}] $root]
+set tap_inst [lindex $trunk_insts end]
+set tap_delays {}
+tap_delay $cts_tap_stages
 foreach iterm $register_pins {
   $iterm disconnect
   $iterm connect $tap
@@ -165,8 +184,7 @@ proc model_latency {lib pin slew} {
 }
 
 # Mean arrival of the top's registers, the SRAMs and the partitions' registers at the slow corner
-proc report_clock_balance {file} {
-  set report [open $file w]
+proc clock_balance {} {
   set top {}
   set srams {}
   foreach pin [all_registers -clock $::cts_trunk_port -clock_pins] {
@@ -176,21 +194,46 @@ proc report_clock_balance {file} {
     if {[[$inst getMaster] isBlock]} { lappend srams $arrival } else { lappend top $arrival }
   }
   set partitions {}
+  set lines {}
   foreach iterm $::partition_pins {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set arrival [get_property $pin arrival_max_rise]
     set slew [get_property $pin slew_max_rise]
     set inside [model_latency [lindex $::block_libs_ss 0] [[$iterm getMTerm] getName] $slew]
     lappend partitions [expr {$arrival + $inside}]
-    puts $report [format "%-10s pin %6.1f ps, slew %5.1f ps, inside %6.1f ps, registers %6.1f ps" \
-                    [[$iterm getInst] getName] $arrival $slew $inside [expr {$arrival + $inside}]]
+    lappend lines [format "%-10s pin %6.1f ps, slew %5.1f ps, inside %6.1f ps, registers %6.1f ps" \
+                     [[$iterm getInst] getName] $arrival $slew $inside [expr {$arrival + $inside}]]
   }
   set mean [expr {[tcl::mathop::+ {*}$partitions] / [llength $partitions]}]
   set top_mean [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]
-  puts $report [format "partitions' registers: mean %6.1f ps" $mean]
-  puts $report [format "top registers:         mean %6.1f ps, %6.1f to %6.1f ps, %+.1f ps from the partitions" \
-                  $top_mean [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top] [expr {$top_mean - $mean}]]
-  puts $report [format "SRAM clock pins:              %6.1f to %6.1f ps" [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams]]
+  lappend lines [format "partitions' registers: mean %6.1f ps" $mean]
+  lappend lines [format "top registers:         mean %6.1f ps, %6.1f to %6.1f ps, %+.1f ps from the partitions" \
+                   $top_mean [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top] [expr {$top_mean - $mean}]]
+  lappend lines [format "SRAM clock pins:              %6.1f to %6.1f ps" \
+                   [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams]]
+  return [list [expr {$top_mean - $mean}] [join $lines \n]]
+}
+
+proc report_clock_balance {file} {
+  set report [open $file w]
+  puts $report [lindex [clock_balance] 1]
   close $report
   puts [exec cat $file]
+}
+
+# Tap stages that bring the top's registers nearest the partitions' mean, by the delay of one stage
+proc balance_tap {} {
+  estimate_parasitics -placement
+  lassign [clock_balance] offset
+  set stages [llength $::tap_delays]
+  set first [lindex $::tap_delays 0]
+  set step [expr {[get_property [get_pins [$first getName]/Y] arrival_max_rise] -
+                  [get_property [get_pins [$first getName]/A] arrival_max_rise]}]
+  set wanted [expr {max(0, $stages - round($offset / $step))}]
+  puts [format "Clock trunk: top registers %+.1f ps from the partitions, %.1f ps a stage: %d tap stages for %d" \
+          $offset $step $wanted $stages]
+  if {$wanted != $stages} {
+    tap_delay $wanted
+    global_connect
+  }
 }

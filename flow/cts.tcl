@@ -10,9 +10,6 @@ if {$cts_trunk_port ne ""} {
   clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew \
     -clk_nets [concat $tree_nets $cts_other_nets]
   hang_macro_clocks
-  foreach net $trunk_nets { set_dont_touch [get_nets [$net getName]] }
-  foreach inst $trunk_insts { set_dont_touch [get_cells [$inst getName]] }
-  detailed_placement
 } else {
   clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
 }
@@ -21,6 +18,12 @@ run_hook cts_tree
 # Port budgets now count from the tree's mean arrival, so the constraints are read again
 set ::clock_tree_built 1
 read_constraints
+if {$cts_trunk_port ne ""} {
+  balance_tap
+  foreach net $trunk_nets { set_dont_touch [get_nets [$net getName]] }
+  foreach inst $trunk_insts { set_dont_touch [get_cells [$inst getName]] }
+  detailed_placement
+}
 estimate_parasitics -placement
 report_clock_skew -setup > $out/reports/cts_skew.rpt
 report_clock_latency > $out/reports/cts_latency.rpt

@@ -29,6 +29,8 @@ set floorplan_margin_y 1.08
 set floorplan_channel 2.16
 set floorplan_macro_halo 2.0
 set floorplan_east_strip 12.0
+# A stacked pair stands 20 M4 tracks apart, or wires to the pins at the seam break M4 spacing
+set floorplan_sram_stack_gap 0.96
 set floorplan_partitions {u_lane0 u_lane1 u_lane2 u_lane3}
 
 # SRAM columns west to east, each a list of instance patterns from the south edge up, and its orientation.

@@ -25,7 +25,7 @@ foreach {patterns orientation} $floorplan_sram_columns {
   }
   if {![llength $stack]} { error "top outline: no SRAM matches $patterns" }
   set width [um [[[lindex $stack 0] getMaster] getWidth]]
-  set height 0.0
+  set height [expr {([llength $stack] - 1) * $floorplan_sram_stack_gap}]
   foreach inst $stack { set height [expr {$height + [um [[$inst getMaster] getHeight]]}] }
   lappend columns [list $stack $orientation $width $height]
   # The halo below lies outside the core, where the column sits on the south edge
@@ -97,7 +97,7 @@ foreach column $columns {
     # Without -exact, place_macro moves the macro so that its M4 pins lie on the top's tracks
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
-    set y [expr {$y + [um [[$inst getMaster] getHeight]]}]
+    set y [expr {$y + [um [[$inst getMaster] getHeight]] + $floorplan_sram_stack_gap}]
     puts [format "Floorplan: %s %s at %.3f %.3f um" [$inst getName] $orientation \
             [um [lindex [$inst getLocation] 0]] [um [lindex [$inst getLocation] 1]]]
   }
