@@ -1,0 +1,122 @@
+# Continuous integration on top of the flow: make -f ci.mk ci, or one step by its target
+
+include Makefile
+ifeq ($(filter checks/checks.mk,$(MAKEFILE_LIST)),)
+include checks/checks.mk
+endif
+include tools/equiv.mk
+
+CI_OUT := $(BUILD)/ci
+CI_THREADS ?= 8
+EQUIV_THREADS := $(CI_THREADS)
+CI_NETLIST := $(CI_OUT)/hos_lane/4_place.v
+CI_PLACED := $(BUILD)/hos_lane/4_place.odb
+
+# Mutants join the list once the bench passes on the RTL
+CI_FUNCTION := lock,design,bench
+
+CI_STEPS := ci-tools ci-function-hos_lane ci-function-hos_top ci-place-hos_lane ci-equiv-hos_lane \
+            ci-early-hos_lane ci-early-hos_top ci-checks-hos_lane
+
+.PHONY: ci $(CI_STEPS) ci-place-rules-func ci-place-rules-shift ci-place-cases ci-floorplan-hos_lane ci-scan-hos_lane
+
+# Every step runs, whatever the ones before it gave, and each is timed
+ci:
+	@mkdir -p $(CI_OUT)
+	@passed=0; failed=0; : > $(CI_OUT)/steps.txt; \
+	for step in $(CI_STEPS); do \
+	  echo "==== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $$step; then \
+	    result=passed; passed=$$((passed + 1)); else result=FAILED; failed=$$((failed + 1)); fi; \
+	  printf '%-22s %-7s %6d s\n' $$step $$result $$(( $$(date +%s) - start )) | tee -a $(CI_OUT)/steps.txt; \
+	done; \
+	echo "==== summary"; cat $(CI_OUT)/steps.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# 1. Tools
+
+ci-tools:
+	@test "$(CI_SETUP)" != failed || { echo "ci-tools: the package installation failed"; exit 1; }
+	@missing=0; \
+	for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV) signoff $(KLAYOUT) verilator yosys tclsh python3; do \
+	  if command -v $$tool > /dev/null; then printf '%-10s %s\n' $$tool "$$(command -v $$tool)"; \
+	  else echo "ci-tools: $$tool is not on PATH"; missing=1; fi; \
+	done; \
+	test -d "$(PLATFORM_DIR)/lef" || { echo "ci-tools: no platform at '$(PLATFORM_DIR)'"; missing=1; }; \
+	test $$missing -eq 0
+	@$(TOOL_VERSIONS)
+
+# 2. Design description and bench of each level
+
+ci-function-hos_lane ci-function-hos_top: ci-function-%:
+	signoff run signoff/$*.toml --only $(CI_FUNCTION) -j $(CI_THREADS) --out $(CI_OUT)/function_$*
+
+# 3. Partition through placement, then its constraints, macros and supplies in each mode
+
+ci-place-hos_lane: hos_lane-place ci-place-rules-func ci-place-rules-shift ci-place-cases
+
+place_rules = PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=hos_lane OUT=$(CHECKS_OUT) $(CHECKS_PNR) checks/ci/place_rules.tcl
+
+ci-place-rules-func ci-place-rules-shift: CHECKS_OUT := $(CI_OUT)/checks
+ci-place-rules-func ci-place-rules-shift: ci-place-rules-%: $(CI_PLACED)
+	$(call run_check,place_rules-hos_lane-$*,DEF=$(BUILD)/hos_lane/4_place.def SDC=constraints/hos_lane.$*.sdc \
+	  $(place_rules))
+
+# Bad inputs: each must fail on its own rule
+define expect_rule
+@status=0; ( $(2) ) > $(CHECKS_OUT)/cases/$(1).log 2>&1 || status=$$?; \
+  grep -E '^place_rules |^  $(3) ' $(CHECKS_OUT)/cases/$(1).log || true; \
+  if [ $$status -ne 0 ] && grep -q '^  $(3) .*FAIL$$' $(CHECKS_OUT)/cases/$(1).log; then \
+    echo "case $(1): failed on $(3) as it must"; else echo "case $(1): NOT FAILED on $(3)"; exit 1; fi
+endef
+
+ci-place-cases: CHECKS_OUT := $(CI_OUT)/checks
+ci-place-cases: $(CI_PLACED)
+	@mkdir -p $(CHECKS_OUT)/cases
+	$(call expect_rule,stray_constraint,DEF=$(BUILD)/hos_lane/4_place.def SDC=tests/cases/ci/stray_constraint.sdc \
+	  $(place_rules),constraint messages)
+	$(call expect_rule,open_output,DEF=$(BUILD)/hos_lane/4_place.def SDC=tests/cases/ci/open_output.sdc \
+	  $(place_rules),unconstrained endpoints)
+	python3 tests/cases/ci/damage_def.py macro $(BUILD)/hos_lane/4_place.def $(CHECKS_OUT)/cases/macro.def
+	$(call expect_rule,macro,DEF=$(CHECKS_OUT)/cases/macro.def SDC=constraints/hos_lane.func.sdc \
+	  EXTRA_LEFS=$(CHECKS_PLATFORM)/lef/fakeram7_128x64.lef $(place_rules),illegal macros)
+	python3 tests/cases/ci/damage_def.py supply $(BUILD)/hos_lane/4_place.def $(CHECKS_OUT)/cases/supply.def
+	$(call expect_rule,supply,DEF=$(CHECKS_OUT)/cases/supply.def SDC=constraints/hos_lane.func.sdc \
+	  $(place_rules),unconnected supply pins)
+
+# 4. Placed netlist, scan stitched, against the RTL
+
+$(CI_NETLIST): $(CI_PLACED)
+	@mkdir -p $(@D)
+	@PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=hos_lane DB=$< NETLIST=$@ $(CHECKS_PNR) checks/ci/write_netlist.tcl \
+	  > $(CI_OUT)/hos_lane/write_netlist.log 2>&1 || { tail -20 $(CI_OUT)/hos_lane/write_netlist.log; exit 1; }
+
+ci-equiv-hos_lane: EQUIV_NETLIST := $(CI_NETLIST)
+ci-equiv-hos_lane: $(CI_NETLIST) equiv-hos_lane
+
+# 5. Constraints and taps before routing: the placed partition, and the top from synthesis on the partition's views
+
+ci-early-hos_lane: $(CI_PLACED)
+	signoff run signoff/hos_lane.toml --early $(BUILD)/hos_lane/4_place.def -j $(CI_THREADS) \
+	  --out $(CI_OUT)/early_hos_lane
+
+ci-early-hos_top: hos_lane hos_top-synth
+	signoff run signoff/hos_top.toml --early $(BUILD)/hos_top/synth/1_synth.v -j $(CI_THREADS) \
+	  --out $(CI_OUT)/early_hos_top
+
+# 6. Floorplan and scan rules on the placed partition
+
+ci-checks-hos_lane: ci-floorplan-hos_lane ci-scan-hos_lane
+
+ci-floorplan-hos_lane ci-scan-hos_lane: CHECKS_OUT := $(CI_OUT)/checks
+
+ci-floorplan-hos_lane: FLOORPLAN_DEF_hos_lane := $(BUILD)/hos_lane/4_place.def
+ci-floorplan-hos_lane: $(CI_PLACED) check-floorplan-hos_lane
+
+ci-scan-hos_lane: $(CI_NETLIST) sim-tools
+	@mkdir -p $(CHECKS_OUT)
+	$(call run_check,scan_shift-hos_lane,PLATFORM_DIR=$(CHECKS_PLATFORM) python3 checks/scan_shift.py --top hos_lane \
+	  --netlist $(CI_NETLIST) --chains $(BUILD)/hos_lane/reports/scan_chains.rpt --out $(CHECKS_OUT)/scan_hos_lane && \
+	  $(SIM_RUN) -f $(CHECKS_OUT)/scan_hos_lane/files.f $(SIM_TOP) scan_shift_tb $(SIM_GATES))

@@ -1,0 +1,3 @@
+# Bad input of the placement rules: the lane's functional constraints and one exception on cells that do not exist
+source constraints/hos_lane.func.sdc
+set_false_path -hold -from [get_cells u_buffer.wptr_bin*] -to [get_cells u_buffer.u_wptr_sync.meta*]
