@@ -11,9 +11,12 @@ CHECKS_PNR = $(PNR) -exit -no_splash -threads $(CHECKS_THREADS)
 CHECKS_PLATFORM = $(FLOW_HOME)/platforms/asap7
 PARTITION_PATHS := u_lane0 u_lane1 u_lane2 u_lane3
 
-# Latest layout of a level: the final one where it exists, else the placed one. FLOORPLAN_DEF_<level> picks another.
-final = build/$(1)/final/$(1)
-latest_def = $(firstword $(wildcard $(call final,$(1)).def) build/$(1)/4_place.def)
+# Views of a level come from the flow's build folder, or from a frozen copy of the same layout given as CHECKS_VIEWS.
+# The latest layout is the final one where it exists, else the placed one. FLOORPLAN_DEF_<level> picks another.
+CHECKS_VIEWS ?= build
+final = $(CHECKS_VIEWS)/$(1)/final/$(1)
+chains = $(CHECKS_VIEWS)/$(1)/reports/scan_chains.rpt
+latest_def = $(firstword $(wildcard $(call final,$(1)).def) $(CHECKS_VIEWS)/$(1)/4_place.def)
 
 # $(call run_check,NAME,COMMAND): the full log goes to the build folder, the check's own lines to the screen. A check
 # passes only with exit status 0 and its own PASS line.
@@ -44,24 +47,24 @@ CHECK_CASES := case-floorplan-pins case-floorplan-chain case-floorplan-keepout c
   case-timing-func case-timing-clocks
 
 checks:
-	@failed=0; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); done; \
+	@failed=0; for check in $(CHECKS); do $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check || failed=$$((failed + 1)); done; \
 	  echo "checks: $$failed of $(words $(CHECKS)) failed"; test $$failed -eq 0
 
 check-cases:
-	@failed=0; for case in $(CHECK_CASES); do $(MAKE) --no-print-directory $$case || failed=$$((failed + 1)); done; \
-	  echo "check cases: $$failed of $(words $(CHECK_CASES)) not failed"; test $$failed -eq 0
+	@failed=0; for case in $(CHECK_CASES); do $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$case || failed=$$((failed + 1)); done; \
+	  echo "check cases: $$failed of $(words $(CHECK_CASES)) targets not failed"; test $$failed -eq 0
 
 # 1. Floorplan and scan rules
 
 check-floorplan-hos_lane check-floorplan-hos_top: check-floorplan-%:
 	$(call run_check,floorplan-$*,PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=$* DEF=$(or $(FLOORPLAN_DEF_$*),$(call latest_def,$*)) \
-	  SDC=constraints/$*.func.sdc CHAINS_OUT=$(CHECKS_OUT)/$*.chains CHAIN_REPORT=build/$*/reports/scan_chains.rpt \
+	  SDC=constraints/$*.func.sdc CHAINS_OUT=$(CHECKS_OUT)/$*.chains CHAIN_REPORT=$(call chains,$*) \
 	  $(CHECKS_PNR) checks/floorplan.tcl)
 
 # 2. Gray pointer buses: routed with extracted parasitics where the final views exist, else placed
 
 gray_inputs_hos_lane = $(if $(wildcard $(call final,hos_lane).spef),\
-  NETLISTS=$(call final,hos_lane).v SPEF=$(call final,hos_lane).spef PROPAGATED=1,DEF=build/hos_lane/4_place.def)
+  NETLISTS=$(call final,hos_lane).v SPEF=$(call final,hos_lane).spef PROPAGATED=1,DEF=$(CHECKS_VIEWS)/hos_lane/4_place.def)
 gray_inputs_hos_top = NETLISTS="$(call final,hos_top).v $(call final,hos_lane).v" SPEF=$(call final,hos_top).spef \
   PARTITION_SPEF=$(call final,hos_lane).spef PARTITION_PATHS="$(PARTITION_PATHS)" PROPAGATED=1
 
@@ -97,9 +100,9 @@ check-timing-clocks:
 
 # 5. Scan shift through every chain of the final netlists
 
-scan_inputs_hos_lane = --top hos_lane --netlist $(call final,hos_lane).v --chains build/hos_lane/reports/scan_chains.rpt
+scan_inputs_hos_lane = --top hos_lane --netlist $(call final,hos_lane).v --chains $(call chains,hos_lane)
 scan_inputs_hos_top = --top hos_top --netlist $(call final,hos_top).v --netlist $(call final,hos_lane).v \
-  --chains build/hos_lane/reports/scan_chains.rpt --top-chains build/hos_top/reports/scan_chains.rpt \
+  --chains $(call chains,hos_lane) --top-chains $(call chains,hos_top) \
   --partitions 4 --models $(CHECKS_PLATFORM)/verilog/fakeram7_128x64.sv \
   --models $(CHECKS_PLATFORM)/verilog/fakeram_256x64.v
 
@@ -155,13 +158,13 @@ case-scan-netlist: sim-tools
 	@mkdir -p $(CHECKS_OUT)/cases
 	python3 tests/cases/scan/break_chain.py $(call final,hos_lane).v $(CHECKS_OUT)/cases/hos_lane_broken.v
 	$(call expect_fail,scan_shift-broken-chain,PLATFORM_DIR=$(CHECKS_PLATFORM) python3 checks/scan_shift.py --top hos_lane \
-	  --netlist $(CHECKS_OUT)/cases/hos_lane_broken.v --chains build/hos_lane/reports/scan_chains.rpt \
+	  --netlist $(CHECKS_OUT)/cases/hos_lane_broken.v --chains $(call chains,hos_lane) \
 	  --out $(CHECKS_OUT)/cases/scan_broken && $(SIM_RUN) -f $(CHECKS_OUT)/cases/scan_broken/files.f \
 	  $(SIM_TOP) scan_shift_tb $(SIM_GATES))
 
 case-scan-report: sim-tools
 	@mkdir -p $(CHECKS_OUT)/cases
-	python3 tests/cases/scan/wrong_length.py build/hos_lane/reports/scan_chains.rpt $(CHECKS_OUT)/cases/wrong_length.rpt
+	python3 tests/cases/scan/wrong_length.py $(call chains,hos_lane) $(CHECKS_OUT)/cases/wrong_length.rpt
 	$(call expect_fail,scan_shift-wrong-length,PLATFORM_DIR=$(CHECKS_PLATFORM) python3 checks/scan_shift.py --top hos_lane \
 	  --netlist $(call final,hos_lane).v --chains $(CHECKS_OUT)/cases/wrong_length.rpt \
 	  --out $(CHECKS_OUT)/cases/scan_wrong && $(SIM_RUN) -f $(CHECKS_OUT)/cases/scan_wrong/files.f \
