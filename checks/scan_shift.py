@@ -214,7 +214,7 @@ def main():
         for path in cells:
             stream.write(f"-v {path}\n")
         stream.write(bench + "\n")
-    print(f"scan_shift {args.top}: {count} chains, {cycles} shift cycles, bench in {bench}")
+    print(f"scan_shift {args.top}: {count} chains, {cycles} shift cycles, bench in {os.path.relpath(bench)}")
     return 0
 
 
