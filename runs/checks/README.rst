@@ -45,7 +45,7 @@ repair add more, so the cells no longer fit the rule. The placed figures are tho
 the same outlines:
 
 ============ =========================== ============ ============
-Level        Floorplan log, synthesized  Placed       Routed     
+Level        Floorplan log, synthesized  Placed       Routed
 ============ =========================== ============ ============
 hos_lane     57.6% (1,709 um2)           67.7%        72.5%
 hos_top      49.6% (3,054 um2)           61.5%        63.9%
