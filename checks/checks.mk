@@ -1,9 +1,6 @@
-# Project checks that the sign-off command does not make, included by the root Makefile after the tool set's
-# include. PNR runs the OpenROAD scripts. SIM_RUN compiles and runs a four-state simulation from a file list,
-# SIM_TOP names the bench's top and SIM_GATES turns off the cell models' timing checks.
-#
-#   make checks              every check on the latest layouts
-#   make check-cases         every check on its bad inputs, each of which it must fail
+# Project checks beyond the sign-off command's, included after the tool set's include. Besides PNR, the tool set
+# must give SIM_RUN (a four-state run from a file list), SIM_TOP (the option that names the top) and SIM_GATES (cell
+# models without timing checks).
 
 CHECKS_OUT := build/checks
 CHECKS_THREADS := 2
@@ -40,31 +37,34 @@ endef
 
 CHECKS := check-floorplan-hos_lane check-gray-hos_lane check-slvt-hos_lane check-scan-hos_lane check-xprop \
           check-floorplan-hos_top check-gray-hos_top check-slvt check-timing check-scan-hos_top
-CHECK_CASES := case-floorplan-pins case-floorplan-chain case-floorplan-keepout case-floorplan-sram case-gray case-slvt case-timing \
-               case-scan-netlist case-scan-report case-xprop
+CHECK_CASES := case-floorplan-pins case-floorplan-chain case-floorplan-keepout case-floorplan-sram case-gray \
+               case-slvt case-timing case-scan-netlist case-scan-report case-xprop
 
 .PHONY: checks check-cases sim-tools $(CHECKS) $(CHECK_CASES) check-timing-func check-timing-shift check-timing-clocks \
   case-timing-func case-timing-clocks
 
+checks_make = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory
+
 checks:
-	@failed=0; for check in $(CHECKS); do $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check || failed=$$((failed + 1)); done; \
+	@failed=0; for check in $(CHECKS); do $(checks_make) $$check || failed=$$((failed + 1)); done; \
 	  echo "checks: $$failed of $(words $(CHECKS)) failed"; test $$failed -eq 0
 
 check-cases:
-	@failed=0; for case in $(CHECK_CASES); do $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$case || failed=$$((failed + 1)); done; \
+	@failed=0; for case in $(CHECK_CASES); do $(checks_make) $$case || failed=$$((failed + 1)); done; \
 	  echo "check cases: $$failed of $(words $(CHECK_CASES)) targets not failed"; test $$failed -eq 0
 
 # 1. Floorplan and scan rules
 
 check-floorplan-hos_lane check-floorplan-hos_top: check-floorplan-%:
-	$(call run_check,floorplan-$*,PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=$* DEF=$(or $(FLOORPLAN_DEF_$*),$(call latest_def,$*)) \
-	  SDC=constraints/$*.func.sdc CHAINS_OUT=$(CHECKS_OUT)/$*.chains CHAIN_REPORT=$(call chains,$*) \
-	  $(CHECKS_PNR) checks/floorplan.tcl)
+	$(call run_check,floorplan-$*,PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=$* \
+	  DEF=$(or $(FLOORPLAN_DEF_$*),$(call latest_def,$*)) SDC=constraints/$*.func.sdc \
+	  CHAINS_OUT=$(CHECKS_OUT)/$*.chains CHAIN_REPORT=$(call chains,$*) $(CHECKS_PNR) checks/floorplan.tcl)
 
 # 2. Gray pointer buses: routed with extracted parasitics where the final views exist, else placed
 
 gray_inputs_hos_lane = $(if $(wildcard $(call final,hos_lane).spef),\
-  NETLISTS=$(call final,hos_lane).v SPEF=$(call final,hos_lane).spef PROPAGATED=1,DEF=$(CHECKS_VIEWS)/hos_lane/4_place.def)
+  NETLISTS=$(call final,hos_lane).v SPEF=$(call final,hos_lane).spef PROPAGATED=1,\
+  DEF=$(CHECKS_VIEWS)/hos_lane/4_place.def)
 gray_inputs_hos_top = NETLISTS="$(call final,hos_top).v $(call final,hos_lane).v" SPEF=$(call final,hos_top).spef \
   PARTITION_SPEF=$(call final,hos_lane).spef PARTITION_PATHS="$(PARTITION_PATHS)" PROPAGATED=1
 
@@ -133,17 +133,19 @@ case_level_sram := hos_top
 
 case-floorplan-pins case-floorplan-chain case-floorplan-keepout case-floorplan-sram: case-floorplan-%:
 	@mkdir -p $(CHECKS_OUT)/cases
-	python3 tests/cases/floorplan/damage_def.py $* $(call latest_def,$(case_level_$*)) $(CHECKS_OUT)/cases/floorplan_$*.def
+	python3 tests/cases/floorplan/damage_def.py $* $(call latest_def,$(case_level_$*)) \
+	  $(CHECKS_OUT)/cases/floorplan_$*.def
 	$(call expect_fail,floorplan-$*,PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=$(case_level_$*) \
 	  DEF=$(CHECKS_OUT)/cases/floorplan_$*.def SDC=constraints/$(case_level_$*).func.sdc \
 	  CHAINS_OUT=$(CHECKS_OUT)/cases/floorplan_$*.chains $(CHECKS_PNR) checks/floorplan.tcl)
 
 case-gray:
-	$(call expect_fail,gray_bus-slow-bit,PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=hos_lane NETLISTS=tests/cases/gray/slow_bit.v \
-	  $(CHECKS_PNR) checks/gray_bus.tcl)
+	$(call expect_fail,gray_bus-slow-bit,PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=hos_lane \
+	  NETLISTS=tests/cases/gray/slow_bit.v $(CHECKS_PNR) checks/gray_bus.tcl)
 
 case-slvt:
-	$(call expect_fail,slvt-heavy,python3 checks/slvt_share.py --top hos_top --partition hos_lane tests/cases/slvt/slvt_heavy.v)
+	$(call expect_fail,slvt-heavy,python3 checks/slvt_share.py --top hos_top --partition hos_lane \
+	  tests/cases/slvt/slvt_heavy.v)
 
 case-timing: case-timing-func case-timing-clocks
 
@@ -157,22 +159,23 @@ case-timing-func case-timing-clocks: case-timing-%:
 case-scan-netlist: sim-tools
 	@mkdir -p $(CHECKS_OUT)/cases
 	python3 tests/cases/scan/break_chain.py $(call final,hos_lane).v $(CHECKS_OUT)/cases/hos_lane_broken.v
-	$(call expect_fail,scan_shift-broken-chain,PLATFORM_DIR=$(CHECKS_PLATFORM) python3 checks/scan_shift.py --top hos_lane \
-	  --netlist $(CHECKS_OUT)/cases/hos_lane_broken.v --chains $(call chains,hos_lane) \
+	$(call expect_fail,scan_shift-broken-chain,PLATFORM_DIR=$(CHECKS_PLATFORM) python3 checks/scan_shift.py \
+	  --top hos_lane --netlist $(CHECKS_OUT)/cases/hos_lane_broken.v --chains $(call chains,hos_lane) \
 	  --out $(CHECKS_OUT)/cases/scan_broken && $(SIM_RUN) -f $(CHECKS_OUT)/cases/scan_broken/files.f \
 	  $(SIM_TOP) scan_shift_tb $(SIM_GATES))
 
 case-scan-report: sim-tools
 	@mkdir -p $(CHECKS_OUT)/cases
 	python3 tests/cases/scan/wrong_length.py $(call chains,hos_lane) $(CHECKS_OUT)/cases/wrong_length.rpt
-	$(call expect_fail,scan_shift-wrong-length,PLATFORM_DIR=$(CHECKS_PLATFORM) python3 checks/scan_shift.py --top hos_lane \
-	  --netlist $(call final,hos_lane).v --chains $(CHECKS_OUT)/cases/wrong_length.rpt \
+	$(call expect_fail,scan_shift-wrong-length,PLATFORM_DIR=$(CHECKS_PLATFORM) python3 checks/scan_shift.py \
+	  --top hos_lane --netlist $(call final,hos_lane).v --chains $(CHECKS_OUT)/cases/wrong_length.rpt \
 	  --out $(CHECKS_OUT)/cases/scan_wrong && $(SIM_RUN) -f $(CHECKS_OUT)/cases/scan_wrong/files.f \
 	  $(SIM_TOP) scan_shift_tb $(SIM_GATES))
 
 case-xprop: sim-tools
 	@mkdir -p $(CHECKS_OUT)/cases/xprop
 	sh tests/cases/xprop/unreset_error.sh $(CHECKS_OUT)/cases/xprop
-	@printf '%s\n' $(call xprop_files,$$(cat $(CHECKS_OUT)/cases/xprop/rtl.list)) > $(CHECKS_OUT)/cases/xprop/files.f
+	@printf '%s\n' $(call xprop_files,$$(cat $(CHECKS_OUT)/cases/xprop/rtl.list)) \
+	  > $(CHECKS_OUT)/cases/xprop/files.f
 	$(call expect_fail,x_after_reset-unreset-error,{ $(SIM_RUN) -f $(CHECKS_OUT)/cases/xprop/files.f \
 	  $(SIM_TOP) x_after_reset_tb || true; })
