@@ -1,11 +1,11 @@
 # Timing views for the checks: a placed DEF with estimated wires, or final netlists with their parasitics,
 # flat across the partition instances
 
-set level $::env(LEVEL)
-set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "SS"}]
-set partition_paths [expr {[info exists ::env(PARTITION_PATHS)] ? $::env(PARTITION_PATHS) : ""}]
 proc env_list {name} { expr {[info exists ::env($name)] ? $::env($name) : ""} }
 
+set level $::env(LEVEL)
+set corners [expr {[env_list CORNERS] eq "" ? "SS" : [env_list CORNERS]}]
+set partition_paths [env_list PARTITION_PATHS]
 set from_netlists [expr {[env_list DEF] eq ""}]
 
 source flow/platform.tcl
@@ -59,7 +59,8 @@ if {[env_list SDC] ne "" && $partition_paths ne ""} {
       }
     }
   }
-  puts "read_views: [expr {[info exists promoted] ? $promoted : 0}] crossing exceptions of the partition applied to $partition_paths"
+  puts "read_views: [expr {[info exists promoted] ? $promoted : 0}] crossing exceptions of the partition applied to\
+    $partition_paths"
 }
 
 # Parasitics
