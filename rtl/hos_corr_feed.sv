@@ -253,8 +253,8 @@ module hos_corr_feed #(
   end
 
   // Checks
-  assert property (@(posedge clk) disable iff (!srst_n || flush) consume |-> queue_count != 3'd0);
-  assert property (@(posedge clk) disable iff (!srst_n || flush) consume && load |-> shadow_count == 3'(SHADOW_WORDS));
-  assert property (@(posedge clk) disable iff (!srst_n || flush) job_start |-> state == IDLE);
+  assert property (@(posedge clk) disable iff (srst_n !== 1'b1 || flush) consume |-> queue_count != 3'd0);
+  assert property (@(posedge clk) disable iff (srst_n !== 1'b1 || flush) consume && load |-> shadow_count == 3'(SHADOW_WORDS));
+  assert property (@(posedge clk) disable iff (srst_n !== 1'b1 || flush) job_start |-> state == IDLE);
 
 endmodule
