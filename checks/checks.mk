@@ -110,8 +110,7 @@ check-scan-hos_lane check-scan-hos_top: check-scan-%: sim-tools
 	$(call run_check,scan_shift-$*,PLATFORM_DIR=$(CHECKS_PLATFORM) python3 checks/scan_shift.py $(scan_inputs_$*) \
 	  --out $(CHECKS_OUT)/scan_$* && $(SIM_RUN) -f $(CHECKS_OUT)/scan_$*/files.f $(SIM_TOP) scan_shift_tb $(SIM_GATES))
 
-# 6. Four-state run of the RTL from an all-X start. The RTL's own assertions fail in the first cycle, before the
-# reset flops have loaded, so only the bench's verdict counts here and not the simulator's exit status.
+# 6. Four-state run of the RTL from an all-X start
 
 xprop_files = $(1) $(CHECKS_PLATFORM)/verilog/fakeram7_128x64.sv $(CHECKS_PLATFORM)/verilog/fakeram_256x64.v \
   "-v $(CHECKS_PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" checks/x_after_reset_tb.sv
@@ -119,7 +118,7 @@ xprop_files = $(1) $(CHECKS_PLATFORM)/verilog/fakeram7_128x64.sv $(CHECKS_PLATFO
 check-xprop: sim-tools
 	@mkdir -p $(CHECKS_OUT)/xprop
 	@printf '%s\n' $(call xprop_files,$(wildcard rtl/*.sv)) > $(CHECKS_OUT)/xprop/files.f
-	$(call run_check,x_after_reset,{ $(SIM_RUN) -f $(CHECKS_OUT)/xprop/files.f $(SIM_TOP) x_after_reset_tb || true; })
+	$(call run_check,x_after_reset,$(SIM_RUN) -f $(CHECKS_OUT)/xprop/files.f $(SIM_TOP) x_after_reset_tb)
 
 sim-tools:
 	@test -n "$(SIM_RUN)" || { echo "checks: SIM_RUN is not set by the tool set's include"; exit 1; }
@@ -177,5 +176,5 @@ case-xprop: sim-tools
 	sh tests/cases/xprop/unreset_error.sh $(CHECKS_OUT)/cases/xprop
 	@printf '%s\n' $(call xprop_files,$$(cat $(CHECKS_OUT)/cases/xprop/rtl.list)) \
 	  > $(CHECKS_OUT)/cases/xprop/files.f
-	$(call expect_fail,x_after_reset-unreset-error,{ $(SIM_RUN) -f $(CHECKS_OUT)/cases/xprop/files.f \
-	  $(SIM_TOP) x_after_reset_tb || true; })
+	$(call expect_fail,x_after_reset-unreset-error,$(SIM_RUN) -f $(CHECKS_OUT)/cases/xprop/files.f \
+	  $(SIM_TOP) x_after_reset_tb)

@@ -67,10 +67,10 @@ Notes
 - The specification gives the south band "about 58%" local density. The check reads that as a limit of 58%.
 - ``core_clk`` and ``core_rst_n`` count as "just north of the keep-out" within one keep-out side above its north
   edge.
-- The four-state run judges the control outputs from 16 core cycles after each reset is released. The tracker's two
-  concurrent assertions fail at 0.5 ns in that run, because ``disable iff (!srst_n)`` sees an unknown reset before the
-  reset flops have loaded. The check does not use the simulator's exit status for that reason. The assertions would
-  hold from an all-X start with ``disable iff (srst_n !== 1'b1)``.
+- The four-state run judges the control outputs from 16 core cycles after each reset is released. In the recorded
+  run the tracker's two concurrent assertions also failed at 0.5 ns, because ``disable iff (!srst_n)`` saw an unknown
+  reset before the reset flops had loaded. The tracker now keeps them disabled while the reset is unknown, the run
+  exits cleanly, and the check counts the simulator's exit status as well as the bench's verdict.
 - The flow routed the top once more after the views were copied. ``make checks`` on that build gave the same
   verdicts, with 63.2% utilization, 67.9% in the south band, +18.8 ps of core_clk setup slack at SS, 365.2 ps of
   core_clk insertion and 56.1 ps of skew.
