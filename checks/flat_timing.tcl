@@ -98,11 +98,11 @@ if {$mode eq "clocks"} {
   set insertion [tcl::mathfunc::max {*}$late_arrivals]
   set spread [expr {$insertion - [tcl::mathfunc::min {*}$late_arrivals]}]
 
-  # Skew with OCV: the latest late arrival against the earliest early one, less the pessimism on the shared trunk
+  # Skew with OCV: the latest late arrival against the earliest early one, less the pessimism on the common trunk
   set branch [branch_point [get_ports core_clk]]
   set common [expr {$branch eq "" ? 0.0 : [late $branch] - [early $branch]}]
   set skew [expr {$insertion - [tcl::mathfunc::min {*}$early_arrivals] - $common}]
-  puts [format "\n  core_clk: %d sinks at %s, trunk shared up to %s (%.1f ps of OCV taken back)" [llength $core_sinks] \
+  puts [format "\n  core_clk: %d sinks at %s, trunk common up to %s (%.1f ps of OCV taken back)" [llength $core_sinks] \
           $slow [expr {$branch eq "" ? "the port" : [get_full_name $branch]}] $common]
   judge "core_clk insertion delay" [format "%.1f ps" $insertion] "<= 600 ps" [expr {$insertion <= 600}]
   judge "core_clk skew with OCV" [format "%.1f ps" $skew] "<= 100 ps" [expr {$skew <= 100}]
