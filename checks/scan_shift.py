@@ -2,8 +2,9 @@
 """Writes the scan shift testbench of a final netlist, its file list and the kit's cell models in every flavour.
 
 Every chain gets a random pattern through scan_in with scan_en high and all clocks on one 100 MHz shift clock. The
-expected latency of a chain comes from the flow's chain report: falling-edge flops come first in their chain, so a chain with
-any of them hands its bit to the first rising-edge flop half a cycle after the last falling edge, one cycle early.
+expected latency of a chain comes from the flow's chain report. Falling-edge flops come first in their chain, so a
+chain with any of them hands its bit to the first rising-edge flop half a cycle after the last falling edge, one
+cycle early.
 """
 
 import argparse
