@@ -70,7 +70,7 @@ $(1)-clean:
 
 $(1)-picture: OUT := $(BUILD)/$(1)
 $(1)-picture:
-	QT_QPA_PLATFORM=offscreen DEF=$$$$(ls -t $$(OUT)/*.def $$(OUT)/final/*.def 2>/dev/null | head -1) \
+	QT_QPA_PLATFORM=offscreen DEF=$$(firstword $$(wildcard $$(OUT)/final/$(1).def $$(OUT)/4_place.def $$(OUT)/2_floorplan.def)) \
 	  OUT=$$(OUT) LEVEL=$(1) $(OPENROAD) -exit -no_splash -no_init flow/picture.tcl
 
 $(BUILD)/$(1)/%: LEVEL := $(1)

@@ -60,7 +60,9 @@ proc load_stage {name} {
   read_constraints
 }
 
+# Cells made by a stage get their supply pins here, by the rules that the floorplan stored
 proc save_stage {name args} {
+  global_connect
   write_db $::out/$name.odb
   if {"-def" in $args} { write_def $::out/$name.def }
 }
