@@ -1,4 +1,4 @@
-# hos_lane constraints for both modes, sourced by hos_lane.func.sdc and hos_lane.shift.sdc
+# hos_lane constraints for both modes
 
 set here [file dirname [info script]]
 
@@ -17,6 +17,7 @@ set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks core_clk]
 set_clock_uncertainty -setup [expr {0.03 * $lane_period}] [get_clocks lane_rclk]
 set_clock_uncertainty -hold 10 [get_clocks {core_clk lane_rclk}]
 
+# Propagated once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -40,7 +41,7 @@ source /opt/signoff/sdc.tcl
 set core_ref [at_mean_arrival core_clk]
 set lane_ref [at_mean_arrival lane_rclk]
 
-# Lane side: counted from the lane_rclk pin, since the PHY forwards the clock with the data
+# Lane inputs count from the lane_rclk pin, because the PHY forwards the clock with the data
 set lane_inputs [get_ports {lane_data[*] lane_valid}]
 set_input_delay -clock lane_rclk -max 1650 $lane_inputs
 set_input_delay -clock lane_rclk -min 0 $lane_inputs
@@ -55,7 +56,8 @@ set core_outputs [get_ports {smp_data[*] smp_valid smp_marker dsk_marker dsk_rea
 set_output_delay {*}$core_ref -max 450 $core_outputs
 set_output_delay {*}$core_ref -min 0 $core_outputs
 
-# Scan ports: a fifth of the chain's period (2000 ps in shift), with chains 0 and 1 on lane_rclk and 2 to 7 on core_clk
+# Scan ports at a fifth of their chain's period, which gives the 2000 ps of shift. Chains 0 and 1 run on lane_rclk,
+# 2 to 7 on core_clk.
 set lane_scan [expr {0.2 * $lane_period}]
 set core_scan [expr {0.2 * $core_period}]
 set lane_scan_in [get_ports {scan_in[0] scan_in[1]}]
@@ -69,12 +71,12 @@ foreach side {-max -min} {
     set_output_delay {*}$core_ref $side $core_scan $core_scan_out
 }
 
-# Lane reset: asynchronous, it only reaches the reset synchronizer, so its wire is bounded instead
+# The lane reset is asynchronous and reaches only its synchronizer, so its wire is bounded instead of timed
 set_max_delay 1000 -ignore_clock_latency -from [get_ports lane_rst_n]
 set_false_path -hold -from [get_ports lane_rst_n]
 
-# Clock crossings in the elastic buffer. lane_rclk and core_clk are asynchronous, so each crossing gets a bound on
-# its wire and logic delay in place of a setup check, and no hold check.
+# Elastic buffer crossings. lane_rclk and core_clk are asynchronous, so each crossing gets a bound on its wire and
+# logic delay in place of a setup check, and no hold check.
 set wptr_gray [get_cells u_buffer.wptr_gray*]
 set wptr_meta [get_cells u_buffer.u_wptr_sync.meta*]
 set stop_flag [get_cells u_buffer.stop*]
@@ -84,7 +86,7 @@ set core_run_meta [get_cells u_buffer.u_core_run_sync.meta*]
 set entries [get_cells u_buffer.g_entry*.stored*]
 set read_word [get_cells u_buffer.rd_word*]
 
-# Gray write pointer: 800 ps keeps the bits within one core period of each other, so at most one bit is in flight
+# Gray write pointer, bounded to 800 ps so that the bits of one step land within a core period of each other
 set_max_delay 800 -ignore_clock_latency -from $wptr_gray -to $wptr_meta
 set_false_path -hold -from $wptr_gray -to $wptr_meta
 
@@ -96,7 +98,7 @@ set_false_path -hold -from $stop_flag -to $stop_meta
 set_max_delay 1000 -ignore_clock_latency -from $core_run -to $core_run_meta
 set_false_path -hold -from $core_run -to $core_run_meta
 
-# Buffer entries read in the core domain: an entry is read only once the synchronized write pointer has passed it,
-# at least two core cycles after it was written, so the word is stable when it is sampled
+# Buffer entries, read by the core only after the synchronized write pointer has passed them, two or more core
+# cycles after the write, so the word is stable when it is sampled
 set_max_delay 1000 -ignore_clock_latency -from $entries -to $read_word
 set_false_path -hold -from $entries -to $read_word

@@ -1,4 +1,4 @@
-# hos_top constraints for both modes, sourced by hos_top.func.sdc and hos_top.shift.sdc
+# hos_top constraints for both modes
 
 set here [file dirname [info script]]
 set lanes {0 1 2 3}
@@ -23,6 +23,7 @@ create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
 set_clock_uncertainty -setup [expr {0.03 * $reg_period}] [get_clocks reg_clk]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# Propagated once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -49,7 +50,7 @@ source /opt/signoff/sdc.tcl
 set core_ref [at_mean_arrival core_clk]
 set reg_ref [at_mean_arrival reg_clk]
 
-# Lanes: counted from each lane_rclk pin, since the PHYs abut the north edge and forward the clock with the data
+# Lane inputs count from each lane_rclk pin, because the PHYs abut the north edge and forward the clock with the data
 foreach lane $lanes {
     set inputs [get_ports "lane${lane}_data[*] lane${lane}_valid"]
     set_input_delay -clock lane_rclk$lane -max 1600 $inputs
@@ -72,8 +73,8 @@ set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$reg_ref -max 4500 $reg_outputs
 set_output_delay {*}$reg_ref -min 0 $reg_outputs
 
-# Scan ports: a fifth of the chain's period (2000 ps in shift). Lane N brings chains 8N to 8N+7, the first two on its
-# lane clock; chain 32 runs on reg_clk and 33 to 43 on core_clk.
+# Scan ports at a fifth of their chain's period, which gives the 2000 ps of shift. Lane N brings chains 8N to 8N+7,
+# the first two on its lane clock. Chain 32 runs on reg_clk and 33 to 43 on core_clk.
 set chains {}
 foreach lane $lanes {
     lappend chains lane_rclk$lane $lane_period [list [expr {8 * $lane}] [expr {8 * $lane + 1}]]
@@ -90,14 +91,14 @@ foreach {clock period bits} $chains {
     }
 }
 
-# Resets: asynchronous, each reaches only reset synchronizers (the lanes' inside the partitions), so the wires are
-# bounded instead
+# The resets are asynchronous and each reaches only a reset synchronizer (the lanes' inside the partitions), so their
+# wires are bounded instead of timed
 set resets [get_ports {core_rst_n reg_rst_n lane_rst_n0 lane_rst_n1 lane_rst_n2 lane_rst_n3}]
 set_max_delay 1000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
-# Register port crossings between reg_clk and core_clk, which are asynchronous. Each gets a bound on its wire and
-# logic delay in place of a setup check, and no hold check.
+# Register port crossings. reg_clk and core_clk are asynchronous, so each crossing gets a bound on its wire and logic
+# delay in place of a setup check, and no hold check.
 set req_flag [get_cells u_reg_front.req_flag*]
 set req_meta [get_cells u_regfile.u_req_sync.meta*]
 set req_held [get_cells {u_reg_front.req_we* u_reg_front.req_addr* u_reg_front.req_wdata*}]
@@ -111,8 +112,8 @@ set port_rdata [get_cells u_reg_front.reg_rdata*]
 set_max_delay 1000 -ignore_clock_latency -from $req_flag -to $req_meta
 set_false_path -hold -from $req_flag -to $req_meta
 
-# Held address, direction and write data: copied in the core only after the synchronized flag is seen, and held
-# by the front end until the done flag has returned
+# Held address, direction and write data, copied in the core only after the synchronized flag is seen and held by
+# the front end until the done flag has returned
 set_max_delay 1000 -ignore_clock_latency -from $req_held -to $req_copy
 set_false_path -hold -from $req_held -to $req_copy
 
@@ -120,6 +121,6 @@ set_false_path -hold -from $req_held -to $req_copy
 set_max_delay 1000 -ignore_clock_latency -from $done_flag -to $done_meta
 set_false_path -hold -from $done_flag -to $done_meta
 
-# Read data: held by the core while done is high, and registered by the front end only after the synchronized done
+# Read data, held by the core while done is high and registered by the front end only after the synchronized done
 set_max_delay 1000 -ignore_clock_latency -from $core_rdata -to $port_rdata
 set_false_path -hold -from $core_rdata -to $port_rdata
