@@ -52,13 +52,13 @@ to_ns = "window_end_ns"
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after the floorplan; the scan ports are tied off in the RTL"
+reason = "scan flops are swapped in and stitched after the floorplan, and the RTL ties the scan outputs low"
 
 # Clock crossings, all inside the elastic buffer, and the lane reset
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_buffer.wptr_gray"]
-reason = "Gray-coded write pointer, so one bit moves per word; bounded to 800 ps in the SDC"
+reason = "Gray-coded write pointer, which moves one bit per word and is bounded to 800 ps in the SDC"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -68,7 +68,7 @@ to_ns = "window_end_ns"
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after the floorplan; the scan ports are tied off in the RTL"
+reason = "scan flops are swapped in and stitched after the floorplan, and the RTL ties the scan outputs low"
 
 # Register port crossings between reg_clk and core_clk, and the resets
 [[crossing]]
