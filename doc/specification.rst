@@ -66,8 +66,10 @@ Elastic buffer
 ~~~~~~~~~~~~~~
 
 The elastic buffer has 16 entries of 40 bits. Each entry has its own clock gate on ``lane_rclk``, enabled when the write
-pointer selects it. Write and read pointers are 5 bits, counted in binary and sent across in Gray code through two-flop
-synchronizers. The buffer's job is only to change clock, so a word's marker flag is computed after the read, in the core
+pointer selects it. Write and read pointers are 5 bits. The write pointer is counted in binary and Gray code, and its
+Gray copy crosses to the core side through a two-flop synchronizer. Both overflow and underflow are judged on the core
+side, so the read pointer never crosses to the lane side. The only signal that crosses back is the core's reset state.
+The buffer's job is only to change clock, so a word's marker flag is computed after the read, in the core
 domain, where the marker register lives.
 
 The core side runs a small state machine:
