@@ -7,6 +7,8 @@
 # A stage runs again only when the content of its inputs or settings changes.
 
 include tools/tools.mk
+include checks/checks.mk
+.DEFAULT_GOAL := all
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
