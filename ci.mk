@@ -1,10 +1,8 @@
 # Continuous integration on top of the flow: make -f ci.mk ci, or one step by its target
 
 include Makefile
-ifeq ($(filter checks/checks.mk,$(MAKEFILE_LIST)),)
-include checks/checks.mk
-endif
 include tools/equiv.mk
+.DEFAULT_GOAL := ci
 
 CI_OUT := $(BUILD)/ci
 CI_THREADS ?= 8
