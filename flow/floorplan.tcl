@@ -6,13 +6,25 @@ read_verilog $out/synth/1_synth.v
 link_design $design_top
 read_constraints
 
+# The utilization rule holds for the cells of the finished layout. They are the synthesized cells, the scan
+# twins' extra width, and what repair, port buffers, the clock tree and hold buffers add (floorplan_growth).
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set synth_area [cell_area]
-puts [format "Floorplan: synthesized cell area %.1f um2" $synth_area]
+set scan_growth 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^DFF([HL])QN(x[0-9]+)_ASAP7_75t_(R|L|SL)$} [$master getName] -> edge size vt]} continue
+  set twin [[ord::get_db] findMaster SDF${edge}${size}_ASAP7_75t_$vt]
+  set scan_growth [expr {$scan_growth + double([$twin getWidth] - [$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set layout_area [expr {($synth_area + $scan_growth) * $floorplan_growth}]
+puts [format "Floorplan: synthesized cells %.1f um2, scan twins +%.1f um2, growth x%.2f: layout cells %.1f um2" \
+        $synth_area $scan_growth $floorplan_growth $layout_area]
 
 if {$floorplan_kind eq "partition"} {
   # Outline from the utilization rule, with the width a multiple of 0.432 um so that M5 pins stay on the
   # top's tracks, and the height a multiple of 2.16 um so that rows and M4 tracks line up too
-  set core_area [expr {$synth_area / $floorplan_utilization}]
+  set core_area [expr {$layout_area / $floorplan_utilization}]
   set core_width [expr {sqrt($core_area / $floorplan_aspect)}]
   set die_width [expr {0.432 * round(($core_width + 2 * $floorplan_margin_x) / 0.432)}]
   set core_width [expr {$die_width - 2 * $floorplan_margin_x}]
@@ -22,7 +34,7 @@ if {$floorplan_kind eq "partition"} {
   set core_box [list $floorplan_margin_x $floorplan_margin_y \
                   [expr {$die_width - $floorplan_margin_x}] [expr {$die_height - $floorplan_margin_y}]]
   puts [format "Floorplan: core %.3f x %.3f um = %.1f um2 for %.1f um2 at %.0f%%, die %.3f x %.3f um" \
-          $core_width $core_height [expr {$core_width * $core_height}] $synth_area \
+          $core_width $core_height [expr {$core_width * $core_height}] $layout_area \
           [expr {100 * $floorplan_utilization}] $die_width $die_height]
   initialize_floorplan -site asap7sc7p5t -die_area $die_box -core_area $core_box
   source $platform_dir/openRoad/make_tracks.tcl

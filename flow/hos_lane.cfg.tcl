@@ -23,6 +23,8 @@ set synth_kept_clock_gates {}
 set floorplan_kind partition
 set floorplan_inputs {}
 set floorplan_utilization 0.58
+# Repair, port buffers, the clock tree and hold buffers added 11% to the scan netlist in the last runs
+set floorplan_growth 1.15
 set floorplan_aspect 1.4
 set floorplan_margin_x 0.864
 set floorplan_margin_y 1.08

@@ -24,6 +24,8 @@ set synth_kept_clock_gates {}
 set floorplan_kind top
 set floorplan_inputs [concat $block_lefs]
 set floorplan_utilization 0.52
+# Repair, port buffers, the clock tree and hold buffers added 15% to the scan netlist in the last runs
+set floorplan_growth 1.18
 set floorplan_margin_x 1.296
 set floorplan_margin_y 1.08
 set floorplan_channel 2.16
@@ -57,12 +59,10 @@ set floorplan_fixed_pins {
 set floorplan_aligned_pins {top {lane*}}
 set floorplan_pin_edges {right {dmd_* reg_*} bottom {scan_*} top {*}}
 
-# Scan: chain 32 on reg_clk, 33 to 43 on core_clk; 0 to 31 run inside the partitions. The top's 7,000 core_clk
-# flops need chains of about 640 on eleven chains, over the specification's 500, so the limit here is raised and
-# the interface needs more core_clk chains.
+# Scan: chain 32 on reg_clk, 33 to 43 on core_clk; 0 to 31 run inside the partitions
 set scan_excluded {}
 set scan_chains {reg_clk {32} core_clk {33 34 35 36 37 38 39 40 41 42 43}}
-set scan_max_length 700
+set scan_max_length 500
 set scan_sync_first_stages {*.meta*}
 
 # Placement

@@ -3,7 +3,6 @@
 # columns on the south edge and the top's logic, and its height is what the utilization rule leaves: the top's
 # cells must fill at most 52% of the core area that partitions, SRAMs with their halos and the keep-out leave free.
 
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set block [ord::get_db_block]
 proc um {value} { expr {double($value) / $::dbu} }
 
@@ -42,7 +41,7 @@ set keep_out [expr {$die_width / 6}]
 # Height: the band that the utilization rule needs, rounded up to 2.16 um so that rows and tracks line up
 set channel_area [expr {3 * $channel * $partition_height}]
 set keep_out_in_core [expr {($keep_out - $floorplan_margin_x) * ($keep_out - $floorplan_margin_y)}]
-set free_needed [expr {$synth_area / $floorplan_utilization}]
+set free_needed [expr {$layout_area / $floorplan_utilization}]
 set band_height [expr {($free_needed - $channel_area + $sram_area + $keep_out_in_core) / $core_width}]
 set tallest_column [tcl::mathfunc::max {*}[lmap column $columns { lindex $column 3 }]]
 set band_height [expr {max($band_height, $tallest_column + 2 * $floorplan_macro_halo)}]
@@ -60,7 +59,7 @@ puts [format "Floorplan: partitions %.3f x %.3f um, channels %.2f um, core %.3f 
 puts [format "Floorplan: keep-out %.3f um square, south band %.3f um high, SRAMs with halos %.1f um2" \
         $keep_out $band_height $sram_area]
 puts [format "Floorplan: top cells %.1f um2 over free area %.1f um2 = %.1f%% (limit %.0f%%)" \
-        $synth_area $free_area [expr {100 * $synth_area / $free_area}] [expr {100 * $floorplan_utilization}]]
+        $layout_area $free_area [expr {100 * $layout_area / $free_area}] [expr {100 * $floorplan_utilization}]]
 
 initialize_floorplan -site asap7sc7p5t -die_area $die_box -core_area $core_box
 source $platform_dir/openRoad/make_tracks.tcl
