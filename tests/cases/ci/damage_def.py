@@ -2,7 +2,7 @@
 """Writes a damaged copy of a placed DEF, one fault a copy, for the placement rules' bad-input cases.
 
 macro   an SRAM is added across the die's west edge, flipped about the x axis
-supply  the first cell on VDD loses its supply connection
+supply  the first cell's VDD pin is moved onto a signal net
 """
 
 import re
@@ -19,9 +19,10 @@ def damage(mode, text):
         return text.replace("END COMPONENTS", stray + "END COMPONENTS", 1)
 
     if mode == "supply":
-        start = text.index("\nSPECIALNETS ")
+        cell = re.search(r"^COMPONENTS \d+ ;\s+- (\S+) ", text, re.M).group(1)
+        start = text.index("\nNETS ")
         head, tail = text[:start], text[start:]
-        return head + re.sub(r" \( (?!PIN )\S+ VDD \)", "", tail, count=1)
+        return head + re.sub(r"^(\s+- \S+)", rf"\1 ( {re.escape(cell)} VDD )", tail, count=1, flags=re.M)
 
     raise ValueError(f"unknown fault {mode}")
 
