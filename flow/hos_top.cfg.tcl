@@ -29,6 +29,8 @@ set floorplan_growth 1.18
 set floorplan_margin_x 1.296
 set floorplan_margin_y 1.08
 set floorplan_channel 2.16
+# Rows above the partitions for the lane ports' buffers: the 2 um row halo and four rows, on the 0.54 um grid
+set floorplan_buffer_strip 3.24
 set floorplan_macro_halo 2.0
 set floorplan_east_strip 12.0
 # A stacked pair stands 20 M4 tracks apart, or wires to the pins at the seam break M4 spacing

@@ -12,13 +12,6 @@ run_hook place_global
 
 source flow/scan_chains.tcl
 
-# Port buffers, but for ports wired straight to a partition's pin: the partition buffers those inside, and a
-# buffer in the south band would cross the partition twice on M7
-foreach {edge patterns} $floorplan_aligned_pins {
-  foreach pattern $patterns {
-    foreach port [get_ports -quiet $pattern] { set_dont_touch [get_nets -of_objects $port] }
-  }
-}
 buffer_ports -inputs -outputs
 
 # Repair at the slow corner: slews, loads and fan-out first, then setup

@@ -1,5 +1,5 @@
-# Top outline from the data flow. The partitions fill the north band, flush with the north core edge, so the
-# core is as wide as four partitions and three channels. The south band below them takes the keep-out, six SRAM
+# Top outline from the data flow. The partitions fill the north band, just below a strip of rows for the lane
+# ports' buffers, so the core is as wide as four partitions and three channels. The south band below them takes the keep-out, six SRAM
 # columns on the south edge and the top's logic, and its height is what the utilization rule leaves: the top's
 # cells must fill at most 52% of the core area that partitions, SRAMs with their halos and the keep-out leave free.
 
@@ -45,9 +45,9 @@ set free_needed [expr {$layout_area / $floorplan_utilization}]
 set band_height [expr {($free_needed - $channel_area + $sram_area + $keep_out_in_core) / $core_width}]
 set tallest_column [tcl::mathfunc::max {*}[lmap column $columns { lindex $column 3 }]]
 set band_height [expr {max($band_height, $tallest_column + 2 * $floorplan_macro_halo)}]
-set core_height [expr {2.16 * ceil(($band_height + $partition_height) / 2.16)}]
+set core_height [expr {2.16 * ceil(($band_height + $partition_height + $floorplan_buffer_strip) / 2.16)}]
 set die_height [expr {$core_height + 2 * $floorplan_margin_y}]
-set band_height [expr {$core_height - $partition_height}]
+set band_height [expr {$core_height - $partition_height - $floorplan_buffer_strip}]
 set core_area [expr {$core_width * $core_height}]
 set free_area [expr {$core_area - 4 * $partition_width * $partition_height - $sram_area - $keep_out_in_core}]
 
@@ -64,13 +64,15 @@ puts [format "Floorplan: top cells %.1f um2 over free area %.1f um2 = %.1f%% (li
 initialize_floorplan -site asap7sc7p5t -die_area $die_box -core_area $core_box
 source $platform_dir/openRoad/make_tracks.tcl
 
-# Partitions in lane order, west to east, flush with the north core edge
+# Partitions in lane order, west to east, below a strip of rows along the north core edge that holds the lane
+# ports' buffers, straight between each pin and its partition
 set core_x0 $floorplan_margin_x
 set core_y0 $floorplan_margin_y
 set core_y1 [expr {$core_y0 + $core_height}]
 set x $core_x0
 foreach inst $partitions {
-  place_macro -macro_name [$inst getName] -location [list $x [expr {$core_y1 - $partition_height}]] -orientation R0 -exact
+  set y [expr {$core_y1 - $floorplan_buffer_strip - $partition_height}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
   set x [expr {$x + $partition_width + $channel}]
 }
