@@ -88,7 +88,7 @@ $(BUILD)/$(1)/synth/1_synth.v: $(BUILD)/$(1)/synth/1_synth.sum
 	$$(call run_stage,1_synth,$$(STAGE_ENV) $$(SYNTH_RUN))
 
 $(BUILD)/$(1)/2_floorplan.sum: $(BUILD)/$(1)/synth/1_synth.v FORCE
-	$$(call stamp,$$< $$(SDC_FILES) flow/floorplan.tcl flow/pdn.tcl flow/common.tcl flow/platform.tcl \
+	$$(call stamp,$$< $$(SDC_FILES) flow/floorplan.tcl flow/top_outline.tcl flow/pdn.tcl flow/common.tcl flow/platform.tcl \
 	  $$(call setting,$(1),floorplan_inputs),$$(call settings,$(1),design) $$(call settings,$(1),floorplan) $$(THREADS))
 $(BUILD)/$(1)/3_scan.sum: $(BUILD)/$(1)/2_floorplan.odb FORCE
 	$$(call stamp,$$< $$(SDC_FILES) flow/scan.tcl flow/common.tcl,$$(call settings,$(1),scan))
@@ -96,7 +96,7 @@ $(BUILD)/$(1)/4_place.sum: $(BUILD)/$(1)/3_scan.odb FORCE
 	$$(call stamp,$$< $$(SDC_FILES) flow/place.tcl flow/scan_chains.tcl flow/common.tcl,\
 	  $$(call settings,$(1),scan) $$(call settings,$(1),place) $$(THREADS))
 $(BUILD)/$(1)/5_cts.sum: $(BUILD)/$(1)/4_place.odb FORCE
-	$$(call stamp,$$< $$(SDC_FILES) flow/cts.tcl flow/common.tcl,$$(call settings,$(1),cts) $$(THREADS))
+	$$(call stamp,$$< $$(SDC_FILES) flow/cts.tcl flow/clock_trunk.tcl flow/common.tcl,$$(call settings,$(1),cts) $$(THREADS))
 $(BUILD)/$(1)/6_route.sum: $(BUILD)/$(1)/5_cts.odb FORCE
 	$$(call stamp,$$< $$(SDC_FILES) flow/route.tcl flow/gds.py flow/common.tcl,$$(call settings,$(1),route) $$(THREADS))
 $(BUILD)/$(1)/7_views.sum: $(BUILD)/$(1)/6_route.odb FORCE

@@ -77,6 +77,11 @@ foreach inst $partitions {
   set x [expr {$x + $partition_width + $channel}]
 }
 
+# The strip is kept from global placement by a soft blockage, so that only the port buffers, which the
+# legalizer puts next to their pins, land there
+create_blockage -soft -region [list $core_x0 [expr {$core_y1 - $floorplan_buffer_strip}] \
+  [expr {$core_x0 + $core_width}] $core_y1]
+
 # SRAM columns on the south edge, east of the keep-out. Columns come in pairs whose pins face a shared channel
 # of logic; the pairs stand back to back, halo to halo. The east strip is left for the register port and the
 # demodulator interface.
