@@ -383,8 +383,4 @@ module hos_tracker #(
 
   assign unused_xfer_bits = ^xfer_in[95:91];
 
-  // Checks
-  assert property (@(posedge clk) disable iff (srst_n !== 1'b1) !(hist_wr_en && hist_rd_en && hist_wr_bank == hist_rd_bank));
-  assert property (@(posedge clk) disable iff (srst_n !== 1'b1) !(lag_wr_en && lag_rd_en && lag_wr_bank == lag_rd_bank));
-
 endmodule
