@@ -29,6 +29,8 @@ set floorplan_aspect 1.4
 set floorplan_margin_x 0.864
 set floorplan_margin_y 1.08
 set floorplan_macro_halo 2.0
+# Straps: M5 every 2.88 um keeps the M1 rails short enough for the partition's 1% drop
+set floorplan_strap_pitch {M5 2.88 M6 5.76}
 set floorplan_supply_pin_layer M6
 set floorplan_routing {set_routing_layers -signal M2-M6 -clock M4-M6}
 set floorplan_fixed_pins {core_clk bottom {$die_width / 2}}

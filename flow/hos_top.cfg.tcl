@@ -49,6 +49,7 @@ set floorplan_sram_columns {
   {u_trk_tgt.u_hist1.*} R0
 }
 
+set floorplan_strap_pitch {M5 5.76 M6 5.76 M7 10.24}
 set floorplan_supply_pin_layer M7
 set floorplan_routing {set_routing_layers -signal M2-M7 -clock M4-M7}
 
