@@ -1,10 +1,4 @@
-# Gordes-HOS physical flow: synthesis to GDS for the lane partition and the top
-#
-#   make hos_lane-place       one level up to a stage
-#   make hos_lane             one level to its last stage
-#   make hos_lane-picture     a PNG of the latest layout of a level
-#
-# A stage runs again only when the content of its inputs or settings changes.
+# Physical flow of Gordes-HOS, synthesis to GDS, for the lane partition and the top
 
 include tools/tools.mk
 include checks/checks.mk
@@ -32,7 +26,8 @@ setting = $(shell printf 'source flow/platform.tcl\nsource flow/%s.cfg.tcl\nputs
 # Settings of a stage: every variable of the level's file that starts with the prefix
 settings = $(shell printf 'source flow/platform.tcl\nsource flow/%s.cfg.tcl\nforeach v [lsort [info globals %s_*]] { puts "$$v=[set $$v]" }\n' $(1) $(2) | PLATFORM_DIR=$(PLATFORM_DIR) tclsh | sha256sum)
 
-# A stamp holds the sum of the stage's inputs and is rewritten only when that sum changes
+# A stamp holds the sum of the stage's inputs and settings. It is rewritten only when that sum changes, so a stage
+# runs again for new content, never for a new date alone.
 define stamp
 @mkdir -p $(@D)
 @{ echo '$(strip $(2))'; sha256sum $(1) | cut -c1-64; } | sha256sum > $@.new
@@ -125,9 +120,10 @@ $(eval $(call level_rules,hos_lane,$(STAGES)))
 $(eval $(call level_rules,hos_top,$(STAGES)))
 
 # The top starts from the partition's routed views
-build/hos_top/synth/1_synth.sum build/hos_top/2_floorplan.sum: build/hos_lane/7_views.done
+$(BUILD)/hos_top/synth/1_synth.sum $(BUILD)/hos_top/2_floorplan.sum: $(BUILD)/hos_lane/7_views.done
 
-# Views for chip integration, from a clean checkout
+# Views for chip integration, from a clean checkout. ASAP7 has one set of extraction rules, so the slow and fast
+# parasitics are the same extraction under both names.
 HANDOFF := $(BUILD)/handoff
 handoff: hos_top
 	rm -rf $(HANDOFF)
