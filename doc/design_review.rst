@@ -95,14 +95,14 @@ severity, what the design does about it, and the test or run that covers it. Ben
      - serious
      - A lane that becomes ready makes the deskew controller centre every running lane in the same cycle
        (``dsk_centre``) before it opens a round.
-     - ``+test=review``: lane reset after wander, with 30 words of skew
+     - ``+test=restart``: lane reset after wander, with 30 words of skew
    * - D2
      - If valid starts late after reset, or pauses for 8 words, reading starts with the pointers together, and the core
        side reads entries before or while they are written. The lane stayed in the combiner with bad data.
      - serious
      - The buffer centres only after 8 new words are written, and an underflow or overflow restarts the lane (drop,
        refill, centre, deskew).
-     - ``+test=review``: valid held low for 8 slots after reset, and an 8-word pause in traffic
+     - ``+test=gaps``: valid held low for 8 slots after reset, and an 8-word pause in traffic
    * - D3
      - An arm for the next frame accepted in the cycle before the frame start was lost without a late flag, because
        the "next frame is armed" bit was decided one cycle too late.
