@@ -125,7 +125,7 @@ foreach iterm $register_pins {
   $iterm disconnect
   $iterm connect $tap
 }
-set trunk_nets [lrange $trunk_nets 0 end-1]
+set trunk_nets [lsearch -all -inline -exact -not $trunk_nets $tap]
 set tree_nets [list [$tap getName]]
 puts "Clock trunk: [expr {$stages - 1}] trunk buffers, root at [format %.1f [expr {double($centre_x) / $dbu}]]\
       [format %.1f [expr {double($tree_y) / $dbu}]] um, tap [$tap getName]"
