@@ -67,7 +67,15 @@
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
-      "+test=registers"
+      "+test=registers",
+      "+test=stress +seed=1",
+      "+test=stress +seed=2",
+      "+test=stress +seed=3",
+      "+test=resets",
+      "+test=handover",
+      "+test=doppler",
+      "+test=restart",
+      "+test=gaps"
     ]
   },
   "spec": "doc/specification.rst",

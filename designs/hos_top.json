@@ -106,7 +106,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=registers"
+      "+test=registers",
+      "+test=stress +seed=1",
+      "+test=stress +seed=2",
+      "+test=stress +seed=3",
+      "+test=resets",
+      "+test=handover",
+      "+test=doppler",
+      "+test=restart",
+      "+test=gaps"
     ]
   },
   "spec": "doc/specification.rst",

@@ -108,6 +108,10 @@ words since the last marker (``since``, 1 on the word after a marker) against ``
   count rises and ``since`` restarts as if a marker had been there. Markers elsewhere are ignored. The fourth miss in a
   row unlocks the lane.
 - Leaving ``RUN`` clears the lock.
+- A centring in ``RUN`` moves the read pointer by a word or two, because wander leaves each buffer a little off its
+  centre. The step is added to ``since`` with the first word read after it, so a locked lane stays locked and its
+  markers stay where the count expects them. Without this, every centring of the running lanes (see "Deskew
+  controller") would cost them their lock, and their relock would start the next centring.
 
 Deskew line
 ~~~~~~~~~~~

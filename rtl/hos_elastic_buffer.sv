@@ -15,6 +15,7 @@ module hos_elastic_buffer (
   input  logic        centre,
   output logic [39:0] rd_word,
   output logic        rd_valid,
+  output logic [4:0]  rd_skip,
   output logic        running,
   output logic [4:0]  occupancy,
   output logic        overflow,
@@ -188,6 +189,27 @@ module hos_elastic_buffer (
       rd_word <= entry[rptr[3:0]];
     end
     occupancy <= level;
+  end
+
+  // Centring step, tagged on the next word read
+  // A centring in RUN moves the read pointer by a few words. The lock machine adds the same step to its word count,
+  // so a locked lane stays locked through it.
+  logic [4:0] skip_pending;
+
+  always_ff @(posedge core_clk) begin
+    if (!srst_n) begin
+      skip_pending <= '0;
+      rd_skip      <= '0;
+    end else begin
+      if (read_slot) begin
+        rd_skip <= skip_pending;
+      end
+      if (state == RUN && centre) begin
+        skip_pending <= centred - rptr - {4'd0, read_slot};
+      end else if (read_slot) begin
+        skip_pending <= '0;
+      end
+    end
   end
 
   assign running = (state == RUN);

@@ -126,6 +126,7 @@ module hos_lane (
   // Elastic buffer
   logic [39:0] rd_word;
   logic        rd_valid;
+  logic [4:0]  rd_skip;
   logic        running;
   logic [4:0]  occupancy;
   logic        overflow;
@@ -143,6 +144,7 @@ module hos_lane (
     .centre      (centre),
     .rd_word     (rd_word),
     .rd_valid    (rd_valid),
+    .rd_skip     (rd_skip),
     .running     (running),
     .occupancy   (occupancy),
     .overflow    (overflow),
@@ -163,6 +165,7 @@ module hos_lane (
     .running    (running),
     .word       (rd_word),
     .word_valid (rd_valid),
+    .word_skip  (rd_skip),
     .marker     (marker),
     .spacing    (spacing),
     .is_marker  (is_marker),

@@ -9,6 +9,7 @@ module hos_lane_lock (
   input  logic        running,
   input  logic [39:0] word,
   input  logic        word_valid,
+  input  logic [4:0]  word_skip,
   input  logic [39:0] marker,
   input  logic [15:0] spacing,
   output logic        is_marker,
@@ -17,9 +18,11 @@ module hos_lane_lock (
 );
 
   logic [15:0] since;
+  logic [15:0] since_now;
   logic [1:0]  good;
   logic [1:0]  missed;
   logic        at_spacing;
+  logic [4:0]  skip;
 
   // Compare in slot 1
   always_ff @(posedge clk) begin
@@ -30,8 +33,18 @@ module hos_lane_lock (
     end
   end
 
+  // Skip of the compared word, held beside the compare
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      skip <= '0;
+    end else if (slot == 2'd1) begin
+      skip <= word_skip;
+    end
+  end
+
   // Lock machine in slot 2
-  assign at_spacing = (since == spacing);
+  assign since_now  = since + {{11{skip[4]}}, skip};
+  assign at_spacing = (since_now == spacing);
 
   always_ff @(posedge clk) begin
     if (!srst_n || !running) begin
@@ -61,7 +74,7 @@ module hos_lane_lock (
             good <= good + 2'd1;
           end
         end else begin
-          since <= since + 16'd1;
+          since <= since_now + 16'd1;
         end
       end else if (at_spacing) begin
         since <= 16'd1;
@@ -74,7 +87,7 @@ module hos_lane_lock (
           missed <= missed + 2'd1;
         end
       end else begin
-        since <= since + 16'd1;
+        since <= since_now + 16'd1;
       end
     end
   end
