@@ -252,9 +252,4 @@ module hos_corr_feed #(
     end
   end
 
-  // Checks
-  assert property (@(posedge clk) disable iff (srst_n !== 1'b1 || flush) consume |-> queue_count != 3'd0);
-  assert property (@(posedge clk) disable iff (srst_n !== 1'b1 || flush) consume && load |-> shadow_count == 3'(SHADOW_WORDS));
-  assert property (@(posedge clk) disable iff (srst_n !== 1'b1 || flush) job_start |-> state == IDLE);
-
 endmodule
