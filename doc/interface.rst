@@ -68,7 +68,7 @@ Port                         Dir   Clock         Meaning
 ``cfg_we``                   in    ``core_clk``  1 write, 0 read
 ``cfg_addr[7:0]``            in    ``core_clk``  lane register address
 ``cfg_wdata[31:0]``          in    ``core_clk``  write data
-``cfg_rdata[31:0]``          out   ``core_clk``  data of the last read, from ``cfg_ack`` on; writes leave it
+``cfg_rdata[31:0]``          out   ``core_clk``  data of the last read from ``cfg_ack`` on, unchanged by writes
 ``cfg_ack``                  out   ``core_clk``  access done (pulse, two cycles after ``cfg_sel``)
 ``st_lock``                  out   ``core_clk``  lane locked
 ``st_err``                   out   ``core_clk``  a sticky error bit of ``LANE_ERR`` is set
