@@ -1,0 +1,20 @@
+Runs
+====
+
+Every run that decided something, in order. Slacks are at the slow corner for setup and the fast corner for hold,
+from the flow's own reports up to routing and from the sign-off command where the stage says so. Overflow is the
+global router's, DRC the router's markers (sign-off's deck for sign-off runs). Area is the standard-cell area of the
+level without SRAMs and partitions.
+
+======= ======== ========= =================== ======== ====== ======== ========= ===== ============ ===========================
+Run     Commit   Level     Stage reached       WNS ps   TNS    Hold ps  Overflow  DRC   Area um2     Record
+======= ======== ========= =================== ======== ====== ======== ========= ===== ============ ===========================
+L1      a039a11  hos_lane  detailed placement  +53.4    0      +17.4    0         -     1,995        ``lane_first_pass.rst``
+L2      e687b70  hos_lane  route, views        +33      0      +9.8     0         0     2,130        ``lane_first_pass.rst``
+T1      2c1221f  hos_top   detailed placement  +40      0      -        0         -     3,697        ``top_first_pass.rst``
+T2      a5aa187  hos_top   route               +30      0      +9       0         75→0  3,764        ``top_first_pass.rst``
+C1      d67ab5d  both      project checks      -        -      -        -         -     -            ``checks/README.rst``
+L3      069a3a6  hos_lane  route (new outline) +40.5    0      +6.6     0         0     2,177        ``outline.rst``
+S1      6d9783b  hos_lane  sign-off            +44.1    0      +7.3     -         0     2,135        ``signoff_lane.rst``
+S2      098f3a9  hos_lane  sign-off            +42.9    0      +9.0     -         0     2,194        ``signoff_lane.rst``
+======= ======== ========= =================== ======== ====== ======== ========= ===== ============ ===========================
