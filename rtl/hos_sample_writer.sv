@@ -98,7 +98,12 @@ module hos_sample_writer (
   // so the word is still stable in the cycle it is written.
   always_ff @(posedge clk) begin
     if (in_stb) begin
-      wr_data[16*place +: 16] <= in_sample;
+      case (place)
+        2'd0: wr_data[15:0] <= in_sample;
+        2'd1: wr_data[31:16] <= in_sample;
+        2'd2: wr_data[47:32] <= in_sample;
+        default: wr_data[63:48] <= in_sample;
+      endcase
     end
   end
 
