@@ -18,14 +18,15 @@ set block_libs_tt {}
 set synth_inputs {}
 set synth_kept_clock_gates {}
 
-# Floorplan: the specification's utilization. Four partitions and their channels span the top, whose south band
-# needs about 200 um for the keep-out, six SRAM columns and the east-edge logic, hence the aspect (height over width)
+# Floorplan: the specification's utilization. Four partitions and their channels span the top, so their aspect
+# (height over width) sets the top's: 1.7 gives the top about 1.3:1 and leaves its south band about 200 um for the
+# keep-out, six SRAM columns and the east-edge logic
 set floorplan_kind partition
 set floorplan_inputs {}
 set floorplan_utilization 0.58
 # Repair, port buffers, the clock tree and hold buffers added 11% to the scan netlist in the last runs
 set floorplan_growth 1.15
-set floorplan_aspect 1.4
+set floorplan_aspect 1.7
 set floorplan_margin_x 0.864
 set floorplan_margin_y 1.08
 set floorplan_macro_halo 2.0
