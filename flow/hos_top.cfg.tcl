@@ -24,8 +24,9 @@ set synth_kept_clock_gates {}
 set floorplan_kind top
 set floorplan_inputs [concat $block_lefs]
 set floorplan_utilization 0.52
-# Repair, port buffers, the clock tree and hold buffers added 15% to the scan netlist in the last runs
-set floorplan_growth 1.18
+# Repair, port buffers, the clock tree and hold buffers added 11% to the scan netlist in the last run; 1.15 keeps
+# the south band under 58% local density
+set floorplan_growth 1.15
 set floorplan_margin_x 1.296
 set floorplan_margin_y 1.08
 set floorplan_channel 2.16
