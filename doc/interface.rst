@@ -2,7 +2,7 @@ Interface
 =========
 
 This page lists what can be seen at the ports of ``hos_top`` and of the lane partition ``hos_lane``, and every register.
-Behaviour behind the ports is in :doc:`specification`.
+Behaviour behind the ports is in the Gordes-HOS specification.
 
 Top ports
 ---------

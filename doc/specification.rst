@@ -10,7 +10,7 @@ next.
 
 The block is built as one lane partition, ``hos_lane``, placed four times (``u_lane0`` to ``u_lane3``), and the top,
 ``hos_top``, which holds the combiner, the two trackers with their eight SRAMs, the handover controller and the register
-port. Ports and registers are listed in :doc:`interface`. This page gives the behaviour, the arithmetic (bit-exact, as
+port. Ports and registers are listed in the Interface document. This page gives the behaviour, the arithmetic (bit-exact, as
 the reference model in ``tb/hos_model_pkg.sv`` computes it), the timing of events, and the floorplan and clocking.
 
 Number formats
@@ -368,6 +368,43 @@ just north of the keep-out, runs on a planned trunk to the centre below the part
 four partitions' ``core_clk`` pins. The top's sinks are tapped from the centre of the H-tree, so that most of their path
 is shared with the partitions'.
 
+Outline
+~~~~~~~
+
 The plan's estimates (about 2,600 um2 of cells per partition, 2,700 um2 for the top, 4,250 um2 of SRAM) gave a die of
-about 198 x 152 um. The outline is computed by the floorplan scripts from the measured cell areas, and the figures of
-each run are in the run records.
+about 198 x 152 um. At RTL freeze the floorplan scripts derive the outline from the measured cell areas, as below.
+
+Scan twins, port buffers, timing repair, the clock tree and hold buffers make the routed cell area larger than the
+synthesized one. We count the scan twins' extra width exactly and allow a growth factor measured on the routed runs
+(1.15 at both levels), so that the utilization rules hold on the finished layout.
+
+Partition:
+
+- cells: 1,723.6 um2 synthesized, plus 218.1 um2 of scan twins, times 1.15 gives 2,233.0 um2
+- core: 2,233.0 / 0.58 = 3,850 um2, at an aspect (height over width) of 1.7 and on the row and track grid 47.52 x
+  82.08 um (3,900.4 um2)
+- die: 49.248 x 84.240 um (4,148.6 um2)
+
+The aspect is chosen for the top: four partitions and three 2.16 um channels set the top's width, and 1.7 gives the
+top about 1.3:1.
+
+Top:
+
+- width: 4 x 49.248 + 3 x 2.16 = 203.47 um of core, 206.064 um of die
+- keep-out: 206.064 / 6 = 34.344 um square in the south-west corner
+- cells: 3,060.8 um2 synthesized, plus 381.3 um2 of scan twins, times 1.15 gives 3,958.4 um2, which need
+  3,958.4 / 0.52 = 7,612 um2 of free area
+- south band: the free area that the partitions' row, its channels and the 3.24 um strip of rows for the lane port
+  buffers leave to be found below them, plus the SRAMs with their 2 um halos (5,559.6 um2) and the keep-out, over the
+  core width, gives 65.88 um on the row grid. The tallest SRAM column needs 48.2 um with its halos.
+- die: 206.064 x 155.520 um (32,047 um2, 1.33:1)
+
+On the routed layout the top's cells take 48.4% of the free area and 56.8% of the south band's free area, and a
+partition's cells take 55.7% of its core (run records, "Outline from the routed cell area").
+
+=========== =================== ============== ==============
+Level       Die (um)            Area (um2)     Keep-out (um)
+=========== =================== ============== ==============
+hos_lane    49.248 x 84.240     4,148.6        -
+hos_top     206.064 x 155.520   32,047         34.344 square
+=========== =================== ============== ==============
