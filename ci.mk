@@ -10,8 +10,8 @@ EQUIV_THREADS := $(CI_THREADS)
 CI_NETLIST := $(CI_OUT)/hos_lane/4_place.v
 CI_PLACED := $(BUILD)/hos_lane/4_place.odb
 
-# Mutants join the list once the bench passes on the RTL
-CI_FUNCTION := lock,design,bench
+# Mutants since the bench first passed, coverage since RTL freeze
+CI_FUNCTION := lock,design,bench,mutants,coverage
 
 CI_STEPS := ci-tools ci-function-hos_lane ci-function-hos_top ci-place-hos_lane ci-equiv-hos_lane \
             ci-early-hos_lane ci-early-hos_top ci-checks-hos_lane
