@@ -100,3 +100,9 @@ reason = "asynchronous resets, each released through its own two-flop synchroniz
 scheme = "other"
 from = ["lane_rst_n0", "lane_rst_n1", "lane_rst_n2", "lane_rst_n3"]
 reason = "lane resets go straight to the partitions, whose own runs check the reset synchronizer behind each pin"
+
+# The handover reaches the demodulator at edge 14 or 15 from the registered frame start, which holds the lanes'
+# swap to at most 5 cycles after the pin
+[[goal]]
+figure = "bench_handover_output_cycles_max"
+max = 15
