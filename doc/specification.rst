@@ -271,9 +271,9 @@ Edge Event
 3, 4 ``sel`` flips at the first serving slot, in all four lanes in the same cycle
 ==== ===============================================================================================================
 
-The lanes use the new banks from edge 4 or 5 on, at most 5 cycles after the frame start is at the pin. A product
-takes 8 cycles from its bank's use to ``smp_data`` and 3 more through the combiner, so the first serving sample on the
-new phasors leaves ``dmd_data`` at edge 14 or 15, which the testbench checks at the ports.
+The bank select flips at edge 3 or 4, at most 5 cycles after the frame start was at the pin. A product leaves
+``smp_data`` 8 edges after the flip and ``dmd_data`` 3 edges later, so the first serving sample on the new phasors
+leaves ``dmd_data`` at edge 14 or 15, which the testbench checks at the ports.
 
 The transferred state is ``D``, ``dop``, the loop settings, and the previous prompt. The transfer also cancels any
 pending loop write-back and restarts the serving tracker's refresh and history writer. The serving loops then hold their
