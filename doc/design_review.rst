@@ -87,7 +87,8 @@ severity, what the design does about it, and the test or run that covers it. Ben
      - minor
      - The next-frame decision is made during the previous frame and the swap flop is fed from the input flop, so the
        swap lands at most 5 cycles after the pin.
-     - ``+test=handover``: assertion on the swap cycle in all four lanes
+     - ``+test=handover``: one switch in all four lanes at once, and the first new sample at ``dmd_data`` by edge 15
+       (a sign-off goal on the bench's figure)
    * - D1
      - After one lane restarts, wander that moved the other buffers (occupancy 8 to 6) adds to the input skew. With 30
        words of skew, the restarted lane reports 32 slots after the others and the next round pairs markers 63 words
