@@ -138,3 +138,13 @@ handoff: hos_top
 	cp $(BUILD)/hos_lane/final/hos_lane.v $(HANDOFF)/
 	cat $(BUILD)/hos_lane/final/hos_lane.v $(BUILD)/hos_top/final/hos_top.v > $(HANDOFF)/hos_top.v
 	ls -l $(HANDOFF)
+
+# Sign-off: both levels from their sources, the project checks, then the sign-off command on the partition and on
+# the top, whose levels check reads the partition's verdict. Both runs go ahead even if one fails.
+.PHONY: signoff
+signoff: handoff
+	$(MAKE) --no-print-directory checks
+	status=0; \
+	signoff run signoff/hos_lane.toml || status=1; \
+	signoff run signoff/hos_top.toml || status=1; \
+	exit $$status
