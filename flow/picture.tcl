@@ -11,6 +11,9 @@ read_def $::env(DEF)
 
 set image $::env(OUT)/[file rootname [file tail $::env(DEF)]].png
 gui::set_display_controls "Misc/Instances/*" visible true
+# Width in pixels, 1,000 unless PICTURE_WIDTH says otherwise
+set width 1000
+if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
 set die [[ord::get_db_block] getDieArea]
-save_image -resolution [expr {[$die dx] / 1000.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}] $image
+save_image -resolution [expr {[$die dx] / double($width) / [[ord::get_db_tech] getDbUnitsPerMicron]}] $image
 puts "wrote $image"
