@@ -110,4 +110,4 @@ max = 15
 [[extra_bench]]
 top = "hos_top_checks_tb"
 files = ["tb/hos_model_pkg.sv", "tb/hos_top_checks_tb.sv"]
-plusargs = ["+test=trackers", "+test=rounds"]
+plusargs = ["+test=trackers", "+test=rounds", "+test=handovers"]

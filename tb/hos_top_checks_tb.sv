@@ -660,6 +660,77 @@ module hos_top_checks_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------------------
+  // handovers
+
+  // Eight handovers, each one cycle later against the previous transfer than the one before, so the transfer
+  // meets the history feed in every cycle of its read pattern. The first complete refresh after each transfer is
+  // correlated in the next refresh, and its first lags are read back before the one after that ends.
+  task automatic test_handovers();
+    int skew [LANES] = '{1, 4, 0, 2};
+    int window = 400;
+    iq_t lags [LAGS];
+    iq_t period_samples [$];
+    logic [31:0] frame;
+    longint transfer, first_transfer;
+    int read_count, offset, first_offset, predicted, miss;
+
+    start_lanes(skew);
+    reg_write(ADDR_CTRL, 32'hF);
+    wait_aligned(4'hF, 30000, "bring-up");
+    chk_start(4'hF);
+    reg_write(trk_reg_addr(0, TRK_DELAY), 32'(delay_for_window(window)));
+    reg_write(trk_reg_addr(1, TRK_DELAY), 32'(delay_for_window(window)));
+    wait_refresh_edges(0, 2);
+    transfer = cycle;
+
+    for (int handover = 0; handover < 8; handover++) begin
+      chk_on = 0;
+      reg_read(ADDR_FRAME, frame);
+      reg_write(ADDR_HO_ARM, frame + 1);
+      while (cycle < transfer + 6200 + handover - 2) @(posedge core_clk);
+      @(negedge core_clk);
+      dmd_frame_start = 1'b1;
+      @(negedge core_clk);
+      dmd_frame_start = 1'b0;
+      transfer = cycle + 2;
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [15:0] held = steer_srv[lane];
+        steer_srv[lane] = steer_tgt[lane];
+        steer_tgt[lane] = held;
+      end
+      wait_cycles(40);
+      chk_start(4'hF);
+      reg_expect(ADDR_HO_COUNT, 32'(handover + 1), 32'hFFFF, "handover count");
+
+      while (cycle < transfer + 2 * 2048 + 400) @(posedge core_clk);
+      read_count = 0;
+      while (cycle < transfer + 3 * 2048 - 100) begin
+        read_lag(0, read_count, lags[read_count]);
+        read_count++;
+      end
+      if (read_count < 8) fail("fewer than eight lags of the first refresh after a handover were read in time");
+      beam_period(0, period_samples);
+      offset = lag_alignment(period_samples, window, lags, 0, read_count - 1);
+      if (offset < 0)
+        fail($sformatf("handover %0d: lags 0 to %0d after the transfer fit no alignment (lag 0 reads %s)",
+                       handover, read_count - 1, iq_string(lags[0])));
+      // The refresh restarts with the transfer, one sample every two cycles
+      if (handover == 0) begin
+        first_offset = offset;
+        first_transfer = transfer;
+      end else begin
+        predicted = int'((longint'(first_offset) + (transfer - first_transfer) / 2) % PERIOD_SAMPLES);
+        miss = (offset - predicted + PERIOD_SAMPLES) % PERIOD_SAMPLES;
+        if (miss > 1 && miss < PERIOD_SAMPLES - 1)
+          fail($sformatf("handover %0d: the first refresh starts %0d samples into the period, %0d expected",
+                         handover, offset, predicted));
+      end
+      note($sformatf("handover %0d: lags 0 to %0d match, refresh %0d samples into the period", handover,
+                     read_count - 1, offset));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------
   // rounds
 
   // Lane 3 leaves and rejoins many times. Before each rejoin every lane is moved by one or two words, in turn
@@ -738,6 +809,7 @@ module hos_top_checks_tb;
     case (test_name)
       "trackers": test_trackers();
       "rounds": test_rounds();
+      "handovers": test_handovers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (chk_samples == 0) fail("no serving sample was compared");
