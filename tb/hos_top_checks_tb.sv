@@ -371,6 +371,7 @@ module hos_top_checks_tb;
     reg_rst_n = 1'b1;
     #(1.37 * core_ns);
     core_rst_n = 1'b1;
+    start_parity = int'(cycle % 2);
     wait_cycles(8);
     configure_lanes();
   endtask
@@ -757,11 +758,11 @@ module hos_top_checks_tb;
         core_rst_n = 1'b0;
         wait_cycles(30);
         while (cycle % 2 == start_parity) @(posedge core_clk);
-        #(0.3 * core_ns);
+        #(1.37 * core_ns);
         core_rst_n = 1'b1;
         wait_cycles(8);
         configure_lanes();
-      end else start_parity = int'(cycle % 2);
+      end
       reg_write(ADDR_CTRL, 32'hF);
       wait_aligned(4'hF, 30000, "bring-up");
       check_locks(4'hF, "bring-up");
