@@ -19,7 +19,10 @@ S1      6d9783b  hos_lane  sign-off            +44.1    0      +7.3     -       
 S2      098f3a9  hos_lane  sign-off            +42.9    0      +9.0     -         0     2,194        ``signoff_lane.rst``
 T3      2033a18  both      route (1.3:1)       +48.9    0      +10.3    0         0     3,788        ``outline.rst``
 S3      d6ac58d  hos_lane  sign-off            +32.7    0      +8.9     -         0     2,152        ``signoff_lane.rst``
-S4      e3c4db9  hos_lane  sign-off, PASS      +32.7    0      +8.9     -         0     2,152        ``signoff/hos_lane.txt``
+S4      e3c4db9  hos_lane  sign-off, PASS      +32.7    0      +8.9     -         0     2,152        ``signoff_lane.rst``
 S5      bd0ceef  hos_top   sign-off            +49.1    0      +9.2     -         0     3,813        ``signoff_top.rst``
-S6      5425517  hos_top   sign-off            +53.9    0      +9.9     -         0     3,788        ``signoff/hos_top.txt``
+S6      5425517  hos_top   sign-off            +53.9    0      +9.9     -         0     3,788        ``signoff_top.rst``
+S7      a6bc7ca  hos_lane  sign-off, PASS      +32.7    0      +8.9     -         0     2,152        ``signoff/hos_lane.txt``
+S8      d509ed5  hos_top   sign-off, PASS      +53.9    0      +9.9     -         0     3,788        ``signoff/hos_top.txt``
+C2      e3c4db9  both      project checks      +23.8    0      +9.5     -         -     -            ``checks/final.txt``
 ======= ======== ========= =================== ======== ====== ======== ========= ===== ============ ===========================

@@ -1,6 +1,6 @@
 name,figure,value
 hos_lane,bench_cycles,16881
-hos_lane,bench_doppler_settle_refreshes,15
+hos_lane,bench_doppler_settle_refreshes,14
 hos_lane,bench_handover_output_cycles_max,15
 hos_lane,bench_handover_output_cycles_min,14
 hos_lane,bench_refresh_cycles,2048
@@ -23,7 +23,7 @@ hos_lane,synth_cells,10933
 hos_lane,timed_endpoints,12226
 hos_lane,wire_length_um,70648.9
 hos_top,bench_cycles,16881
-hos_top,bench_doppler_settle_refreshes,15
+hos_top,bench_doppler_settle_refreshes,14
 hos_top,bench_handover_output_cycles_max,15
 hos_top,bench_handover_output_cycles_min,14
 hos_top,bench_refresh_cycles,2048

@@ -58,3 +58,27 @@ IR drop                       -         0.30%
 serving rate                  -         0.5
 mutants caught                -         22 of 30
 ============================= ========= =========
+
+S3 to S7: the partition signed off
+----------------------------------
+
+The gate simulation failures went with the assertions, and the partition-level bench ``tb/hos_lane_tb.sv`` (listed
+as an extra bench) caught every one of the eight survivors: 30 of 30 mutants, 20 of 20 in control logic, and 100% of
+lines and branches. S3 then failed only ``record``, for the missing ``runs/signoff.csv``. S4 and S7 ran with
+``--record`` and gave SIGNOFF PASS, S7 on the final testbench (the stress run lengthened to 40,831 cycles)::
+
+    PASS  mutants      2 of 2 items passed
+          note: all: 73.3% by the design's own bench alone, which is what binds at a release
+    SIGNOFF PASS hos_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+============================= ========= =========
+Figure                        S2        S7
+============================= ========= =========
+die                           54.0 x    49.2 x
+                              75.6 um   84.2 um
+setup at SS                   +42.9 ps  +32.7 ps
+hold at FF                    +9.0 ps   +8.9 ps
+IR drop                       0.30%     0.17%
+mutants caught                22 of 30  30 of 30
+verdict                       FAIL      PASS
+============================= ========= =========

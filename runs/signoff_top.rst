@@ -41,10 +41,37 @@ IR drop                       1.03%     1.03%
 mutants caught                -         21 of 30
 ============================= ========= =========
 
-Of the nine survivors, four sit in the target tracker's loops and correlation feed (a loop error bit, a shift count,
-the history prefetch address above 256 samples) or the serving feed's flush after a transfer, which the bench does
-not drive: it runs the target tracker's loops off and its windows low. One is lane 3's lock status bit, which the
-bench never reads. These want tests, and a second top-level bench is being written for them. The deskew blanking
-after a centring shows only when a marker arrives in those few cycles. Two (a deskew entry's clock gate in reset and
-the first flop of a lane reset synchronizer) change nothing that the ports show, and one inverts a single bit of one
-cosine table entry of lane 3, which only a run through all 16,384 phases with the output compared would see.
+Of the nine survivors, four sat in the target tracker's loops and correlation feed (a loop error bit, a shift count,
+the history prefetch address above 256 samples) or the serving feed's flush after a transfer, which the bench did not
+drive: it ran the target tracker's loops off and its windows low. One was lane 3's lock status bit, which the bench
+never read. A second top-level bench was written for them.
+
+S8: with the second top-level bench
+-----------------------------------
+
+``tb/hos_top_checks_tb.sv`` runs the target tracker's delay loop step by step against the model, checks all 128 lags
+of both trackers at windows past 256 samples and after handovers placed one cycle apart against the history feed,
+reads each lane's lock bit, and rejoins lane 3 128 times across the marker period with the buffers moved off centre.
+It is listed as an extra bench of the top. S8 gave SIGNOFF PASS::
+
+    PASS  mutants      2 of 2 items passed
+          note: all: 73.3% by the design's own bench alone, which is what binds at a release
+    PASS  levels       1 of 1 items passed
+    PASS  goals        2 of 2 items passed
+    SIGNOFF PASS hos_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Four mutants survive. Three change nothing that the ports show: the deskew blanking after a centring (stale reports
+arrive in the first two cycles after it, which the mutated count still blanks, and the output stayed bit-exact in
+146 rounds on a probed copy), a deskew entry's clock gate left shut during reset (entries carry a valid bit that is
+low outside ``RUN`` and are rewritten before any read), and the first flop of a lane reset synchronizer left out of
+reset (the lane is released one lane clock early, before it locks). The fourth inverts one bit of one entry of lane
+3's cosine table, which only a run through all 16,384 phases with the output compared would see, and no run does
+that yet.
+
+============================= ========= =========
+Figure                        S6        S8
+============================= ========= =========
+mutants caught (all)          21 of 30  26 of 30
+mutants caught (control)      -         17 of 20
+verdict                       FAIL      PASS
+============================= ========= =========
