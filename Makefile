@@ -18,7 +18,7 @@ OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
 LEVELS := hos_lane hos_top
-STAGES := synth floorplan scan place cts route views
+STAGES := synth floorplan scan place cts route eco views
 
 # Settings of a level, read from its Tcl file: $(call setting,LEVEL,NAME)
 setting = $(shell printf 'source flow/platform.tcl\nsource flow/%s.cfg.tcl\nputs [set %s]\n' $(1) $(2) | PLATFORM_DIR=$(PLATFORM_DIR) tclsh)
@@ -60,7 +60,8 @@ $(1)-scan: $(BUILD)/$(1)/3_scan.odb
 $(1)-place: $(BUILD)/$(1)/4_place.odb
 $(1)-cts: $(BUILD)/$(1)/5_cts.odb
 $(1)-route: $(BUILD)/$(1)/6_route.odb
-$(1)-views: $(BUILD)/$(1)/7_views.done
+$(1)-eco: $(BUILD)/$(1)/7_eco.odb
+$(1)-views: $(BUILD)/$(1)/8_views.done
 
 $(1)-clean:
 	rm -rf $(BUILD)/$(1)
@@ -88,13 +89,16 @@ $(BUILD)/$(1)/2_floorplan.sum: $(BUILD)/$(1)/synth/1_synth.v FORCE
 $(BUILD)/$(1)/3_scan.sum: $(BUILD)/$(1)/2_floorplan.odb FORCE
 	$$(call stamp,$$< $$(SDC_FILES) flow/scan.tcl flow/common.tcl,$$(call settings,$(1),scan))
 $(BUILD)/$(1)/4_place.sum: $(BUILD)/$(1)/3_scan.odb FORCE
-	$$(call stamp,$$< $$(SDC_FILES) flow/place.tcl flow/scan_chains.tcl flow/common.tcl,\
+	$$(call stamp,$$< $$(SDC_FILES) flow/place.tcl flow/scan_chains.tcl flow/spare_cells.tcl flow/common.tcl,\
 	  $$(call settings,$(1),scan) $$(call settings,$(1),place) $$(THREADS))
 $(BUILD)/$(1)/5_cts.sum: $(BUILD)/$(1)/4_place.odb FORCE
 	$$(call stamp,$$< $$(SDC_FILES) flow/cts.tcl flow/clock_trunk.tcl flow/common.tcl,$$(call settings,$(1),cts) $$(THREADS))
 $(BUILD)/$(1)/6_route.sum: $(BUILD)/$(1)/5_cts.odb FORCE
-	$$(call stamp,$$< $$(SDC_FILES) flow/route.tcl flow/gds.py flow/common.tcl,$$(call settings,$(1),route) $$(THREADS))
-$(BUILD)/$(1)/7_views.sum: $(BUILD)/$(1)/6_route.odb FORCE
+	$$(call stamp,$$< $$(SDC_FILES) flow/route.tcl flow/common.tcl,$$(call settings,$(1),route) $$(THREADS))
+$(BUILD)/$(1)/7_eco.sum: $(BUILD)/$(1)/6_route.odb FORCE
+	$$(call stamp,$$< $$(SDC_FILES) flow/eco.tcl flow/gds.py flow/common.tcl,\
+	  $$(call settings,$(1),route) $$(call settings,$(1),eco) $$(THREADS))
+$(BUILD)/$(1)/8_views.sum: $(BUILD)/$(1)/7_eco.odb FORCE
 	$$(call stamp,$$< $$(SDC_FILES) flow/views.tcl flow/common.tcl,$$(call settings,$(1),views))
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.sum
@@ -106,13 +110,15 @@ $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.sum
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.sum
 	$$(call run_stage,5_cts,$$(STAGE_ENV) $$(PNR_RUN) $$(OUT)/logs/5_cts.log flow/cts.tcl)
 $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.sum
-	$$(call run_stage,6_route,$$(STAGE_ENV) KLAYOUT=$(KLAYOUT) $$(PNR_RUN) $$(OUT)/logs/6_route.log flow/route.tcl)
+	$$(call run_stage,6_route,$$(STAGE_ENV) $$(PNR_RUN) $$(OUT)/logs/6_route.log flow/route.tcl)
+$(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/7_eco.sum
+	$$(call run_stage,7_eco,$$(STAGE_ENV) KLAYOUT=$(KLAYOUT) $$(PNR_RUN) $$(OUT)/logs/7_eco.log flow/eco.tcl)
 
 # Each corner's views in a session of its own
-$(BUILD)/$(1)/7_views.done: $(BUILD)/$(1)/7_views.sum
-	$$(call run_stage,7_views_SS,$$(STAGE_ENV) CORNER=SS $$(PNR_RUN) $$(OUT)/logs/7_views_SS.log flow/views.tcl)
-	$$(call run_stage,7_views_TT,$$(STAGE_ENV) CORNER=TT $$(PNR_RUN) $$(OUT)/logs/7_views_TT.log flow/views.tcl)
-	$$(call run_stage,7_views_FF,$$(STAGE_ENV) CORNER=FF $$(PNR_RUN) $$(OUT)/logs/7_views_FF.log flow/views.tcl)
+$(BUILD)/$(1)/8_views.done: $(BUILD)/$(1)/8_views.sum
+	$$(call run_stage,8_views_SS,$$(STAGE_ENV) CORNER=SS $$(PNR_RUN) $$(OUT)/logs/8_views_SS.log flow/views.tcl)
+	$$(call run_stage,8_views_TT,$$(STAGE_ENV) CORNER=TT $$(PNR_RUN) $$(OUT)/logs/8_views_TT.log flow/views.tcl)
+	$$(call run_stage,8_views_FF,$$(STAGE_ENV) CORNER=FF $$(PNR_RUN) $$(OUT)/logs/8_views_FF.log flow/views.tcl)
 	touch $$@
 endef
 
@@ -120,7 +126,7 @@ $(eval $(call level_rules,hos_lane,$(STAGES)))
 $(eval $(call level_rules,hos_top,$(STAGES)))
 
 # The top starts from the partition's routed views
-$(BUILD)/hos_top/synth/1_synth.sum $(BUILD)/hos_top/2_floorplan.sum: $(BUILD)/hos_lane/7_views.done
+$(BUILD)/hos_top/synth/1_synth.sum $(BUILD)/hos_top/2_floorplan.sum: $(BUILD)/hos_lane/8_views.done
 
 # Views for chip integration, from a clean checkout. ASAP7 has one set of extraction rules, so the slow and fast
 # parasitics are the same extraction under both names.

@@ -37,7 +37,8 @@ endef
 
 CHECKS := check-floorplan-hos_lane check-gray-hos_lane check-slvt-hos_lane check-scan-hos_lane check-xprop \
           check-floorplan-hos_top check-gray-hos_top check-slvt check-timing check-scan-hos_top
-CHECK_CASES := case-floorplan-pins case-floorplan-chain case-floorplan-keepout case-floorplan-sram case-gray \
+CHECK_CASES := case-floorplan-pins case-floorplan-chain case-floorplan-keepout case-floorplan-sram case-floorplan-sparse \
+               case-gray \
                case-slvt case-timing case-scan-netlist case-scan-report case-xprop
 
 .PHONY: checks check-cases sim-tools $(CHECKS) $(CHECK_CASES) check-timing-func check-timing-shift check-timing-clocks \
@@ -129,8 +130,9 @@ case_level_pins := hos_lane
 case_level_chain := hos_lane
 case_level_keepout := hos_top
 case_level_sram := hos_top
+case_level_sparse := hos_lane
 
-case-floorplan-pins case-floorplan-chain case-floorplan-keepout case-floorplan-sram: case-floorplan-%:
+case-floorplan-pins case-floorplan-chain case-floorplan-keepout case-floorplan-sram case-floorplan-sparse: case-floorplan-%:
 	@mkdir -p $(CHECKS_OUT)/cases
 	python3 tests/cases/floorplan/damage_def.py $* $(call latest_def,$(case_level_$*)) \
 	  $(CHECKS_OUT)/cases/floorplan_$*.def

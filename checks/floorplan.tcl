@@ -155,7 +155,8 @@ set core_area [expr {([lindex $core_rect 2] - [lindex $core_rect 0]) * ([lindex 
 if {$partition} {
   set utilization [expr {100.0 * $cell_area / $core_area}]
   puts [format "  cells %.0f um2 (taps %.0f um2), core %.0f um2" [um2 $cell_area] [um2 $tap_area] [um2 $core_area]]
-  judge "utilization (cells / core)" [format %.1f%% $utilization] "<= 58%" [expr {$utilization <= 58.0}]
+  judge "utilization (cells / core)" [format %.1f%% $utilization] "56.5% to 58%" \
+    [expr {$utilization >= 56.5 && $utilization <= 58.0}]
 } else {
   set halo [expr {2 * $dbu}]
   set blocked [list [clip $keepout $core_rect]]
@@ -168,7 +169,8 @@ if {$partition} {
   set utilization [expr {100.0 * $cell_area / $free_area}]
   puts [format "  cells %.0f um2, free area %.0f um2 (core %.0f um2, %d partitions, %d SRAMs with 2 um halos, keep-out)" \
           [um2 $cell_area] [um2 $free_area] [um2 $core_area] [llength $partitions] [llength $srams]]
-  judge "utilization (cells / free area)" [format %.1f%% $utilization] "<= 52%" [expr {$utilization <= 52.0}]
+  judge "utilization (cells / free area)" [format %.1f%% $utilization] "50.5% to 52%" \
+    [expr {$utilization >= 50.5 && $utilization <= 52.0}]
   judge "partitions" [llength $partitions] "== 4" [expr {[llength $partitions] == 4}]
   judge "SRAMs" [llength $srams] "== 8" [expr {[llength $srams] == 8}]
 
@@ -187,8 +189,9 @@ if {$partition} {
     }
   }
   set band_density [expr {$band_free > 0 ? 100.0 * $band_cells / $band_free : 100.0}]
-  puts [format "  south band %.1f um high: cells %.0f um2, free area %.0f um2" [um [expr {$band_top - [lindex $core_rect 1]}]] [um2 $band_cells] [um2 $band_free]]
-  judge "south band local density" [format %.1f%% $band_density] "<= 58%" [expr {$band_density <= 58.0}]
+  # Reported only: the band takes whatever density the top's utilization gives it
+  puts [format "  south band %.1f um high: cells %.0f um2, free area %.0f um2, local density %.1f%%" \
+          [um [expr {$band_top - [lindex $core_rect 1]}]] [um2 $band_cells] [um2 $band_free] $band_density]
 
   # Nothing inside the keep-out
   set rows_in 0

@@ -108,6 +108,33 @@ proc cell_area {} {
   return $area
 }
 
+proc rect_um {box} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }
+}
+
+# Spare-cell clusters: a share of the level's standard cells, counted before taps, port buffers and repair
+proc spare_cluster_count {} {
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
+    if {[string match spare_* [$inst getName]]} continue
+    incr cells
+  }
+  expr {max(1, int(round($::floorplan_spare_share * $cells / ([llength $::floorplan_spare_mix] + 1))))}
+}
+
+proc spare_cluster_area {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set area 0.0
+  foreach name [concat [lindex $::tie_low 0] [lmap cell $::floorplan_spare_mix { string cat $cell _ASAP7_75t_R }]] {
+    set master [[ord::get_db] findMaster $name]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return $area
+}
+
 # Pins. A fixed one lies within a micron of its place along its edge, given in um as an expression of
 # die_width and die_height. A port that reaches a partition's pin is placed straight across from that pin on
 # the edge named for it. Every other port goes on the first edge whose patterns name it.

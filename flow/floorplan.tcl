@@ -17,25 +17,29 @@ foreach inst [[ord::get_db_block] getInsts] {
   set twin [[ord::get_db] findMaster SDF${edge}${size}_ASAP7_75t_$vt]
   set scan_growth [expr {$scan_growth + double([$twin getWidth] - [$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set layout_area [expr {($synth_area + $scan_growth) * $floorplan_growth}]
-puts [format "Floorplan: synthesized cells %.1f um2, scan twins +%.1f um2, growth x%.2f: layout cells %.1f um2" \
-        $synth_area $scan_growth $floorplan_growth $layout_area]
+# The cluster count is kept in the database, so that placement lays out what the outline allowed for
+set spare_clusters [spare_cluster_count]
+odb::dbIntProperty_create [ord::get_db_block] spare_clusters $spare_clusters
+set spare_area [expr {$spare_clusters * [spare_cluster_area]}]
+set layout_area [expr {($synth_area + $scan_growth) * $floorplan_growth + $spare_area}]
+puts [format "Floorplan: synthesized cells %.1f um2, scan twins +%.1f um2, growth x%.3f, %d spare clusters %.1f um2: layout cells %.1f um2" \
+        $synth_area $scan_growth $floorplan_growth $spare_clusters $spare_area $layout_area]
 
 if {$floorplan_kind eq "partition"} {
-  # Outline from the utilization rule, with the width a multiple of 0.432 um so that M5 pins stay on the
-  # top's tracks, and the height a multiple of 2.16 um so that rows and M4 tracks line up too
-  set core_area [expr {$layout_area / $floorplan_utilization}]
+  # Outline from the utilization aim, with the width a multiple of 0.432 um so that M5 pins stay on the top's
+  # tracks, and the height a multiple of two rows so that the rails alternate as the top's do
+  set core_area [expr {$layout_area / $floorplan_aim}]
   set core_width [expr {sqrt($core_area / $floorplan_aspect)}]
   set die_width [expr {0.432 * round(($core_width + 2 * $floorplan_margin_x) / 0.432)}]
   set core_width [expr {$die_width - 2 * $floorplan_margin_x}]
-  set die_height [expr {2.16 * ceil(($core_area / $core_width + 2 * $floorplan_margin_y) / 2.16)}]
+  set die_height [expr {$floorplan_height_step * round(($core_area / $core_width + 2 * $floorplan_margin_y) / $floorplan_height_step)}]
   set core_height [expr {$die_height - 2 * $floorplan_margin_y}]
   set die_box [list 0 0 $die_width $die_height]
   set core_box [list $floorplan_margin_x $floorplan_margin_y \
                   [expr {$die_width - $floorplan_margin_x}] [expr {$die_height - $floorplan_margin_y}]]
-  puts [format "Floorplan: core %.3f x %.3f um = %.1f um2 for %.1f um2 at %.0f%%, die %.3f x %.3f um" \
+  puts [format "Floorplan: core %.3f x %.3f um = %.1f um2 for %.1f um2 at %.1f%%, die %.3f x %.3f um" \
           $core_width $core_height [expr {$core_width * $core_height}] $layout_area \
-          [expr {100 * $floorplan_utilization}] $die_width $die_height]
+          [expr {100 * $layout_area / ($core_width * $core_height)}] $die_width $die_height]
   initialize_floorplan -site asap7sc7p5t -die_area $die_box -core_area $core_box
   source $platform_dir/openRoad/make_tracks.tcl
 } else {

@@ -24,11 +24,19 @@ set synth_kept_clock_gates {}
 set floorplan_kind partition
 set floorplan_inputs {}
 set floorplan_utilization 0.58
-# Repair, port buffers, the clock tree and hold buffers added 11% to the scan netlist in the last runs
-set floorplan_growth 1.15
+# Port buffers, repair, the tree and the hold buffers of routing and the ECO grew the scan netlist by 14.3% in
+# the last routed run (taps included, spare cells not). We aim 0.7 points under the limit, since the step that
+# rounds the height moves it by 0.3.
+set floorplan_growth 1.143
+set floorplan_aim 0.573
+set floorplan_height_step 0.54
+
+# Spare cells: NAND2, NOR2, INV, BUF, AO22 (a mux with one INV), AOI21 and a plain flop, with a tie-low cell
+set floorplan_spare_mix {NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx2 INVx2 BUFx4 AO22x1 AOI21x1 DFFHQNx1}
+set floorplan_spare_share 0.015
 set floorplan_aspect 1.7
-set floorplan_margin_x 0.864
-set floorplan_margin_y 1.08
+set floorplan_margin_x 0.432
+set floorplan_margin_y 0.54
 set floorplan_macro_halo 2.0
 # Straps: M5 every 2.88 um keeps the M1 rails short enough for the partition's 1% drop
 set floorplan_strap_pitch {M5 2.88 M6 5.76}
@@ -61,3 +69,8 @@ foreach vt {R L SL} {
     DECAPx4_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx10_ASAP7_75t_$vt
 }
 set route_gds_allow_empty {}
+
+# Post-route ECO: hold is repaired to 10 ps over the uncertainty, because the flat timing of the whole block
+# reads a few ps less hold inside a partition than its own run does
+set eco_setup_margin 0
+set eco_hold_margin 10

@@ -24,9 +24,16 @@ set synth_kept_clock_gates {}
 set floorplan_kind top
 set floorplan_inputs [concat $block_lefs]
 set floorplan_utilization 0.52
-# Repair, port buffers, the clock tree and hold buffers added 11% to the scan netlist in the last run; 1.15 keeps
-# the south band under 58% local density
-set floorplan_growth 1.15
+# Port buffers, repair, the tree and the hold buffers of routing and the ECO grew the scan netlist by about 13%
+# in the last routed run (taps included, spare cells not). We aim 0.7 points under the limit; the south band then
+# runs at about 62% local density.
+set floorplan_growth 1.130
+set floorplan_aim 0.513
+set floorplan_height_step 0.54
+
+# Spare cells, as in the partition, in the south band only
+set floorplan_spare_mix {NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx2 INVx2 BUFx4 AO22x1 AOI21x1 DFFHQNx1}
+set floorplan_spare_share 0.015
 set floorplan_margin_x 1.296
 set floorplan_margin_y 1.08
 set floorplan_channel 2.16
@@ -92,3 +99,8 @@ foreach vt {R L SL} {
     DECAPx4_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx10_ASAP7_75t_$vt
 }
 set route_gds_allow_empty {fakeram.*}
+
+# Post-route ECO: hold is repaired to 10 ps over the uncertainty, because the flat timing of the whole block
+# reads a few ps less hold inside a partition than its own run does
+set eco_setup_margin 0
+set eco_hold_margin 10

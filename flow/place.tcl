@@ -11,6 +11,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 run_hook place_global
 
 source flow/scan_chains.tcl
+source flow/spare_cells.tcl
 
 buffer_ports -inputs -outputs
 

@@ -38,15 +38,15 @@ set core_width [expr {4 * $partition_width + 3 * $channel}]
 set die_width [expr {$core_width + 2 * $floorplan_margin_x}]
 set keep_out [expr {$die_width / 6}]
 
-# Height: the band that the utilization rule needs, rounded up to 2.16 um so that rows and tracks line up
+# Height: the band that the utilization aim needs, to the nearest two rows
 set channel_area [expr {3 * $channel * $partition_height}]
 set keep_out_in_core [expr {($keep_out - $floorplan_margin_x) * ($keep_out - $floorplan_margin_y)}]
 set strip_area [expr {$floorplan_buffer_strip * $core_width}]
-set free_needed [expr {$layout_area / $floorplan_utilization}]
+set free_needed [expr {$layout_area / $floorplan_aim}]
 set band_height [expr {($free_needed - $channel_area - $strip_area + $sram_area + $keep_out_in_core) / $core_width}]
 set tallest_column [tcl::mathfunc::max {*}[lmap column $columns { lindex $column 3 }]]
 set band_height [expr {max($band_height, $tallest_column + 2 * $floorplan_macro_halo)}]
-set core_height [expr {2.16 * ceil(($band_height + $partition_height + $floorplan_buffer_strip) / 2.16)}]
+set core_height [expr {$floorplan_height_step * round(($band_height + $partition_height + $floorplan_buffer_strip) / $floorplan_height_step)}]
 set die_height [expr {$core_height + 2 * $floorplan_margin_y}]
 set band_height [expr {$core_height - $partition_height - $floorplan_buffer_strip}]
 set core_area [expr {$core_width * $core_height}]
@@ -59,8 +59,9 @@ puts [format "Floorplan: partitions %.3f x %.3f um, channels %.2f um, core %.3f 
         $partition_width $partition_height $channel $core_width $core_height $die_width $die_height]
 puts [format "Floorplan: keep-out %.3f um square, south band %.3f um high, SRAMs with halos %.1f um2" \
         $keep_out $band_height $sram_area]
-puts [format "Floorplan: top cells %.1f um2 over free area %.1f um2 = %.1f%% (limit %.0f%%)" \
-        $layout_area $free_area [expr {100 * $layout_area / $free_area}] [expr {100 * $floorplan_utilization}]]
+puts [format "Floorplan: top cells %.1f um2 over free area %.1f um2 = %.1f%% (aim %.1f%%, limit %.0f%%)" \
+        $layout_area $free_area [expr {100 * $layout_area / $free_area}] [expr {100 * $floorplan_aim}] \
+        [expr {100 * $floorplan_utilization}]]
 
 initialize_floorplan -site asap7sc7p5t -die_area $die_box -core_area $core_box
 source $platform_dir/openRoad/make_tracks.tcl

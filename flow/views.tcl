@@ -5,7 +5,7 @@ source flow/common.tcl
 # Without the port drivers, which write_timing_model would count into every arc
 set ::hos_timing_view 1
 set ::clock_tree_built 1
-load_stage 6_route
+load_stage 7_eco
 set final $out/final/$design_top
 read_spef $final.spef
 

@@ -5,6 +5,7 @@ pins     a lane pin of the partition moves to the south edge
 chain    one scan flop loses its scan input, which cuts its chain in two
 keepout  a standard cell of the top moves into the south-west keep-out
 sram     an SRAM of the top is flipped about the x axis (FS in DEF, MX in the database)
+sparse   the die grows by half its height with one more row at its top, which leaves the cells at about 40%
 """
 
 import re
@@ -31,6 +32,14 @@ def damage(mode, text):
     if mode == "sram":
         pattern = re.compile(r"^(\s+- \S+ fakeram\w+ \+ (?:PLACED|FIXED) \( -?\d+ -?\d+ \) )\w+", re.M)
         return pattern.sub(lambda m: f"{m.group(1)}FS", text, count=1)
+
+    if mode == "sparse":
+        x1, y1 = int(die.group(3)), int(die.group(4))
+        grown = y0 + (y1 - y0) * 3 // 2
+        row = re.search(r"^ROW (\S+) (\S+) (-?\d+) (-?\d+) (\w+) (.*)$", text, re.M)
+        extra = f"ROW ROW_sparse {row.group(2)} {row.group(3)} {grown - 2160} {row.group(5)} {row.group(6)}\n"
+        text = text.replace(die.group(0), f"DIEAREA ( {x0} {y0} ) ( {x1} {grown} )", 1)
+        return text.replace(row.group(0) + "\n", row.group(0) + "\n" + extra, 1)
 
     raise ValueError(f"unknown fault {mode}")
 
