@@ -161,8 +161,13 @@ write_verilog $final.v
 write_verilog -include_pwr_gnd $final.pg.v
 report_design_area
 report_clock_slack $out/reports/eco_slack.rpt
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $out/reports/eco_paths.rpt
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >> $out/reports/eco_paths.rpt
+close [open $out/reports/eco_paths.rpt w]
+foreach clock [lsort [lmap c [all_clocks] { get_name $c }]] {
+  foreach delay {max min} {
+    report_checks -path_delay $delay -path_group $clock -group_path_count 3 -endpoint_path_count 1 \
+      -format full_clock_expanded >> $out/reports/eco_paths.rpt
+  }
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/eco_drv.rpt
 report_clock_skew -setup > $out/reports/eco_skew.rpt
 report_clock_latency > $out/reports/eco_latency.rpt
