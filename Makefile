@@ -154,3 +154,15 @@ signoff: handoff
 	signoff run signoff/hos_lane.toml || status=1; \
 	signoff run signoff/hos_top.toml || status=1; \
 	exit $$status
+
+# Release: the same from a clean build folder, with the release bars, each level's wall time in the log
+.PHONY: release
+release: handoff
+	$(MAKE) --no-print-directory checks
+	status=0; \
+	for level in hos_lane hos_top; do \
+	  start=$$(date +%s); \
+	  signoff run signoff/$$level.toml --release || status=1; \
+	  echo "release: $$level sign-off $$(( $$(date +%s) - start )) s"; \
+	done; \
+	exit $$status

@@ -367,7 +367,7 @@ the band, just below the partitions' south edges. SRAMs stay in R0 or MY, becaus
 face the tracker logic. Each 128x64 pair is stacked in one column.
 
 Free area in the channels between partitions counts towards the top's 52% but holds almost no logic, so the channels
-are 2 um wide and the south band holds the top's logic at about 58% local density. ``core_clk`` enters on the west edge
+are 2.16 um wide and the south band holds the top's logic at about 60% local density. ``core_clk`` enters on the west edge
 just north of the keep-out, runs on a planned trunk to the centre below the partition row, and an H-tree takes it to the
 four partitions' ``core_clk`` pins. The top's sinks are tapped from the centre of the H-tree, so that most of their path
 is shared with the partitions'.
@@ -378,37 +378,79 @@ Outline
 The plan's estimates (about 2,600 um2 of cells per partition, 2,700 um2 for the top, 4,250 um2 of SRAM) gave a die of
 about 198 x 152 um. At RTL freeze the floorplan scripts derive the outline from the measured cell areas, as below.
 
-Scan twins, port buffers, timing repair, the clock tree and hold buffers make the routed cell area larger than the
-synthesized one. We count the scan twins' extra width exactly and allow a growth factor measured on the routed runs
-(1.15 at both levels), so that the utilization rules hold on the finished layout.
+Scan twins, port buffers, timing repair, the clock tree and the hold buffers of routing and of the post-route ECO
+make the routed cell area larger than the synthesized one. We count the scan twins' extra width exactly, allow a
+growth factor measured on the last routed run of each level (1.143 for the partition, 1.130 for the top), add the
+spare cells, and aim 0.7 points under each utilization limit (57.3% and 51.3%), since the row grid moves the result by
+up to 0.3 points. The project's floorplan check holds the routed layout between 1.5 points under each limit and the
+limit.
 
 Partition:
 
-- cells: 1,723.6 um2 synthesized, plus 218.1 um2 of scan twins, times 1.15 gives 2,233.0 um2
-- core: 2,233.0 / 0.58 = 3,850 um2, at an aspect (height over width) of 1.7 and on the row and track grid 47.52 x
-  82.08 um (3,900.4 um2)
-- die: 49.248 x 84.240 um (4,148.6 um2)
+- cells: 1,723.6 um2 synthesized, plus 218.1 um2 of scan twins, times 1.143, plus 17.3 um2 of spare cells, gives
+  2,236.7 um2
+- core: 2,236.7 / 0.573 = 3,903 um2, at an aspect (height over width) of 1.7, with the width on a 0.432 um grid (so
+  that the pins stay on the top's M5 tracks) and the height on two rows: 47.952 x 81.540 um (3,910.0 um2)
+- die: 0.432 um on each side and 0.54 um at top and bottom, 48.816 x 82.620 um (4,033.2 um2)
 
 The aspect is chosen for the top: four partitions and three 2.16 um channels set the top's width, and 1.7 gives the
-top about 1.3:1.
+top about 1.34:1.
 
 Top:
 
-- width: 4 x 49.248 + 3 x 2.16 = 203.47 um of core, 206.064 um of die
-- keep-out: 206.064 / 6 = 34.344 um square in the south-west corner
-- cells: 3,060.8 um2 synthesized, plus 381.3 um2 of scan twins, times 1.15 gives 3,958.4 um2, which need
-  3,958.4 / 0.52 = 7,612 um2 of free area
+- width: 4 x 48.816 + 3 x 2.16 = 201.744 um of core, 204.336 um of die
+- keep-out: 204.336 / 6 = 34.056 um square in the south-west corner
+- cells: 3,061.1 um2 synthesized, plus 381.3 um2 of scan twins, times 1.130, plus 32.3 um2 of spare cells, gives
+  3,922.1 um2, which need 3,922.1 / 0.513 = 7,645 um2 of free area
 - south band: the free area that the partitions' row, its channels and the 3.24 um strip of rows for the lane port
   buffers leave to be found below them, plus the SRAMs with their 2 um halos (5,559.6 um2) and the keep-out, over the
-  core width, gives 65.88 um on the row grid. The tallest SRAM column needs 48.2 um with its halos.
-- die: 206.064 x 155.520 um (32,047 um2, 1.33:1)
+  core width, gives 64.80 um on the row grid. The tallest SRAM column needs 48.2 um with its halos.
+- die: 204.336 x 152.820 um (31,226 um2, 1.34:1)
 
-On the routed layout the top's cells take 48.4% of the free area and 56.8% of the south band's free area, and a
-partition's cells take 55.7% of its core (run records, "Outline from the routed cell area").
+On the routed layout the top's cells take 51.1% of the free area and 60.3% of the south band's free area, and a
+partition's cells take 57.2% of its core (run records, "Closure at the specification's outline").
 
 =========== =================== ============== ==============
 Level       Die (um)            Area (um2)     Keep-out (um)
 =========== =================== ============== ==============
-hos_lane    49.248 x 84.240     4,148.6        -
-hos_top     206.064 x 155.520   32,047         34.344 square
+hos_lane    48.816 x 82.620     4,033.2        -
+hos_top     204.336 x 152.820   31,226         34.056 square
 =========== =================== ============== ==============
+
+Spare cells
+~~~~~~~~~~~
+
+Each level carries spare cells for metal-only changes after release. They come in clusters of eleven RVT cells:
+
+============== ===== ===========================================================
+Cell           Count Use
+============== ===== ===========================================================
+``NAND2x1``    2     gates
+``NOR2x1``     2     gates
+``INVx2``      2     inversion, and the select of a mux
+``BUFx4``      1     a repeater or a delay
+``AO22x1``     1     with one ``INVx2``, a 2:1 mux (the library has no mux cell)
+``AOI21x1``    1     AND-OR logic
+``DFFHQNx1``   1     a plain flop, not on any scan chain
+``TIELOx1``    1     holds every input of the cluster low
+============== ===== ===========================================================
+
+The cluster count is 1.5% of the level's synthesized cells over eleven: 15 clusters (165 cells) in the partition and
+28 (308 cells) in the top. Their area is counted in the outline above and in the utilization.
+
+The clusters are placed after global placement on an even grid, over the partition's core and over the top's south
+band below the partitions' halo. The grid has ``round(sqrt(N * height / width))`` rows, the clusters are shared out
+evenly between them, and each cluster goes to the row segment nearest its grid point that holds it whole. Rows are
+already cut under the SRAMs and the keep-out, so no cluster lands there. Every input, the flop's clock too, is tied
+to the cluster's ``TIELOx1``, and the outputs stay open. The cells and the tie nets are ``dont_touch``, so timing
+repair and the clock tree builder leave them alone, and the legalizer only moves them as far as it moves any cell.
+
+Post-route ECO
+~~~~~~~~~~~~~~
+
+Every build runs an ECO stage on the routed database before the final views are written. It extracts the wires and
+reads the extraction back at both corners, then repairs slew, capacitance and fanout where a limit is missed, setup
+where the slack is under 0 ps and hold where it is under 10 ps, routes only the nets whose cells changed or moved, and
+logs the cells added, removed, resized and moved, the nets routed again and the worst slacks before and after. The
+hold margin covers the few picoseconds of hold that the flat timing of the whole block reads below a partition's own
+run. Hand-off views and sign-off read the stage's output.
