@@ -122,22 +122,53 @@ $(eval $(call level_rules,hos_top,$(STAGES)))
 # The top starts from the partition's routed views
 $(BUILD)/hos_top/synth/1_synth.sum $(BUILD)/hos_top/2_floorplan.sum: $(BUILD)/hos_lane/7_views.done
 
-# Views for chip integration, from a clean checkout. ASAP7 has one set of extraction rules, so the slow and fast
-# parasitics are the same extraction under both names.
+# Views for chip integration, rebuilt whole in build/handoff from the final views of both levels, with constraints
+# that stand alone, the Gray-bus and lane stress reports, a README and a manifest
 HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS TT FF
+STA ?= sta
+STRESS_SEEDS := 1 2 3
+
+handoff_env = LEVEL=$(1) MODE=$(2) HANDOFF=$(HANDOFF) WORK=$(HANDOFF_WORK) FINAL=$(BUILD)/$(1)/final \
+  PLATFORM_DIR=$(PLATFORM_DIR)
+
 handoff: hos_top
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	for level in hos_lane hos_top; do \
-	  cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.lef $(HANDOFF)/; \
-	  for corner in SS TT FF; do cp $(BUILD)/$$level/final/$${level}_$$corner.lib $(HANDOFF)/; done; \
-	  for corner in SS FF; do cp $(BUILD)/$$level/final/$$level.spef $(HANDOFF)/$${level}_$$corner.spef; done; \
-	  for mode in func shift; do cp constraints/$$level.$$mode.sdc $(HANDOFF)/; done; \
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	for level in $(LEVELS); do \
+	  cp $(BUILD)/$$level/final/$$level.{gds,lef,v,spef} $(BUILD)/$$level/final/$${level}_{SS,TT,FF}.lib $(HANDOFF)/; \
 	done
-	cp constraints/hos_lane.common.sdc constraints/hos_top.common.sdc constraints/port_drivers.sdc $(HANDOFF)/
-	cp $(BUILD)/hos_lane/final/hos_lane.v $(HANDOFF)/
-	cat $(BUILD)/hos_lane/final/hos_lane.v $(BUILD)/hos_top/final/hos_top.v > $(HANDOFF)/hos_top.v
-	ls -l $(HANDOFF)
+	@echo "== handoff: constraints, written on the routed layout and read back one corner a session"
+	@status=0; \
+	for level in $(LEVELS); do for mode in $(HANDOFF_MODES); do \
+	  log=$(HANDOFF_WORK)/$$level.$$mode; \
+	  $(call handoff_env,$$level,$$mode) ROLE=write $(OPENROAD) -exit -no_splash -no_init -threads 4 \
+	    flow/handoff_sdc.tcl > $$log.write.log 2>&1 || { tail -20 $$log.write.log; exit 1; }; \
+	  pids=(); \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $(call handoff_env,$$level,$$mode) ROLE=load CORNER=$$corner $(STA) -no_splash -exit flow/handoff_sdc.tcl \
+	      > $$log.$$corner.log 2>&1 & pids+=($$!); \
+	  done; \
+	  for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
+	  for corner in $(HANDOFF_CORNERS); do tail -1 $$log.$$corner.log; done; \
+	done; done; \
+	python3 flow/handoff.py sdc $(HANDOFF_WORK) > $(HANDOFF)/sdc_check.txt && test $$status -eq 0
+	@echo "== handoff: reports"
+	$(checks_make) check-gray-hos_lane check-gray-hos_top
+	python3 flow/handoff.py gray $(CHECKS_OUT)/gray_bus-hos_lane.log $(CHECKS_OUT)/gray_bus-hos_top.log \
+	  > $(HANDOFF)/gray_bus.txt
+	python3 flow/handoff.py stress-files designs/hos_top.json $(PLATFORM_DIR) > $(HANDOFF_WORK)/stress.f
+	for seed in $(STRESS_SEEDS); do \
+	  $(SIM_RUN) -f $(HANDOFF_WORK)/stress.f $(SIM_TOP) hos_tb +test=stress +seed=$$seed +period_ns=1 \
+	    > $(HANDOFF_WORK)/stress_$$seed.log 2>&1 || { tail -20 $(HANDOFF_WORK)/stress_$$seed.log; exit 1; }; \
+	done
+	python3 flow/handoff.py stress $(foreach seed,$(STRESS_SEEDS),$(HANDOFF_WORK)/stress_$(seed).log) \
+	  > $(HANDOFF)/lane_stress.txt
+	python3 flow/handoff.py readme > $(HANDOFF)/README.rst
+	python3 flow/handoff.py manifest $(HANDOFF) > $(HANDOFF)/manifest.txt
+	cat $(HANDOFF)/manifest.txt
 
 # Sign-off: both levels from their sources, the project checks, then the sign-off command on the partition and on
 # the top, whose levels check reads the partition's verdict. Both runs go ahead even if one fails.

@@ -1,0 +1,208 @@
+#!/usr/bin/env python3
+"""Text files of the hand-off set: the stress runs' file list and report, the Gray-bus and constraint reports, the
+README and the manifest."""
+
+import argparse
+import hashlib
+import json
+import os
+import re
+import subprocess
+import sys
+
+STRESS_CYCLES = 40000
+LEVELS = ("hos_lane", "hos_top")
+MODES = ("func", "shift")
+CORNERS = ("SS", "TT", "FF")
+
+
+def stress_files(args):
+    """Sources of the top-level bench, with the project's SRAM models and the kit's flop and clock-gate models."""
+    with open(args.design) as stream:
+        design = json.load(stream)
+    lines = [f"models/{name}.sv" for name in design["macros"] if os.path.exists(f"models/{name}.sv")]
+    lines += design["files"] + design["bench"]["files"]
+    lines += [f"+incdir+{folder}" for folder in design["inc"] + design["bench"]["inc"]]
+    lines.append(f"-v {args.platform}/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
+    print("\n".join(lines))
+    return 0
+
+
+def stress(args):
+    """The bench's own lines of each run; the checker's notes of lanes leaving and joining are only counted."""
+    out = [f"# Lane stress runs of the top-level testbench (tb/hos_tb.sv), one a seed. Written by make handoff "
+           "(flow/handoff.py) from the runs of this build, with the bench's own lines and not the simulator's."]
+    failed = []
+    for path in args.logs:
+        plusargs = re.search(r"stress_(\d+)\.log$", path)
+        out += ["", f"## +test=stress +seed={plusargs.group(1) if plusargs else '?'}"]
+        with open(path) as stream:
+            lines = stream.read().splitlines()
+        own = [line for line in lines if re.match(r"\[\d+\] |FIGURE |BENCH ", line)]
+        moves = [line for line in own if "checker: lanes" in line]
+        out += [line for line in own if line not in moves]
+        out.append(f"({len(moves)} lines of lanes leaving and joining the sum left out)")
+        cycles = [int(match.group(1)) for line in own for match in [re.match(r"FIGURE cycles (\d+)$", line)] if match]
+        if "BENCH PASS" not in own:
+            failed.append(f"{path}: no BENCH PASS")
+        if not cycles or cycles[0] < STRESS_CYCLES:
+            failed.append(f"{path}: {cycles[0] if cycles else 'no'} cycles, under {STRESS_CYCLES}")
+    print("\n".join(out))
+    for line in failed:
+        print(f"handoff stress: {line}", file=sys.stderr)
+    return 1 if failed else 0
+
+
+def gray(args):
+    """Each check's own lines, from its verdict's first line on, as make shows them."""
+    out = ["# Gray pointer buses: output of make check-gray-hos_lane and check-gray-hos_top on the final views that",
+           "# this set holds. Written by make handoff (flow/handoff.py)."]
+    for path in args.logs:
+        with open(path) as stream:
+            lines = stream.read().splitlines()
+        start = next((index for index, line in enumerate(lines) if line.startswith("gray_bus ")), None)
+        if start is None:
+            sys.exit(f"handoff gray: no report in {path}")
+        out += [""] + [line for line in lines[start:] if not line.startswith("[")]
+    print("\n".join(out))
+    return 0
+
+
+def sdc(args):
+    """The constraint sessions' reports in level, mode and corner order."""
+    out = ["# Hand-off constraints read back in sta, one session a corner, on the hand-off netlist, Liberty and",
+           "# SPEF alone (the SRAMs' Liberty is the kit's). Each is compared with the flow's own SDC as OpenROAD",
+           "# resolves it on the routed layout with all three corners loaded: the commands that the timer holds, and",
+           "# the worst setup and hold slack of every path group. Written by make handoff (flow/handoff_sdc.tcl and",
+           "# flow/handoff.py)."]
+    for level in LEVELS:
+        for mode in MODES:
+            for corner in CORNERS:
+                path = os.path.join(args.work, f"{level}.{mode}.{corner}.txt")
+                if not os.path.exists(path):
+                    sys.exit(f"handoff sdc: no report {path}")
+                with open(path) as stream:
+                    out += [""] + stream.read().rstrip().splitlines()
+    print("\n".join(out))
+    return 0
+
+
+def commit():
+    try:
+        head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True)
+        dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
+                               text=True, check=True)
+    except (OSError, subprocess.CalledProcessError):
+        return "an unknown commit"
+    return f"commit {head.stdout.strip()}" + (", with uncommitted changes" if dirty.stdout.strip() else "")
+
+
+README = """\
+Gordes-HOS hand-off set
+=======================
+
+This folder is written by ``make handoff`` from {commit} and is rebuilt whole each time, so nothing in it should be
+edited. It holds what chip integration needs of ``hos_top``, the Gordes-HOS block, and of ``hos_lane``, the lane
+partition that ``hos_top`` places four times (``u_lane0`` to ``u_lane3``). The integration notes of the project
+describe the pins, clocks, resets, budgets, power and test rules behind these files.
+
+Files
+-----
+
+================================ =====================================================================================
+File                             Contents
+================================ =====================================================================================
+``LEVEL.gds``                    layout; ``hos_top.gds`` has the partitions merged in, the SRAMs as empty cells
+``LEVEL.lef``                    abstract with pins and obstructions, M1 to M6 for the partition, M1 to M7 for the top
+``LEVEL_SS.lib`` (TT, FF)        timing view of the routed level at one corner
+``LEVEL.v``                      final netlist; ``hos_top.v`` instantiates ``hos_lane``, whose netlist is
+                                 ``hos_lane.v`` (or use ``hos_lane_CORNER.lib`` as its view)
+``LEVEL.spef``                   parasitics of the routed level, for every corner
+``LEVEL.func.sdc``               constraints of the functional mode
+``LEVEL.shift.sdc``              constraints of scan shift (every clock at 100 MHz, ``scan_en`` held at 1)
+``sdc_check.txt``                the constraints read back on these files in sta, against the flow's own
+``gray_bus.txt``                 Gray pointer buses of the elastic buffers, delay and spread at SS
+``lane_stress.txt``              three stress runs of the top-level testbench, each over 40,000 cycles
+``manifest.txt``                 size and SHA-256 of every other file
+================================ =====================================================================================
+
+Parasitics
+----------
+
+ASAP7 has one set of extraction rules, so there is one SPEF per level and it serves the slow, typical and fast
+corners alike. Read it once for each corner. For a flat analysis, read ``hos_top.spef`` on the top and
+``hos_lane.spef`` on each partition instance (``read_spef -path u_lane0`` and so on).
+
+Constraints
+-----------
+
+The constraints source no other file. The flow's own constraints place the port budgets at the clock tree's mean
+arrival through a helper of the sign-off tools. Here that is resolved once on the routed layout, with SS, TT and FF
+loaded together, and each such budget counts from the ``-reference_pin`` register that lies nearest the mean. The
+lane inputs and the lane chains' scan ports count from their clock's port instead. Times are in ps and capacitances
+in fF, the units of the ASAP7 Liberty files. A driving cell names its cell alone, so each file can be read with any
+one corner's libraries. The timing views of both levels were written from the functional constraints without the
+port drivers and with ``scan_en`` left free.
+
+``sdc_check.txt`` shows every file read back in sta on this folder's netlist, Liberty and SPEF with the kit's cell
+and SRAM Liberty, one corner at a time. The constraints held then equal those written, command for command, and the
+worst setup and hold slack of every path group equals the flow's within 0.1 ps. The project's flat timing check
+reads this folder too, and first compares every file that it reads with the manifest.
+
+Estimates
+---------
+
+The SRAMs are the kit's ``fakeram_256x64`` and ``fakeram7_128x64``. Their Liberty is typical only and is used at
+every corner, so the constraints derate their cell delays by 10% instead of 5%, and their power is an estimate of
+2.5 mW each. Their Liberty, LEF and models belong to the kit and are not copied here.
+"""
+
+
+def readme(args):
+    print(README.format(commit=commit()), end="")
+    return 0
+
+
+def manifest(args):
+    rows = []
+    for name in sorted(os.listdir(args.folder)):
+        path = os.path.join(args.folder, name)
+        if name == "manifest.txt" or not os.path.isfile(path):
+            continue
+        digest = hashlib.sha256()
+        with open(path, "rb") as stream:
+            for block in iter(lambda: stream.read(1 << 20), b""):
+                digest.update(block)
+        rows.append(f"{digest.hexdigest()}  {os.path.getsize(path):>10}  {name}")
+    print("# Hand-off set: SHA-256, size in bytes and name of each file. Written by make handoff (flow/handoff.py).")
+    print("\n".join(rows))
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    command = commands.add_parser("stress-files")
+    command.add_argument("design")
+    command.add_argument("platform")
+    command.set_defaults(run=stress_files)
+    command = commands.add_parser("stress")
+    command.add_argument("logs", nargs="+")
+    command.set_defaults(run=stress)
+    command = commands.add_parser("gray")
+    command.add_argument("logs", nargs="+")
+    command.set_defaults(run=gray)
+    command = commands.add_parser("sdc")
+    command.add_argument("work")
+    command.set_defaults(run=sdc)
+    command = commands.add_parser("readme")
+    command.set_defaults(run=readme)
+    command = commands.add_parser("manifest")
+    command.add_argument("folder")
+    command.set_defaults(run=manifest)
+    args = parser.parse_args()
+    return args.run(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
