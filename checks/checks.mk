@@ -36,12 +36,14 @@ define expect_fail
 endef
 
 CHECKS := check-floorplan-hos_lane check-gray-hos_lane check-slvt-hos_lane check-scan-hos_lane check-xprop \
-          check-floorplan-hos_top check-gray-hos_top check-slvt check-timing check-scan-hos_top
+          check-floorplan-hos_top check-gray-hos_top check-slvt check-timing-func check-timing-shift \
+          check-timing-clocks check-scan-hos_top
 CHECK_CASES := case-floorplan-pins case-floorplan-chain case-floorplan-keepout case-floorplan-sram case-gray \
                case-slvt case-timing case-scan-netlist case-scan-report case-xprop
 
-.PHONY: checks check-cases sim-tools $(CHECKS) $(CHECK_CASES) check-timing-func check-timing-shift check-timing-clocks \
-  case-timing-func case-timing-clocks
+.PHONY: checks check-cases sim-tools $(CHECKS) $(CHECK_CASES) check-timing check-timing-signoff-func \
+  check-timing-signoff-shift case-timing-func case-timing-clocks case-timing-manifest case-timing-signoff \
+  case-timing-handoff
 
 checks_make = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory
 
@@ -81,22 +83,32 @@ check-slvt:
 	$(call run_check,slvt-hos_top,python3 checks/slvt_share.py --top hos_top --partition hos_lane \
 	  $(call final,hos_top).v $(call final,hos_lane).v)
 
-# 4. Flat timing over the top and its four partitions: each mode at SS and FF, then the clock trees at SS
+# 4. Flat timing over the top and its four partitions, read from the hand-off set: each mode at SS and FF, the
+#    clock trees at SS, then each mode against the top's sign-off report. The make signoff target runs the checks
+#    ahead of the sign-off command, so that list leaves the comparison out; check-timing holds all of it.
 
-flat_views = PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=hos_top PROPAGATED=1 \
-  NETLISTS="$(call final,hos_top).v $(call final,hos_lane).v" SPEF=$(call final,hos_top).spef \
-  PARTITION_SPEF=$(call final,hos_lane).spef PARTITION_PATHS="$(PARTITION_PATHS)" \
-  PARTITION_SDC=constraints/hos_lane.common.sdc
+HANDOFF_VIEWS ?= build/handoff
+SIGNOFF_TOP ?= build/signoff/hos_top
 
-check-timing: check-timing-func check-timing-shift check-timing-clocks
+flat_views = PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=hos_top MANIFEST=$(HANDOFF_VIEWS)/manifest.txt \
+  NETLISTS="$(HANDOFF_VIEWS)/hos_top.v $(HANDOFF_VIEWS)/hos_lane.v" SPEF=$(HANDOFF_VIEWS)/hos_top.spef \
+  PARTITION_SPEF=$(HANDOFF_VIEWS)/hos_lane.spef PARTITION_PATHS="$(PARTITION_PATHS)"
+flat_mode = MODE=$(1) SDC=$(HANDOFF_VIEWS)/hos_top.$(1).sdc PARTITION_SDC=$(HANDOFF_VIEWS)/hos_lane.$(1).sdc
+
+check-timing: check-timing-func check-timing-shift check-timing-clocks check-timing-signoff-func \
+  check-timing-signoff-shift
 
 check-timing-func check-timing-shift: check-timing-%:
-	$(call run_check,timing-hos_top-$*,$(flat_views) MODE=$* CORNERS="SS FF" SDC=constraints/hos_top.$*.sdc \
+	$(call run_check,timing-hos_top-$*,$(flat_views) $(call flat_mode,$*) CORNERS="SS FF" \
 	  $(CHECKS_PNR) checks/flat_timing.tcl)
 
 check-timing-clocks:
-	$(call run_check,timing-hos_top-clocks,$(flat_views) MODE=clocks CORNERS=SS SDC=constraints/hos_top.func.sdc \
-	  $(CHECKS_PNR) checks/flat_timing.tcl)
+	$(call run_check,timing-hos_top-clocks,$(flat_views) MODE=clocks SDC=$(HANDOFF_VIEWS)/hos_top.func.sdc \
+	  PARTITION_SDC=$(HANDOFF_VIEWS)/hos_lane.func.sdc CORNERS=SS $(CHECKS_PNR) checks/flat_timing.tcl)
+
+check-timing-signoff-func check-timing-signoff-shift: check-timing-signoff-%:
+	$(call run_check,timing-hos_top-signoff-$*,$(flat_views) $(call flat_mode,$*) CORNERS="SS FF" \
+	  SIGNOFF=$(SIGNOFF_TOP) $(CHECKS_PNR) checks/flat_timing.tcl)
 
 # 5. Scan shift through every chain of the final netlists
 
@@ -146,7 +158,7 @@ case-slvt:
 	$(call expect_fail,slvt-heavy,python3 checks/slvt_share.py --top hos_top --partition hos_lane \
 	  tests/cases/slvt/slvt_heavy.v)
 
-case-timing: case-timing-func case-timing-clocks
+case-timing: case-timing-func case-timing-clocks case-timing-manifest case-timing-signoff case-timing-handoff
 
 case-timing-func case-timing-clocks: case-timing-%:
 	python3 tests/cases/timing/make_case.py $(CHECKS_OUT)/cases/timing
@@ -154,6 +166,25 @@ case-timing-func case-timing-clocks: case-timing-%:
 	  CORNERS="$(if $(filter clocks,$*),SS,SS FF)" SDC=$(CHECKS_OUT)/cases/timing/case.sdc \
 	  NETLISTS="$(CHECKS_OUT)/cases/timing/hos_top.v $(CHECKS_OUT)/cases/timing/hos_lane.v" \
 	  $(CHECKS_PNR) checks/flat_timing.tcl)
+
+# The hand-off set with one file unlike its manifest, which must stop the check before any timing
+case-timing-manifest:
+	python3 tests/cases/timing/damage_handoff.py manifest $(HANDOFF_VIEWS) $(CHECKS_OUT)/cases/timing_manifest
+	$(call expect_fail,timing-changed-manifest,$(flat_views) MANIFEST=$(CHECKS_OUT)/cases/timing_manifest/manifest.txt \
+	  $(call flat_mode,func) CORNERS=SS $(CHECKS_PNR) checks/flat_timing.tcl)
+
+# A sign-off report whose worst core_clk setup slack at SS is 50 ps better than the layout's
+case-timing-signoff:
+	python3 tests/cases/timing/damage_handoff.py signoff $(SIGNOFF_TOP) $(CHECKS_OUT)/cases/timing_signoff
+	$(call expect_fail,timing-better-signoff,$(flat_views) $(call flat_mode,func) CORNERS=SS \
+	  SIGNOFF=$(CHECKS_OUT)/cases/timing_signoff $(CHECKS_PNR) checks/flat_timing.tcl)
+
+# Hand-off constraints of the partition with one input budget changed, read back against the flow's at SS
+case-timing-handoff:
+	python3 tests/cases/timing/damage_handoff.py sdc $(HANDOFF_VIEWS) $(HANDOFF_WORK) $(CHECKS_OUT)/cases/timing_handoff
+	$(call expect_fail,handoff_sdc-changed-budget,LEVEL=hos_lane MODE=func ROLE=load CORNER=SS \
+	  HANDOFF=$(CHECKS_OUT)/cases/timing_handoff WORK=$(CHECKS_OUT)/cases/timing_handoff FINAL=- \
+	  PLATFORM_DIR=$(CHECKS_PLATFORM) $(STA) -no_splash -exit flow/handoff_sdc.tcl)
 
 case-scan-netlist: sim-tools
 	@mkdir -p $(CHECKS_OUT)/cases

@@ -1,6 +1,7 @@
 # Flat timing over the top and its partitions: worst setup and hold slack of every clock in one mode at SS and
-# FF, or (MODE=clocks) the insertion delay and skew of core_clk and of each lane clock at SS with the functional
-# mode's derates. Pin arrivals are not kept per corner, so the clock trees need a session with SS alone.
+# FF, held against the top's sign-off where SIGNOFF names its folder, or (MODE=clocks) the insertion delay and skew
+# of core_clk and of each lane clock at SS with the functional mode's derates. Pin arrivals are not kept per corner,
+# so the clock trees need a session with SS alone.
 
 set mode $::env(MODE)
 set failures 0
@@ -49,6 +50,121 @@ if {$mode ne "clocks"} {
   if {!$judged} {
     puts "timing $level $mode: FAIL (no timed paths)"
     exit 1
+  }
+}
+
+# Against the top's sign-off, which sees each partition as its Liberty view: only paths that end in the top, or
+# start there and end inside a partition, are compared. 10 ps covers sign-off's own extraction and the view's tables
+# at the partition pins. A port path counted from a reference register gets a tenth of the clock's mean arrival on
+# top, because for an output's setup this timer takes the register's early arrival and sign-off its late one.
+set signoff_tolerance 10.0
+
+proc inside {pin} {
+  set name [get_full_name $pin]
+  foreach path $::partition_paths { if {[string match $path/* $name]} { return 1 } }
+  return 0
+}
+
+# Worst path of each group in a report_checks file: {slack in ps, 1 for a path from or to a port}
+proc signoff_groups {file} {
+  set stream [open $file]
+  set group ""
+  set port 0
+  set found [dict create]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^Startpoint: } $line]} { set port [regexp {\((input|output) port } $line] }
+    if {[regexp {^Endpoint: } $line] && [regexp {\((input|output) port } $line]} { set port 1 }
+    if {[regexp {^Path Group: (.+)$} $line -> group]} continue
+    if {$group ne "" && ![dict exists $found $group] && [regexp {^\s+(-?[0-9.]+)\s+slack \(} $line -> slack]} {
+      dict set found $group [list [expr {1000.0 * $slack}] $port]
+    }
+  }
+  close $stream
+  if {![dict size $found]} { error "no path groups in $file" }
+  return $found
+}
+
+# Worst path of a search: {slack, 1 for a path from or to a port}, or nothing
+proc worst {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1]
+  if {![llength $paths]} { return {} }
+  set path [lindex $paths 0]
+  list [get_property $path slack] [expr {[[get_property $path startpoint] is_top_level_port] ||
+                                          [[get_property $path endpoint] is_top_level_port]}]
+}
+
+set signoff [env_list SIGNOFF]
+if {$mode ne "clocks" && $signoff ne ""} {
+  if {[catch {
+    if {![info exists listed]} { error "the comparison needs the hand-off manifest (MANIFEST)" }
+    set stream [open $signoff/report.json]
+    set report [read $stream]
+    close $stream
+
+    # The sign-off run must be of the layout handed over: its inputs' sums against the manifest's
+    set matched {}
+    foreach {- name sum} [regexp -all -inline {"build/hos_\w+/final/([\w.]+)": "([0-9a-f]{64})"} $report] {
+      if {![dict exists $listed $name]} continue
+      if {[dict get $listed $name] ne $sum} { error "sign-off read another $name than the hand-off set holds" }
+      lappend matched $name
+    }
+    if {"hos_top.gds" ni $matched} { error "sign-off's inputs name no hos_top.gds of the hand-off set" }
+
+    foreach corner $corners {
+      foreach {check delay} {setup max hold min} {
+        set groups($corner,$check) [signoff_groups $signoff/timing/$mode/$corner/$check.rpt]
+        set figure ${check}_slack_${mode}_${corner}_ns
+        if {![regexp "\"$figure\": (-?\[0-9.eE+-\]+)" $report -> value]} { error "no $figure in report.json" }
+        set least [tcl::mathfunc::min {*}[lmap item [dict values $groups($corner,$check)] { lindex $item 0 }]]
+        if {abs(1000.0 * $value - $least) > 0.1} {
+          error "$figure is [expr {1000.0 * $value}] ps, but the worst group of $check.rpt [format %.1f $least] ps"
+        }
+      }
+      foreach clock [all_clocks] {
+        set figure clock_arrival_[get_name $clock]_${mode}_${corner}_ns
+        if {[regexp "\"$figure\": (-?\[0-9.eE+-\]+)" $report -> value]} {
+          set arrival([get_name $clock],$corner) [expr {1000.0 * $value}]
+        }
+      }
+    }
+  } message]} {
+    puts "timing $level $mode: FAIL (cannot read the sign-off report: $message)"
+    exit 1
+  }
+  puts "\n  against sign-off ($signoff, whose [join [lsort $matched] {, }] equal the hand-off set's)"
+
+  set top_ends [concat [lmap pin [all_registers -data_pins] { if {[inside $pin]} continue; set pin }] [all_outputs]]
+  set top_starts [concat [lmap pin [all_registers -clock_pins] { if {[inside $pin]} continue; set pin }] \
+                    [all_inputs]]
+  puts [format "  %-12s %-6s %-6s %12s %12s %8s %8s %14s" group corner check "sign-off ps" "flat ps" "gap ps" \
+          "allowed" "worse inside"]
+  foreach corner $corners {
+    foreach {check delay} {setup max hold min} {
+      dict for {group expected} $groups($corner,$check) {
+        lassign $expected expected port
+        set found {}
+        foreach ends [list [list -to $top_ends] [list -from $top_starts]] {
+          set path [worst -path_group [list $group] -path_delay $delay -corner $corner {*}$ends]
+          if {[llength $path]} { lappend found $path }
+        }
+        set all [lindex [worst -path_group [list $group] -path_delay $delay -corner $corner] 0]
+        if {![llength $found]} {
+          puts [format "  %-12s %-6s %-6s %12.1f %12s %8s %8s %14s  FAIL" $group $corner $check $expected - - - -]
+          incr failures
+          continue
+        }
+        lassign [lindex [lsort -real -index 0 $found] 0] flat flat_port
+        set allowed $signoff_tolerance
+        if {($port || $flat_port) && [info exists arrival($group,$corner)]} {
+          set allowed [expr {$allowed + 0.1 * $arrival($group,$corner)}]
+        }
+        set gap [expr {$flat - $expected}]
+        set bad [expr {abs($gap) > $allowed}]
+        puts [format "  %-12s %-6s %-6s %12.1f %12.1f %8.1f %8.1f %14s%s" $group $corner $check $expected $flat $gap \
+                $allowed [expr {$all < $flat - 0.05 ? [format %.1f $all] : "-"}] [expr {$bad ? "  FAIL" : ""}]]
+        if {$bad} { incr failures }
+      }
+    }
   }
 }
 

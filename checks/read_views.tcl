@@ -11,6 +11,26 @@ set from_netlists [expr {[env_list DEF] eq ""}]
 source flow/platform.tcl
 source flow/$level.cfg.tcl
 
+# Files from a hand-off set must be the ones its manifest lists, so that what is timed is what was handed over
+set manifest [env_list MANIFEST]
+if {$manifest ne ""} {
+  set stream [open $manifest]
+  set listed [dict create]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^([0-9a-f]{64})\s+\d+\s+(\S+)$} $line -> sum name]} { dict set listed $name $sum }
+  }
+  close $stream
+  foreach file [concat [env_list NETLISTS] [env_list SPEF] [env_list PARTITION_SPEF] [env_list SDC] \
+                  [env_list PARTITION_SDC]] {
+    set name [file tail $file]
+    if {![dict exists $listed $name]} { error "$name is not in the hand-off manifest $manifest" }
+    if {[lindex [exec sha256sum $file] 0] ne [dict get $listed $name]} {
+      error "$file differs from the hand-off manifest $manifest"
+    }
+  }
+  puts "read_views: [llength [dict keys $listed]] files in the manifest, those read here unchanged"
+}
+
 # Libraries and physical views
 define_corners {*}$corners
 foreach corner $corners {
@@ -41,25 +61,44 @@ if {[env_list PROPAGATED] eq "1"} { set ::clock_tree_built 1 }
 if {[env_list SDC] ne ""} { read_sdc $::env(SDC) }
 source $platform_dir/setRC.tcl
 
-# The top's constraints see a partition as a timing view, so the crossing exceptions of the partition's own
-# constraints are applied here to every instance, with its path in front of each cell pattern
-if {[env_list SDC] ne "" && $partition_paths ne ""} {
-  set stream [open [env_list PARTITION_SDC]]
-  set lines [split [read $stream] "\n"]
-  close $stream
-  foreach path $partition_paths {
-    foreach line $lines {
-      if {[regexp {^set (\w+) \[get_cells (\S+)\]$} $line -> name pattern]} {
-        set exception_cells($name) [get_cells -quiet $path/$pattern]
-        if {![llength $exception_cells($name)]} { error "no cells match $path/$pattern" }
-      } elseif {[regexp {^(set_max_delay|set_false_path)\s.*-from \$(\w+) -to \$(\w+)$} $line -> command from to]} {
-        regsub {\-from \$\w+ -to \$\w+$} $line "" head
-        {*}$head -from $exception_cells($from) -to $exception_cells($to)
-        incr promoted
-      }
+# The commands of an SDC file, one a line, continuation lines joined
+proc sdc_commands {file} {
+  set stream [open $file]
+  set commands {}
+  set command ""
+  foreach line [split [read $stream] \n] {
+    if {$command eq "" && [regexp {^\s*(#|$)} $line]} continue
+    append command [string trimright [string trimright $line] \\] " "
+    if {[info complete $command] && ![string match {*\\} [string trimright $line]]} {
+      lappend commands [string trim $command]
+      set command ""
     }
   }
-  puts "read_views: [expr {[info exists promoted] ? $promoted : 0}] crossing exceptions of the partition applied to\
+  close $stream
+  return $commands
+}
+
+# The top's constraints see a partition as a timing view, so the crossing exceptions of the partition's own
+# hand-off constraints are applied here to every instance, with its path in front of each cell and pin. Exceptions
+# on the partition's ports are left out: the top's constraints bound its own ports.
+if {[env_list SDC] ne "" && $partition_paths ne ""} {
+  set exceptions {}
+  foreach command [sdc_commands [env_list PARTITION_SDC]] {
+    if {[regexp {^(set_max_delay|set_min_delay|set_false_path|set_multicycle_path)\s} $command] &&
+        [regexp {get_(cells|pins)} $command] && ![regexp {get_(ports|clocks)} $command]} {
+      lappend exceptions $command
+    }
+  }
+  if {![llength $exceptions]} { error "no crossing exceptions in [env_list PARTITION_SDC]" }
+  foreach path $partition_paths {
+    foreach command $exceptions {
+      foreach {- kind name} [regexp -all -inline {\[get_(cells|pins) \{([^\}]*)\}\]} $command] {
+        if {[llength [get_$kind -quiet $path/$name]] != 1} { error "no [string trimright $kind s] $path/$name" }
+      }
+      uplevel #0 [regsub -all {\[get_(cells|pins) \{([^\}]*)\}\]} $command "\[get_\\1 {$path/\\2}\]"]
+    }
+  }
+  puts "read_views: [llength $exceptions] crossing exceptions of [file tail [env_list PARTITION_SDC]] applied to\
     $partition_paths"
 }
 
