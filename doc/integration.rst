@@ -1,59 +1,269 @@
 Integration notes
 =================
 
-Gordes-HOS is handed over as a hard block, ``hos_top``, with its four lane partitions already placed inside it. Chip
-integration needs the views below, the clock and reset rules, and the placement rules at its edges.
+Gordes-HOS is handed over as one hard block, ``hos_top``, of 206.064 x 155.520 um. Its four lane partitions
+(``u_lane0`` to ``u_lane3``, each a ``hos_lane`` of 49.248 x 84.240 um) sit in a row along the north edge, lane 0 in
+the west, so that each lane's PHY can abut the edge right above its partition. The top's own logic and its eight
+SRAMs fill the south band, and the south-west corner is left empty for the core PLL. Everything below refers to the
+views in the hand-off set (last section), and nothing in it needs the flow or its scripts.
 
-Hand-off views
---------------
+Pins
+----
 
-``make handoff`` builds them into ``build/handoff/`` from a clean checkout.
+Signal pins are on M5 on the north and south edges and on M4 on the east and west edges. The chip should drive every
+input, clocks included, at least as strongly as a ``BUFx4_ASAP7_75t_R``, and load each output with no more than
+10 fF, since the block was timed so. The tables below give each bus's span along its edge. They are written by
+``scripts/gen_pin_table.py`` from the routed top's LEF, and the exact shape of every pin is in ``hos_top.lef``.
 
-=============================== ==================================================================
-View                            Contents
-=============================== ==================================================================
-``hos_top.gds``                 the top with the partitions merged in
-``hos_top.lef``                 abstract of the top, pins and obstructions up to M7
-``hos_top_{SS,TT,FF}.lib``      timing views, one corner each
-``hos_top.v``                   final netlist, with ``hos_lane`` as a module of its own
-``hos_top_{SS,FF}.spef``        parasitics of the top, one per corner
-``hos_lane.*``                  the same views of the lane partition
-``hos_top.{func,shift}.sdc``    constraints by mode
-=============================== ==================================================================
+.. Pin map: written by scripts/gen_pin_table.py from the routed top's LEF. Run it again after a new layout.
 
-Clocks and resets
------------------
+North edge (y = 155.52 um), west to east:
 
-``core_clk`` must come from the core PLL on the west edge, just north of the PLL keep-out. The lane clocks come with
-their data from the PHYs on the north edge. ``reg_clk`` comes from the control CPU. All three kinds are asynchronous to
-one another, and every crossing inside the block is synchronized, so the chip's constraints need no exception for them
-beyond the block's own SDC.
+==================== === ===== ===== =========== =======
+Pins                 Dir Layer Count x from (um) to (um)
+==================== === ===== ===== =========== =======
+``lane0_data[39:0]`` in  M5    40    2.46        17.92
+``lane0_valid``      in  M5    1     5.24        5.24
+``lane_rclk0``       in  M5    1     8.99        8.99
+``lane_rst_n0``      in  M5    1     18.97       18.97
+``lane1_data[39:0]`` in  M5    40    53.87       69.32
+``lane1_valid``      in  M5    1     56.65       56.65
+``lane_rclk1``       in  M5    1     60.40       60.40
+``lane_rst_n1``      in  M5    1     70.38       70.38
+``lane2_data[39:0]`` in  M5    40    105.28      120.73
+``lane2_valid``      in  M5    1     108.06      108.06
+``lane_rclk2``       in  M5    1     111.80      111.80
+``lane_rst_n2``      in  M5    1     121.79      121.79
+``lane3_data[39:0]`` in  M5    40    156.68      172.14
+``lane3_valid``      in  M5    1     159.47      159.47
+``lane_rclk3``       in  M5    1     163.21      163.21
+``lane_rst_n3``      in  M5    1     173.20      173.20
+==================== === ===== ===== =========== =======
 
-Each domain has its own reset port, asserted asynchronously and released inside the block. Domains may be reset in any
-order. What each reset alone does is in the specification, section "Resets". Software should enable lanes only after
-programming each lane's marker and spacing.
+East edge (x = 206.064 um), south to north:
 
-Edges and keep-out
-------------------
+====================== === ===== ===== =========== =======
+Pins                   Dir Layer Count y from (um) to (um)
+====================== === ===== ===== =========== =======
+``dmd_data[31:0]``     out M4    32    52.91       64.43
+``reg_wdata[31:0]``    in  M4    32    54.16       66.25
+``dmd_frame_start``    in  M4    1     54.44       54.44
+``reg_rdata[31:0]``    out M4    32    55.02       64.52
+``reg_clk``            in  M4    1     55.79       55.79
+``dmd_symcount[15:0]`` in  M4    16    55.98       58.76
+``reg_rst_n``          in  M4    1     60.20       60.20
+``reg_addr[11:0]``     in  M4    12    60.30       63.37
+``reg_we``             in  M4    1     60.59       60.59
+``dmd_valid``          out M4    1     61.26       61.26
+``reg_ack``            out M4    1     61.93       61.93
+``reg_req``            in  M4    1     64.62       64.62
+====================== === ===== ===== =========== =======
 
-- North: the lane ports, lane 0 in the west. The PHYs abut this edge, and the lane input budget (1.6 ns from the clock
-  pin) assumes that they do.
-- East: the demodulator and the register port.
-- West: ``core_clk`` and ``core_rst_n``.
-- South: scan ports.
-- The south-west corner is a keep-out for the core PLL: no cells and no routing on M1 to M7 inside it. The chip may use
-  M8 and above over it.
+South edge (y = 0 um), west to east:
+
+=========================== === ===== ===== =========== =======
+Pins                        Dir Layer Count x from (um) to (um)
+=========================== === ===== ===== =========== =======
+``scan_out[7:0]``, lane 0   out M5    8     34.48       35.72
+``scan_in[7:0]``, lane 0    in  M5    8     34.96       43.69
+``scan_out[15:8]``, lane 1  out M5    8     53.48       83.44
+``scan_in[15:8]``, lane 1   in  M5    8     53.96       95.15
+``scan_out[23:16]``, lane 2 out M5    8     104.84      134.80
+``scan_in[23:16]``, lane 2  in  M5    8     105.32      146.51
+``scan_en``                 in  M5    1     108.97      108.97
+``scan_out[43:32]``, top    out M5    12    109.07      110.99
+``scan_out[31:24]``, lane 3 out M5    8     156.30      186.25
+``scan_in[31:24]``, lane 3  in  M5    8     156.78      197.96
+``scan_in[43:32]``, top     in  M5    12    201.52      205.26
+=========================== === ===== ===== =========== =======
+
+West edge (x = 0 um), south to north:
+
+============== === ===== ===== =========== =======
+Pins           Dir Layer Count y from (um) to (um)
+============== === ===== ===== =========== =======
+``core_clk``   in  M4    1     36.78       36.78
+``core_rst_n`` in  M4    1     40.81       40.81
+============== === ===== ===== =========== =======
+
+.. End of the pin map
+
+Clocks
+------
+
+All three kinds of clock are asynchronous to one another. Every crossing inside the block goes through a
+synchronizer or is qualified by a synchronized flag, and the block's constraints bound each crossing's wire and logic
+delay (1,000 ps, without clock latency) instead of timing it, so the chip needs no exception of its own for them.
+
+=============== ======================== ============================================= ======== ========
+Clock           Pin                      Source                                        Function Shift
+=============== ======================== ============================================= ======== ========
+``core_clk``    west edge, y = 36.78 um  core PLL, in the keep-out just south of the   1.0 GHz  100 MHz
+                                         pin
+``lane_rclkN``  north edge, above lane N lane N's PHY, forwarded with the lane's data  250 MHz  100 MHz
+``reg_clk``     east edge, y = 55.79 um  control CPU, with the register port           100 MHz  100 MHz
+=============== ======================== ============================================= ======== ========
+
+Inside the block, ``core_clk`` runs on a planned trunk from its pin to an H-tree under the partition row, which takes
+it to the four partitions' clock pins and to a tap for the top's own registers. A lane clock reaches only its own
+partition. The budgets of the core-side and register ports count from the clock's mean arrival at the block's
+registers (see Port budgets). In the current layout that arrival is about 333 ps after the ``core_clk`` pin and
+75 ps after the ``reg_clk`` pin at SS (sign-off run S8, clock figures).
+
+Resets
+------
+
+Each domain has its own active-low reset. A reset is asserted asynchronously and released through a two-flop
+synchronizer on its own clock, so its release needs two edges of that clock and may come at any time. The wire from
+each reset pin to its synchronizer is bounded to 1,000 ps and has no hold check.
+
+=================== ======================== ================================================================
+Reset               Pin                      What it resets
+=================== ======================== ================================================================
+``core_rst_n``      west edge, y = 40.81 um  the top and the core side of all four partitions
+``lane_rst_nN``     north edge, above lane N lane N's ``lane_rclkN`` logic
+``reg_rst_n``       east edge, y = 60.20 um  the register port's ``reg_clk`` front end
+=================== ======================== ================================================================
+
+The resets may be applied and released in any order, and each one alone leaves the others' domains working, as the
+specification describes in section "Resets". At power-up we hold all six low until the clocks run, release
+``core_rst_n`` and ``reg_rst_n``, and release each lane's reset once its PHY clock is stable. Software then programs
+each lane's marker and spacing and only then enables the lane in ``CTRL``. A lane reset later on drops that lane
+alone, and it rejoins through a new deskew round.
+
+Port budgets
+------------
+
+The block assumes the budgets below. An input's maximum is the latest arrival at the pin, and its minimum the
+earliest change, after the clock edge at the reference. An output's maximum is the time that the chip needs after the
+pin, and its minimum the chip's hold requirement there.
+
+================================================ ============== ======== ======== ==================================
+Ports                                            Clock          Max (ps) Min (ps) Counted from
+================================================ ============== ======== ======== ==================================
+``laneN_data``, ``laneN_valid`` (in)             ``lane_rclkN`` 1,600    0        the ``lane_rclkN`` pin
+``dmd_frame_start``, ``dmd_symcount`` (in)       ``core_clk``   550      0        mean arrival at the registers
+``dmd_data``, ``dmd_valid`` (out)                ``core_clk``   500      0        mean arrival at the registers
+``reg_req``, ``reg_we``, ``reg_addr``,           ``reg_clk``    4,500    0        mean arrival at the registers
+``reg_wdata`` (in)
+``reg_ack``, ``reg_rdata`` (out)                 ``reg_clk``    4,500    0        mean arrival at the registers
+``scan_in``, ``scan_out``, in shift only         the chain's    2,000    2,000    the lane clock's pin for lane
+                                                                                  chains, else the mean arrival
+``core_rst_n``, ``reg_rst_n``, ``lane_rst_nN``   none           1,000    none     the pin, to the synchronizer
+================================================ ============== ======== ======== ==================================
+
+The lane inputs count from the clock pin because the PHY launches them with the clock that it forwards, and the
+block captures them on the falling edge, half a period later. The other budgets count from the clock's mean arrival
+at the block's registers, so the block's clock insertion is not part of the chip's budget. In the hand-off
+constraints each such budget carries the register nearest that mean as its ``-reference_pin``. For example, at SS in
+the current layout ``dmd_symcount`` must be stable at its pin within about 333 + 550 = 883 ps of the clock edge at the
+``core_clk`` pin. ``scan_en`` is held by case analysis in each mode and is not timed.
 
 Power
 -----
 
-The block's supply pins are on M7. Static IR drop inside the block, at 2.5 mW per SRAM and the workload's activity,
-is held to 2% of the supply at the top and 1% inside a partition, 3% in total from the block's supply pins. The chip
-grid's drop up to those pins comes on top.
+The supply pins are on M7. ``VDD`` and ``VSS`` each have 20 vertical straps, 0.544 um wide, in pairs every 10.24 um
+with ``VSS`` 0.64 um west of ``VDD``, starting at x = 3.0 um. They run the full height of the die (y = 1.07 to
+154.45 um), except the four pairs over the keep-out, which start at y = 34.42 um. The block's drop was computed with
+every strap held at the supply along its whole length, so the chip's grid must cross every strap on M8 and connect to
+it along its length.
+
+The rail budget is 3% of the supply (21 mV at 0.7 V) from the chip's bumps to any cell. The block keeps 2% of it
+(14 mV) from its M7 straps to its cells, and a partition's own grid has 1% of that 2%. That leaves 1% (7 mV) for the
+chip's grid up to the straps. Sign-off holds the top's grid to 2% and each partition's grid to 1% separately, so it
+is their sum at a partition's cells that the block's share must cover. In sign-off runs S8 and S7 the top's grid
+dropped 1.03% and a partition's 0.17%, 1.20% together. Both were computed statically at the typical corner with the
+workload's activity and 2.5 mW for each SRAM.
+
+Keep-out
+--------
+
+The south-west corner, a square of 34.344 um (a sixth of the die width) from the die's corner, is kept for the core
+PLL. The block has no rows, no cells and no wires or straps on M1 to M7 there. The chip may route and lay its grid
+over it on M8 and above. The ``core_clk`` and ``core_rst_n`` pins lie on the west edge just north of it, so that the
+PLL's output has a short way in.
+
+Note that ``hos_top.lef`` obstructs M1 to M7 over the whole die, the keep-out included. A placer or router that
+reads it as it stands sees the corner as taken, so the obstruction has to be cut back to the keep-out's edge before
+the PLL is placed there. The hand-off set does not do this.
 
 Test
 ----
 
-Scan is mux-D with ``scan_en`` shared by all chains. Chains 0 to 31 belong to the partitions (eight per lane, two on
-its lane clock and six on ``core_clk``), chain 32 is on ``reg_clk`` and chains 33 to 43 on ``core_clk``. Shift runs at
-100 MHz on every clock pin. The SRAMs are disabled while ``scan_en`` is high.
+Scan is mux-D, with one ``scan_en`` for all 44 chains. Each chain shifts on its own clock, so in shift every clock pin
+must toggle, at up to 100 MHz. The lane chains need their lane clocks, which the chip must be able to drive in test.
+The scan ports' budgets hold in shift only (see Port budgets).
+
+========================== =============== ============= =============================================================
+Chains                     Clock           Flops         Notes
+========================== =============== ============= =============================================================
+8N, 8N + 1 (lane N)        ``lane_rclkN``  368, 367      falling-edge flops first, so each shifts in one cycle less
+                                                         than its length
+8N + 2 to 8N + 7 (lane N)  ``core_clk``    372 to 377
+32                         ``reg_clk``     81
+33 to 43                   ``core_clk``    459 to 469
+========================== =============== ============= =============================================================
+
+Chain lengths are those of the flow's chain reports for the current layouts. The kit's scan flop has an inverting
+output, so some chains hand their bits out inverted. The project's scan shift check reports each chain's polarity.
+While ``scan_en`` is high the clock gates are open and the SRAMs are disabled, so shift neither writes nor reads them.
+The reset synchronizers are not on the chains, so every reset must be held high through shift and capture. Since
+``scan_en`` is not timed, it should change only while the clocks are stopped, or a full shift period before the next
+edge.
+
+Estimates and what was not checked
+----------------------------------
+
+The SRAMs are the kit's ``fakeram_256x64`` and ``fakeram7_128x64``. Their timing is typical only and is used at every
+corner with a derate of 10% instead of 5%, their power is an assumed 2.5 mW each, and they have no layout, so
+``hos_top.gds`` holds them as empty cells. Their views stand in for the real memories, which the chip must supply.
+
+The timing views of both levels were written from the routed layouts, one corner at a time, from the functional
+constraints without the port drivers and with ``scan_en`` left free, so they hold the functional and the scan paths
+together at the functional clocks.
+
+The following were not checked:
+
+- crosstalk, dynamic drop and electromigration (the kit gives no current limits), and antennas, for which the kit has
+  no rules
+- timing of scan capture apart from the functional mode, and fault coverage, since no test patterns were made
+- reset pulse widths and glitches on the reset pins
+- the chip side of every budget, and the clock sources' jitter beyond the 3% setup and 10 ps hold uncertainty
+- the cut of the LEF obstruction at the keep-out (see Keep-out)
+
+The flat timing check (``make check-timing``) times the hand-off set itself, with the partitions' netlists inside
+the top, and holds each clock's worst setup and hold slack at SS and FF against the top's sign-off report. Sign-off
+times the top with each partition as its Liberty view, so only the paths that it sees too are compared: those that
+end in the top, and those that start in the top and end inside a partition. Paths that start and end inside one
+partition are listed beside them, because the partition's own sign-off covers them. The two must agree within
+10 ps. A gap remains because sign-off extracts the parasitics afresh, with its own via resistances, where the check
+reads the hand-off SPEF, and because the partition's Liberty tables at its pins stand in for the netlist behind
+them. Where a port budget counted from a reference register is involved, a tenth of that clock's mean arrival is
+allowed on top, because for an output's setup the check's timer takes the register's early arrival and sign-off
+its late one, with 5% derates each way. The ``make signoff`` target runs the project checks ahead of the sign-off
+command, so its list leaves the comparison out, and ``make check-timing`` is run once sign-off has finished.
+
+Hand-off set
+------------
+
+``make handoff`` writes the set into ``build/handoff`` from the final views of both levels and rebuilds it whole each
+time. Its README describes each file, and its manifest gives every file's size and SHA-256.
+
+================================ =====================================================================================
+Files                            Contents
+================================ =====================================================================================
+``hos_top.gds``, ``.lef``        layout with the partitions merged in, and abstract
+``hos_top_{SS,TT,FF}.lib``       timing views of the block
+``hos_top.v``, ``hos_top.spef``  final netlist, which instantiates ``hos_lane``, and its parasitics
+``hos_top.{func,shift}.sdc``     constraints of the functional mode and of scan shift
+``hos_lane.*``                   the same views of the partition
+``sdc_check.txt``                each constraint file read back in sta on the set's own files, one corner a session,
+                                 against the flow's constraints on the routed layout
+``gray_bus.txt``                 delay and spread of the elastic buffers' Gray pointer bits at SS
+``lane_stress.txt``              three stress runs of the top-level testbench, each over 40,000 cycles
+``README.rst``, ``manifest.txt`` what the set holds, with sizes and sums
+================================ =====================================================================================
+
+ASAP7 has one set of extraction rules, so each level has one SPEF, which serves every corner. For a flat analysis,
+``hos_lane.spef`` is read on each partition instance. The constraints source no other file, and their times are in ps
+and capacitances in fF, as in the ASAP7 Liberty files. Each one can be read with any single corner's libraries.
