@@ -53,7 +53,7 @@ if {$mode ne "clocks"} {
   }
 }
 
-# Against the top's sign-off, which sees each partition as its Liberty view: only paths that end in the top, or
+# Against the top's sign-off, which sees each partition as its Liberty view, so only paths that end in the top, or
 # start there and end inside a partition, are compared. 10 ps covers sign-off's own extraction and the view's tables
 # at the partition pins. A port path counted from a reference register gets a tenth of the clock's mean arrival on
 # top, because for an output's setup this timer takes the register's early arrival and sign-off its late one.

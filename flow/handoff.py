@@ -29,7 +29,7 @@ def stress_files(args):
 
 
 def stress(args):
-    """The bench's own lines of each run; the checker's notes of lanes leaving and joining are only counted."""
+    """The bench's own lines of each run, where the checker's notes of lanes leaving and joining are only counted."""
     out = [f"# Lane stress runs of the top-level testbench (tb/hos_tb.sv), one a seed. Written by make handoff "
            "(flow/handoff.py) from the runs of this build, with the bench's own lines and not the simulator's."]
     failed = []
@@ -112,11 +112,11 @@ Files
 ================================ =====================================================================================
 File                             Contents
 ================================ =====================================================================================
-``LEVEL.gds``                    layout; ``hos_top.gds`` has the partitions merged in, the SRAMs as empty cells
+``LEVEL.gds``                    layout, with the partitions merged into ``hos_top.gds`` and the SRAMs left empty
 ``LEVEL.lef``                    abstract with pins and obstructions, M1 to M6 for the partition, M1 to M7 for the top
 ``LEVEL_SS.lib`` (TT, FF)        timing view of the routed level at one corner
-``LEVEL.v``                      final netlist; ``hos_top.v`` instantiates ``hos_lane``, whose netlist is
-                                 ``hos_lane.v`` (or use ``hos_lane_CORNER.lib`` as its view)
+``LEVEL.v``                      final netlist. ``hos_top.v`` instantiates ``hos_lane``, whose netlist is
+                                 ``hos_lane.v`` and whose timing views are ``hos_lane_CORNER.lib``
 ``LEVEL.spef``                   parasitics of the routed level, for every corner
 ``LEVEL.func.sdc``               constraints of the functional mode
 ``LEVEL.shift.sdc``              constraints of scan shift (every clock at 100 MHz, ``scan_en`` held at 1)

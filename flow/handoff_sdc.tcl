@@ -101,8 +101,8 @@ if {$role eq "write"} {
   set stream [open $handoff_sdc w]
   puts $stream "# $level constraints, $title, standing alone: no file is sourced"
   puts $stream "# From constraints/$level.$mode.sdc on the routed layout, by make handoff (flow/handoff_sdc.tcl)."
-  puts $stream "# A port budget with a -reference_pin counts from that register's clock arrival, the one nearest"
-  puts $stream "# the clock tree's mean arrival at SS, TT and FF together; one without counts from the clock's port."
+  puts $stream "# A port budget with a -reference_pin counts from the clock's arrival at that register, the one"
+  puts $stream "# nearest the clock tree's mean arrival at SS, TT and FF together. One without counts from the port."
   puts $stream "# Times are in ps and capacitances in fF, the units of the ASAP7 Liberty files."
   puts $stream [join $lines \n]
   close $stream
