@@ -152,11 +152,24 @@ if {!$partition} {
   }
 }
 set core_area [expr {([lindex $core_rect 2] - [lindex $core_rect 0]) * ([lindex $core_rect 3] - [lindex $core_rect 1])}]
+
+# The band's floor holds for the routed layout; a placed one has yet to take the tree and hold buffers
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+proc utilization_rule {value limit} {
+  set floor [expr {$limit - 1.5}]
+  if {$::routed} {
+    judge "utilization" [format %.1f%% $value] "${floor}% to ${limit}%" [expr {$value >= $floor && $value <= $limit}]
+  } else {
+    judge "utilization (placed, ceiling only)" [format %.1f%% $value] "<= ${limit}%" [expr {$value <= $limit}]
+  }
+}
 if {$partition} {
   set utilization [expr {100.0 * $cell_area / $core_area}]
   puts [format "  cells %.0f um2 (taps %.0f um2), core %.0f um2" [um2 $cell_area] [um2 $tap_area] [um2 $core_area]]
-  judge "utilization (cells / core)" [format %.1f%% $utilization] "56.5% to 58%" \
-    [expr {$utilization >= 56.5 && $utilization <= 58.0}]
+  utilization_rule $utilization 58.0
 } else {
   set halo [expr {2 * $dbu}]
   set blocked [list [clip $keepout $core_rect]]
@@ -169,8 +182,7 @@ if {$partition} {
   set utilization [expr {100.0 * $cell_area / $free_area}]
   puts [format "  cells %.0f um2, free area %.0f um2 (core %.0f um2, %d partitions, %d SRAMs with 2 um halos, keep-out)" \
           [um2 $cell_area] [um2 $free_area] [um2 $core_area] [llength $partitions] [llength $srams]]
-  judge "utilization (cells / free area)" [format %.1f%% $utilization] "50.5% to 52%" \
-    [expr {$utilization >= 50.5 && $utilization <= 52.0}]
+  utilization_rule $utilization 52.0
   judge "partitions" [llength $partitions] "== 4" [expr {[llength $partitions] == 4}]
   judge "SRAMs" [llength $srams] "== 8" [expr {[llength $srams] == 8}]
 
