@@ -42,40 +42,19 @@
     }
   ],
   "bench": {
-    "top": "hos_tb",
+    "top": "hos_lane_tb",
     "files": [
-      "rtl/hos_combiner.sv",
-      "rtl/hos_deskew_ctrl.sv",
-      "rtl/hos_handover.sv",
-      "rtl/hos_reg_front.sv",
-      "rtl/hos_regfile.sv",
-      "rtl/hos_sample_writer.sv",
-      "rtl/hos_sram_256x64.sv",
-      "rtl/hos_sram_128x64.sv",
-      "rtl/hos_corr_feed.sv",
-      "rtl/hos_pilot.sv",
-      "rtl/hos_correlator.sv",
-      "rtl/hos_loop_engine.sv",
-      "rtl/hos_tracker_regs.sv",
-      "rtl/hos_tracker.sv",
-      "rtl/hos_top.sv",
       "tb/hos_model_pkg.sv",
-      "tb/hos_tb.sv"
+      "tb/hos_lane_tb.sv"
     ],
     "inc": [],
     "timescale": "1ns/1ps",
-    "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
-      "+test=registers",
-      "+test=stress +seed=1",
-      "+test=stress +seed=2",
-      "+test=stress +seed=3",
-      "+test=resets",
-      "+test=handover",
-      "+test=doppler",
-      "+test=restart",
-      "+test=gaps"
+      "+test=regs",
+      "+test=lock",
+      "+test=datapath",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

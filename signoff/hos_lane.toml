@@ -79,9 +79,3 @@ reason = "buffer entries, read by the core side only after the synchronized writ
 scheme = "reset"
 from = ["lane_rst_n"]
 reason = "asynchronous lane reset, released through its own two-flop synchronizer"
-
-# Partition bench, which sees the lane's own pins
-[[extra_bench]]
-top = "hos_lane_tb"
-files = ["tb/hos_model_pkg.sv", "tb/hos_lane_tb.sv"]
-plusargs = ["+test=regs", "+test=lock", "+test=datapath", "+test=restart"]
