@@ -15,15 +15,6 @@ sdc = ["constraints/hos_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/hos_lane.shift.sdc"]
 
-# The partition is tested inside the top's bench, which also simulates the SRAMs
-[[macro]]
-name = "fakeram_256x64"
-model = ["models/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["models/fakeram7_128x64.sv"]
-
 # Port budgets, split with the top as the specification derives them
 [[timing.port]]
 name = ["lane_data", "lane_valid"]
