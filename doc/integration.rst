@@ -211,6 +211,29 @@ The reset synchronizers are not on the chains, so every reset must be held high 
 ``scan_en`` is not timed, it should change only while the clocks are stopped, or a full shift period before the next
 edge.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells for metal-only changes: 15 clusters in each partition, spread over its core,
+and 28 in the top, spread over the south band. A cluster holds two ``NAND2x1``, two ``NOR2x1``, two ``INVx2``, a
+``BUFx4``, an ``AO22x1`` (with one ``INVx2``, a 2:1 mux), an ``AOI21x1`` and a plain ``DFFHQNx1``, all RVT, and a
+``TIELOx1``. Cell ``k`` of cluster ``n`` is named ``spare_n_k``, with the tie as cell 0, and every input of the
+cluster, the flop's clock too, is on the tie's net ``spare_tie_n``. The outputs are open. The cells are in the final
+netlists, DEF and GDS like any other, they are on no scan chain, and they are counted in the utilization.
+
+A metal-only change keeps every cell where it is and changes wires and vias only:
+
+1. Pick the cluster nearest the logic to change from the final DEF (``spare_*`` components).
+2. Take the inputs that are needed off ``spare_tie_n`` and connect them, and the outputs, to the functional nets. A
+   spare flop gets its clock from the nearest leaf net of the clock's tree, which adds a few ps of skew that the
+   new timing must show.
+3. Remove the wires of every net whose pins changed and route them again on the routed database (incremental global
+   route, then detailed route), leaving the other nets' wires as they are.
+4. Extract, time the block with the hand-off constraints at SS and FF, and run the sign-off again on the new GDS.
+
+The flow's post-route ECO stage (``flow/eco.tcl``) shows the database steps for the repair case: it records the
+cells and wires before, routes only the nets on changed cells, and lists what changed.
+
 Estimates and what was not checked
 ----------------------------------
 

@@ -1,27 +1,23 @@
 name,figure,value
-hos_lane,bench_cycles,16881
-hos_lane,bench_doppler_settle_refreshes,14
-hos_lane,bench_handover_output_cycles_max,15
-hos_lane,bench_handover_output_cycles_min,14
-hos_lane,bench_refresh_cycles,2048
+hos_lane,bench_cycles,7200
 hos_lane,bench_serving_cycles,6000
 hos_lane,bench_serving_samples,3000
-hos_lane,bench_window_end_ns,16481
-hos_lane,bench_window_start_ns,10481
-hos_lane,cell_area_um2,2151.76
-hos_lane,core_area_um2,3900.44
-hos_lane,die_area_um2,4148.65
+hos_lane,bench_window_end_ns,7184
+hos_lane,bench_window_start_ns,1184
+hos_lane,cell_area_um2,2216
+hos_lane,core_area_um2,3910.01
+hos_lane,die_area_um2,4033.18
 hos_lane,excepted_endpoints,196
 hos_lane,exceptions,11
-hos_lane,hold_slack_ns,0.008879
+hos_lane,hold_slack_ns,0.009095
 hos_lane,max_delays_ns,1.8
 hos_lane,period_ns,1
-hos_lane,power_mw,4.84549
+hos_lane,power_mw,4.49881
 hos_lane,serving_rate,0.5
-hos_lane,setup_slack_ns,0.03265
+hos_lane,setup_slack_ns,0.048305
 hos_lane,synth_cells,10933
 hos_lane,timed_endpoints,12226
-hos_lane,wire_length_um,70648.9
+hos_lane,wire_length_um,71662.1
 hos_top,bench_cycles,16881
 hos_top,bench_doppler_settle_refreshes,14
 hos_top,bench_handover_output_cycles_max,15
