@@ -366,6 +366,17 @@ its SRAMs, and the register port and demodulator interface against the east edge
 the band, just below the partitions' south edges. SRAMs stay in R0 or MY, because their pins are on one long side, and
 face the tracker logic. Each 128x64 pair is stacked in one column.
 
+.. image:: hos_top.png
+   :alt: routed top: four lane partitions along the north edge, SRAMs and top logic in the south band, PLL keep-out
+         in the south-west corner
+
+.. image:: hos_lane.png
+   :alt: routed lane partition: lane pins on the north edge, core-side pins and core_clk on the south edge, M5 and M6
+         straps
+
+The pictures show the routed layouts of both levels (``make hos_top-picture`` with ``PICTURE_WIDTH=520`` and ``make
+hos_lane-picture`` with ``PICTURE_WIDTH=300``).
+
 Free area in the channels between partitions counts towards the top's 52% but holds almost no logic, so the channels
 are 2.16 um wide and the south band holds the top's logic at about 60% local density. ``core_clk`` enters on the west edge
 just north of the keep-out, runs on a planned trunk to the centre below the partition row, and an H-tree takes it to the
