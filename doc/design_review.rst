@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by working concrete cases through it: area
 and pin counts against the floorplan, timing budgets across the boundaries and corners, the clock and power plans and
-the design's own hazards. A second reading of the plan added cases D1 to D3. Each row gives the failing case, its
+the design's own hazards. A second reading of the plan added cases D1 to D3, and a reading of the first signed-off layouts
+against the requirements added D4 to D8. Each row gives the failing case, its
 severity, what the design does about it, and the test or run that covers it. Bench runs are named by their plusargs
-(``+test=NAME``) in the top-level testbench.
+(``+test=NAME``) in the top-level testbench unless the partition bench is named.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +111,36 @@ severity, what the design does about it, and the test or run that covers it. Ben
      - serious
      - The bit is set from the written frame in the cycle that accepts the arm.
      - ``+test=handover``: an arm for the next frame written in the cycle before the frame start fires
+   * - D4
+     - The layouts of the first sign-off left the partition at 55.7% of its core and the top at 48.4% of its free
+       area, against 58% and 52%, because the outline used a growth factor of 1.15 where the routed runs grew by 11
+       to 12%, and the top's height was rounded up in 2.16 um steps.
+     - minor
+     - The outline takes each level's growth from its last routed run, aims 0.7 points under the limit and rounds
+       the height to two rows. The floorplan check holds a band of 1.5 points under each limit.
+     - run records, "Closure at the specification's outline"; ``make check-floorplan-hos_lane``,
+       ``check-floorplan-hos_top`` and the bad case ``case-floorplan-sparse``
+   * - D5
+     - A released block gets metal-only fixes, and the layouts had no spare cells.
+     - minor
+     - Clusters of eleven spare cells (1.5% of each level's cells) are placed on an even grid after global
+       placement, inputs tied low, outputs open, kept off scan chains, repair and the clock tree.
+     - specification, "Spare cells"; sign-off ``structure``, ``equiv`` and ``placement`` on the final layouts
+   * - D6
+     - The last fixes happened inside routing, with no scripted stage on the routed database.
+     - minor
+     - A post-route ECO stage repairs on the extracted wires, routes the changed nets, logs what it changed and
+       writes the final views.
+     - ``build/LEVEL/reports/eco_changes.rpt`` of every build; run records, "Closure at the specification's outline"
+   * - D7
+     - At a release no extra bench counts, and each level's design bench caught only 22 of 30 drawn mutants.
+     - serious
+     - The partition bench is the lane's design bench, and the top-level bench takes the second top bench's runs
+       and new runs aimed at the survivors.
+     - sign-off ``mutants`` and ``coverage`` with ``--release`` at both levels (run records, release 1.0)
+   * - D8
+     - Five tracker and correlation-feed assertions had been taken out because they fired in gate simulation from
+       random starts before reset.
+     - minor
+     - The assertions are back, judged only after a clock edge with the reset asserted.
+     - every run of the top-level bench; run records, "Assertions in gate simulation"
