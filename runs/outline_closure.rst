@@ -26,19 +26,19 @@ Partition runs
 === ======== ===== ================ ============ ===================== ===================== =========================
 Run Growth   Aim   Margins x/y (um) ECO          Die (um)              Utilization           Result
 === ======== ===== ================ ============ ===================== ===================== =========================
-P1  1.120    57.3% 0.864 / 1.08     hold 10 ps   49.248 x 82.620       58.7%                 over the band
-P2  1.140    57.2% 0.864 / 1.08     see below    49.680 x 83.700       55.9%                 under the band
-P3  1.125    57.3% 0.864 / 1.08     hold 10 ps   49.248 x 83.160       58.1%                 over the band
-P4  1.143    57.3% 0.864 / 1.08     hold 5 ps    49.680 x 83.700       56.3%                 under, die 4,158 um2
-P5  1.143    57.3% 0.432 / 0.54     hold 10 ps   48.816 x 82.620       57.2%                 in the band, 4,033 um2
+O1  1.120    57.3% 0.864 / 1.08     hold 10 ps   49.248 x 82.620       58.7%                 over the band
+O2  1.140    57.2% 0.864 / 1.08     see below    49.680 x 83.700       55.9%                 under the band
+O3  1.125    57.3% 0.864 / 1.08     hold 10 ps   49.248 x 83.160       58.1%                 over the band
+O4  1.143    57.3% 0.864 / 1.08     hold 5 ps    49.680 x 83.700       56.3%                 under, die 4,158 um2
+O5  1.143    57.3% 0.432 / 0.54     hold 10 ps   48.816 x 82.620       57.2%                 in the band, 4,033 um2
 === ======== ===== ================ ============ ===================== ===================== =========================
 
-P2 showed that the ECO stage read its "before" timing from placement estimates: the router prints that timing sees
+O2 showed that the ECO stage read its "before" timing from placement estimates: the router prints that timing sees
 no extracted wires until they are written and read back as SPEF. The stage now writes the extraction and reads it
-at both corners before it judges anything. P4 and P5 differ only in the die margins: the partition's die width
+at both corners before it judges anything. O4 and O5 differ only in the die margins: the partition's die width
 steps in 0.432 um for the top's M5 tracks, and with 0.864 um of margin on each side a step to 49.680 um made the die
 4,158 um2, over the 4,100 um2 ceiling. Halving the margins (8 sites, 2 rows) keeps the core and gives back 125 um2 of
-die. In P5 the ECO added 226 hold buffers and resized 5 cells, which took the fast corner's hold from 5.8 to 10.1 ps.
+die. In O5 the ECO added 226 hold buffers and resized 5 cells, which took the fast corner's hold from 5.8 to 10.1 ps.
 
 Top runs
 --------
@@ -46,18 +46,18 @@ Top runs
 === ======== ===== ============================= ===================== =============== ==========================
 Run Growth   Aim   ECO                           Die (um)              Utilization     South band density
 === ======== ===== ============================= ===================== =============== ==========================
-T1  1.117    51.3% repair_design always           204.336 x 152.280     52.8%           62.4%
-T2  1.130    51.3% repair only where a limit or   204.336 x 152.820     51.1%           60.3%
+O6  1.117    51.3% repair_design always           204.336 x 152.280     52.8%           62.4%
+O7  1.130    51.3% repair only where a limit or   204.336 x 152.820     51.1%           60.3%
                    margin is missed
 === ======== ===== ============================= ===================== =============== ==========================
 
-In T1 the ECO's slew repair inserted 742 buffers and resized 563 cells, although the extracted design missed no slew,
+In O6 the ECO's slew repair inserted 742 buffers and resized 563 cells, although the extracted design missed no slew,
 capacitance or fanout limit: the resizer also buffers nets that run into or over the partitions and SRAMs to sharpen
 their edges. The stage now repairs slew and load only where a limit is missed, and setup or hold only where the
-margin is missed. In T2 it added 274 hold buffers and resized 32 cells, for hold at the fast corner from 9.8 to
+margin is missed. In O7 it added 274 hold buffers and resized 32 cells, for hold at the fast corner from 9.8 to
 12.7 ps.
 
-T2 was judged at global route before the detailed route: no overflow is left (the first routes overflowed on 1,548
+O7 was judged at global route before the detailed route: no overflow is left (the first routes overflowed on 1,548
 gcell edges, the final report shows 0 on every layer), the tightest area is 110% of what the detailed route can fill
 at (21.7, 65.0) um, west of the first partition's south-west corner, and 0.3% of the die is above 100%. The worst
 setup paths after the ECO run from the correlation feed's taps and the pilot generator into the correlators' sums
@@ -65,7 +65,7 @@ setup paths after the ECO run from the correlation feed's taps and the pilot gen
 of ``core_clk``.
 
 ============================== ================= ==================
-Figure                         First sign-off    T2 and P5
+Figure                         First sign-off    O7 and O5
 ============================== ================= ==================
 hos_lane die (um2)             4,148.6           4,033.2
 hos_lane utilization           55.7%             57.2%
@@ -79,3 +79,9 @@ hos_top hold, fast (ps)        +9.9              +12.7 (flow)
 ============================== ================= ==================
 
 Figures marked (flow) are the ECO stage's own, on its extraction; sign-off's are in the sign-off records.
+
+The sign-off command passed both layouts in whole runs S9 (``hos_lane``) and S10 (``hos_top``), commit b9e23b1, whose
+figures are in ``runs/signoff.csv``: setup +48.3 ps and hold +9.1 ps in the partition, setup +41.1 ps and hold
++12.0 ps at the top, cell area 2,216 and 3,837.5 um2 by its own count, no DRC marker in the judged rules, and no
+objection to the spare cells in ``structure``, ``equiv``, ``rtl``, ``placement`` or ``constrained``. A clone of
+commit 7d9a8ff with an empty build folder rebuilt both levels to the same final DEFs, byte for byte.
