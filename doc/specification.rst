@@ -112,6 +112,10 @@ words since the last marker (``since``, 1 on the word after a marker) against ``
   centre. The step is added to ``since`` with the first word read after it, so a locked lane stays locked and its
   markers stay where the count expects them. Without this, every centring of the running lanes (see "Deskew
   controller") would cost them their lock, and their relock would start the next centring.
+- A locked lane counts modulo ``S``. A forward step that carries the count past ``S`` skipped the marker's place, so
+  the count goes on from that place (``since - S``) and the miss count is left as it is. A backward step that takes
+  the count to 0 or below reads the last marker or words before it again, so ``S`` is added. Without the wrap the
+  count would never meet ``S`` again, and a lane whose markers stop would stay locked.
 
 Deskew line
 ~~~~~~~~~~~

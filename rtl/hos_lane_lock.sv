@@ -19,9 +19,12 @@ module hos_lane_lock (
 
   logic [15:0] since;
   logic [15:0] since_now;
+  logic [16:0] stepped;
+  logic [15:0] since_wrapped;
   logic [1:0]  good;
   logic [1:0]  missed;
   logic        at_spacing;
+  logic        at_place;
   logic [4:0]  skip;
 
   // Compare in slot 1
@@ -45,6 +48,21 @@ module hos_lane_lock (
   // Lock machine in slot 2
   assign since_now  = since + {{11{skip[4]}}, skip};
   assign at_spacing = (since_now == spacing);
+
+  // A locked lane counts modulo the spacing, because a centring step can carry the count past the marker's place
+  // (the marker word was skipped) or back before the last marker (words read again). Without the wrap the count
+  // never meets the spacing again, and the lane would stay locked with its markers gone.
+  assign stepped = {1'b0, since} + {{12{skip[4]}}, skip};
+  always_comb begin
+    if (stepped[16] || stepped[15:0] == 16'd0) begin
+      since_wrapped = stepped[15:0] + spacing;
+    end else if (stepped[15:0] > spacing) begin
+      since_wrapped = stepped[15:0] - spacing;
+    end else begin
+      since_wrapped = stepped[15:0];
+    end
+  end
+  assign at_place = (since_wrapped == spacing);
 
   always_ff @(posedge clk) begin
     if (!srst_n || !running) begin
@@ -76,7 +94,7 @@ module hos_lane_lock (
         end else begin
           since <= since_now + 16'd1;
         end
-      end else if (at_spacing) begin
+      end else if (at_place) begin
         since <= 16'd1;
         if (is_marker) begin
           missed <= '0;
@@ -87,7 +105,7 @@ module hos_lane_lock (
           missed <= missed + 2'd1;
         end
       end else begin
-        since <= since_now + 16'd1;
+        since <= since_wrapped + 16'd1;
       end
     end
   end
