@@ -35,7 +35,7 @@ set floorplan_height_step 0.54
 set floorplan_spare_mix {NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx2 INVx2 BUFx4 AO22x1 AOI21x1 DFFHQNx1}
 set floorplan_spare_share 0.015
 set floorplan_margin_x 1.296
-set floorplan_margin_y 1.08
+set floorplan_margin_y 0.54
 set floorplan_channel 2.16
 # Rows above the partitions for the lane ports' buffers: the 2 um row halo and four rows, on the 0.54 um grid
 set floorplan_buffer_strip 3.24
