@@ -252,4 +252,19 @@ module hos_corr_feed #(
     end
   end
 
+  // Checks, judged only after a clock edge with the reset asserted, as in the tracker
+  logic reset_seen = 1'b0;
+
+  initial begin
+    @(posedge clk iff !srst_n);
+    reset_seen = 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || !srst_n || flush)
+                   consume |-> queue_count != 3'd0);
+  assert property (@(posedge clk) disable iff (!reset_seen || !srst_n || flush)
+                   consume && load |-> shadow_count == 3'(SHADOW_WORDS));
+  assert property (@(posedge clk) disable iff (!reset_seen || !srst_n || flush)
+                   job_start |-> state == IDLE);
+
 endmodule

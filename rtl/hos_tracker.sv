@@ -383,4 +383,19 @@ module hos_tracker #(
 
   assign unused_xfer_bits = ^xfer_in[95:91];
 
+  // Checks
+  // They are judged only after a clock edge with the reset asserted, because gate simulation starts every register
+  // from a random or all-ones state. The flag is set in an initial block, which synthesis leaves out.
+  logic reset_seen = 1'b0;
+
+  initial begin
+    @(posedge clk iff !srst_n);
+    reset_seen = 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || !srst_n)
+                   !(hist_wr_en && hist_rd_en && hist_wr_bank == hist_rd_bank));
+  assert property (@(posedge clk) disable iff (!reset_seen || !srst_n)
+                   !(lag_wr_en && lag_rd_en && lag_wr_bank == lag_rd_bank));
+
 endmodule
