@@ -114,7 +114,9 @@
       "+test=handover",
       "+test=doppler",
       "+test=restart",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=trackers",
+      "+test=markers"
     ]
   },
   "spec": "doc/specification.rst",

@@ -106,8 +106,3 @@ reason = "lane resets go straight to the partitions, whose own runs check the re
 [[goal]]
 figure = "bench_handover_output_cycles_max"
 max = 15
-
-[[extra_bench]]
-top = "hos_top_checks_tb"
-files = ["tb/hos_model_pkg.sv", "tb/hos_top_checks_tb.sv"]
-plusargs = ["+test=trackers", "+test=rounds", "+test=handovers"]
