@@ -4,20 +4,20 @@ hos_lane,bench_serving_cycles,6000
 hos_lane,bench_serving_samples,3000
 hos_lane,bench_window_end_ns,7184
 hos_lane,bench_window_start_ns,1184
-hos_lane,cell_area_um2,2216
-hos_lane,core_area_um2,3910.01
-hos_lane,die_area_um2,4033.18
+hos_lane,cell_area_um2,2219.67
+hos_lane,core_area_um2,3945.23
+hos_lane,die_area_um2,4068.87
 hos_lane,excepted_endpoints,196
 hos_lane,exceptions,11
-hos_lane,hold_slack_ns,0.009095
+hos_lane,hold_slack_ns,0.009616
 hos_lane,max_delays_ns,1.8
 hos_lane,period_ns,1
-hos_lane,power_mw,4.49881
+hos_lane,power_mw,4.602
 hos_lane,serving_rate,0.5
-hos_lane,setup_slack_ns,0.048305
-hos_lane,synth_cells,10933
+hos_lane,setup_slack_ns,0.048458
+hos_lane,synth_cells,11190
 hos_lane,timed_endpoints,12226
-hos_lane,wire_length_um,71662.1
+hos_lane,wire_length_um,71999.2
 hos_top,bench_cycles,16881
 hos_top,bench_doppler_settle_refreshes,14
 hos_top,bench_handover_output_cycles_max,15
