@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-Gordes-HOS is handed over as one hard block, ``hos_top``, of 206.064 x 155.520 um. Its four lane partitions
-(``u_lane0`` to ``u_lane3``, each a ``hos_lane`` of 49.248 x 84.240 um) sit in a row along the north edge, lane 0 in
+Gordes-HOS is handed over as one hard block, ``hos_top``, of 206.064 x 151.200 um. Its four lane partitions
+(``u_lane0`` to ``u_lane3``, each a ``hos_lane`` of 49.248 x 82.620 um) sit in a row along the north edge, lane 0 in
 the west, so that each lane's PHY can abut the edge right above its partition. The top's own logic and its eight
 SRAMs fill the south band, and the south-west corner is left empty for the core PLL. Everything below refers to the
 views in the hand-off set (last section), and nothing in it needs the flow or its scripts.
@@ -17,27 +17,27 @@ input, clocks included, at least as strongly as a ``BUFx4_ASAP7_75t_R``, and loa
 
 .. Pin map: written by scripts/gen_pin_table.py from the routed top's LEF. Run it again after a new layout.
 
-North edge (y = 155.52 um), west to east:
+North edge (y = 151.2 um), west to east:
 
 ==================== === ===== ===== =========== =======
 Pins                 Dir Layer Count x from (um) to (um)
 ==================== === ===== ===== =========== =======
-``lane0_data[39:0]`` in  M5    40    2.46        17.92
-``lane0_valid``      in  M5    1     5.24        5.24
-``lane_rclk0``       in  M5    1     8.99        8.99
-``lane_rst_n0``      in  M5    1     18.97       18.97
-``lane1_data[39:0]`` in  M5    40    53.87       69.32
-``lane1_valid``      in  M5    1     56.65       56.65
-``lane_rclk1``       in  M5    1     60.40       60.40
-``lane_rst_n1``      in  M5    1     70.38       70.38
-``lane2_data[39:0]`` in  M5    40    105.28      120.73
-``lane2_valid``      in  M5    1     108.06      108.06
-``lane_rclk2``       in  M5    1     111.80      111.80
-``lane_rst_n2``      in  M5    1     121.79      121.79
-``lane3_data[39:0]`` in  M5    40    156.68      172.14
-``lane3_valid``      in  M5    1     159.47      159.47
-``lane_rclk3``       in  M5    1     163.21      163.21
-``lane_rst_n3``      in  M5    1     173.20      173.20
+``lane0_data[39:0]`` in  M5    40    30.01       44.99
+``lane_rclk0``       in  M5    1     39.52       39.52
+``lane_rst_n0``      in  M5    1     41.15       41.15
+``lane0_valid``      in  M5    1     41.44       41.44
+``lane1_data[39:0]`` in  M5    40    81.42       96.40
+``lane_rclk1``       in  M5    1     90.92       90.92
+``lane_rst_n1``      in  M5    1     92.56       92.56
+``lane1_valid``      in  M5    1     92.84       92.84
+``lane2_data[39:0]`` in  M5    40    132.83      147.80
+``lane_rclk2``       in  M5    1     142.33      142.33
+``lane_rst_n2``      in  M5    1     143.96      143.96
+``lane2_valid``      in  M5    1     144.25      144.25
+``lane3_data[39:0]`` in  M5    40    184.24      199.21
+``lane_rclk3``       in  M5    1     193.74      193.74
+``lane_rst_n3``      in  M5    1     195.37      195.37
+``lane3_valid``      in  M5    1     195.66      195.66
 ==================== === ===== ===== =========== =======
 
 East edge (x = 206.064 um), south to north:
@@ -45,18 +45,18 @@ East edge (x = 206.064 um), south to north:
 ====================== === ===== ===== =========== =======
 Pins                   Dir Layer Count y from (um) to (um)
 ====================== === ===== ===== =========== =======
-``dmd_data[31:0]``     out M4    32    52.91       64.43
-``reg_wdata[31:0]``    in  M4    32    54.16       66.25
-``dmd_frame_start``    in  M4    1     54.44       54.44
-``reg_rdata[31:0]``    out M4    32    55.02       64.52
-``reg_clk``            in  M4    1     55.79       55.79
-``dmd_symcount[15:0]`` in  M4    16    55.98       58.76
-``reg_rst_n``          in  M4    1     60.20       60.20
-``reg_addr[11:0]``     in  M4    12    60.30       63.37
-``reg_we``             in  M4    1     60.59       60.59
-``dmd_valid``          out M4    1     61.26       61.26
-``reg_ack``            out M4    1     61.93       61.93
-``reg_req``            in  M4    1     64.62       64.62
+``dmd_data[31:0]``     out M4    32    50.32       59.15
+``reg_wdata[31:0]``    in  M4    32    50.41       62.80
+``dmd_frame_start``    in  M4    1     50.51       50.51
+``dmd_symcount[15:0]`` in  M4    16    51.47       54.92
+``reg_rst_n``          in  M4    1     53.29       53.29
+``reg_rdata[31:0]``    out M4    32    53.87       61.07
+``reg_addr[11:0]``     in  M4    12    55.21       61.55
+``reg_we``             in  M4    1     56.75       56.75
+``dmd_valid``          out M4    1     57.42       57.42
+``reg_req``            in  M4    1     57.90       57.90
+``reg_ack``            out M4    1     58.09       58.09
+``reg_clk``            in  M4    1     61.84       61.84
 ====================== === ===== ===== =========== =======
 
 South edge (y = 0 um), west to east:
@@ -64,17 +64,17 @@ South edge (y = 0 um), west to east:
 =========================== === ===== ===== =========== =======
 Pins                        Dir Layer Count x from (um) to (um)
 =========================== === ===== ===== =========== =======
-``scan_out[7:0]``, lane 0   out M5    8     34.48       35.72
-``scan_in[7:0]``, lane 0    in  M5    8     34.96       43.69
-``scan_out[15:8]``, lane 1  out M5    8     53.48       83.44
-``scan_in[15:8]``, lane 1   in  M5    8     53.96       95.15
-``scan_out[23:16]``, lane 2 out M5    8     104.84      134.80
-``scan_in[23:16]``, lane 2  in  M5    8     105.32      146.51
-``scan_en``                 in  M5    1     108.97      108.97
-``scan_out[43:32]``, top    out M5    12    109.07      110.99
-``scan_out[31:24]``, lane 3 out M5    8     156.30      186.25
-``scan_in[31:24]``, lane 3  in  M5    8     156.78      197.96
-``scan_in[43:32]``, top     in  M5    12    201.52      205.26
+``scan_in[7:0]``, lane 0    in  M5    8     34.48       49.64
+``scan_out[7:0]``, lane 0   out M5    8     35.05       48.20
+``scan_in[43:32]``, top     in  M5    12    35.44       205.26
+``scan_in[15:8]``, lane 1   in  M5    8     53.48       101.10
+``scan_out[15:8]``, lane 1  out M5    8     61.07       99.66
+``scan_out[43:32]``, top    out M5    12    95.34       100.14
+``scan_in[23:16]``, lane 2  in  M5    8     104.84      152.46
+``scan_en``                 in  M5    1     109.26      109.26
+``scan_out[23:16]``, lane 2 out M5    8     112.43      151.02
+``scan_in[31:24]``, lane 3  in  M5    8     156.30      203.92
+``scan_out[31:24]``, lane 3 out M5    8     163.88      202.48
 =========================== === ===== ===== =========== =======
 
 West edge (x = 0 um), south to north:
@@ -101,7 +101,7 @@ Clock           Pin                      Source                                 
 ``core_clk``    west edge, y = 36.78 um  core PLL, in the keep-out just south of the   1.0 GHz  100 MHz
                                          pin
 ``lane_rclkN``  north edge, above lane N lane N's PHY, forwarded with the lane's data  250 MHz  100 MHz
-``reg_clk``     east edge, y = 55.79 um  control CPU, with the register port           100 MHz  100 MHz
+``reg_clk``     east edge, y = 61.84 um  control CPU, with the register port           100 MHz  100 MHz
 =============== ======================== ============================================= ======== ========
 
 Inside the block, ``core_clk`` runs on a planned trunk from its pin to an H-tree under the partition row, which takes
@@ -122,7 +122,7 @@ Reset               Pin                      What it resets
 =================== ======================== ================================================================
 ``core_rst_n``      west edge, y = 40.81 um  the top and the core side of all four partitions
 ``lane_rst_nN``     north edge, above lane N lane N's ``lane_rclkN`` logic
-``reg_rst_n``       east edge, y = 60.20 um  the register port's ``reg_clk`` front end
+``reg_rst_n``       east edge, y = 53.29 um  the register port's ``reg_clk`` front end
 =================== ======================== ================================================================
 
 The resets may be applied and released in any order, and each one alone leaves the others' domains working, as the
@@ -163,8 +163,8 @@ Power
 -----
 
 The supply pins are on M7. ``VDD`` and ``VSS`` each have 20 vertical straps, 0.544 um wide, in pairs every 10.24 um
-with ``VSS`` 0.64 um west of ``VDD``, starting at x = 3.0 um. They run the full height of the die (y = 1.07 to
-154.45 um), except the four pairs over the keep-out, which start at y = 34.42 um. The block's drop was computed with
+with ``VSS`` 0.64 um west of ``VDD``, starting at x = 3.0 um. They run the full height of the core (y = 0.53 to
+150.67 um), except the four pairs over the keep-out, which start at y = 34.42 um. The block's drop was computed with
 every strap held at the supply along its whole length, so the chip's grid must cross every strap on M8 and connect to
 it along its length.
 
