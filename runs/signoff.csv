@@ -27,17 +27,17 @@ hos_top,bench_serving_cycles,6000
 hos_top,bench_serving_samples,3000
 hos_top,bench_window_end_ns,16481
 hos_top,bench_window_start_ns,10481
-hos_top,cell_area_um2,3837.51
-hos_top,core_area_um2,30394.8
-hos_top,die_area_um2,31226.6
+hos_top,cell_area_um2,3850.9
+hos_top,core_area_um2,30545.2
+hos_top,die_area_um2,31156.9
 hos_top,excepted_endpoints,348
 hos_top,exceptions,11
-hos_top,hold_slack_ns,0.012029
+hos_top,hold_slack_ns,0.01212
 hos_top,max_delays_ns,1
 hos_top,period_ns,1
-hos_top,power_mw,72.6869
+hos_top,power_mw,73.1486
 hos_top,serving_rate,0.5
-hos_top,setup_slack_ns,0.041065
-hos_top,synth_cells,20518
+hos_top,setup_slack_ns,0.045634
+hos_top,synth_cells,20429
 hos_top,timed_endpoints,23408
-hos_top,wire_length_um,176472
+hos_top,wire_length_um,180259
