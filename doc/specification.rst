@@ -402,34 +402,34 @@ limit.
 
 Partition:
 
-- cells: 1,723.6 um2 synthesized, plus 218.1 um2 of scan twins, times 1.143, plus 17.3 um2 of spare cells, gives
-  2,236.7 um2
-- core: 2,236.7 / 0.573 = 3,903 um2, at an aspect (height over width) of 1.7, with the width on a 0.432 um grid (so
-  that the pins stay on the top's M5 tracks) and the height on two rows: 47.952 x 81.540 um (3,910.0 um2)
-- die: 0.432 um on each side and 0.54 um at top and bottom, 48.816 x 82.620 um (4,033.2 um2)
+- cells: 1,748.3 um2 synthesized, plus 218.1 um2 of scan twins, times 1.143, plus 17.3 um2 of spare cells, gives
+  2,264.9 um2
+- core: 2,264.9 / 0.573 = 3,953 um2, at an aspect (height over width) of 1.7, with the width on a 0.432 um grid (so
+  that the pins stay on the top's M5 tracks) and the height on two rows: 48.384 x 81.540 um (3,945.2 um2)
+- die: 0.432 um on each side and 0.54 um at top and bottom, 49.248 x 82.620 um (4,068.9 um2)
 
 The aspect is chosen for the top: four partitions and three 2.16 um channels set the top's width, and 1.7 gives the
-top about 1.34:1.
+top about 1.36:1.
 
 Top:
 
-- width: 4 x 48.816 + 3 x 2.16 = 201.744 um of core, 204.336 um of die
-- keep-out: 204.336 / 6 = 34.056 um square in the south-west corner
-- cells: 3,061.1 um2 synthesized, plus 381.3 um2 of scan twins, times 1.130, plus 32.3 um2 of spare cells, gives
-  3,922.1 um2, which need 3,922.1 / 0.513 = 7,645 um2 of free area
+- width: 4 x 49.248 + 3 x 2.16 = 203.472 um of core, 206.064 um of die
+- keep-out: 206.064 / 6 = 34.344 um square in the south-west corner
+- cells: 3,054.7 um2 synthesized, plus 381.3 um2 of scan twins, times 1.130, plus 32.3 um2 of spare cells, gives
+  3,914.8 um2, which need 3,914.8 / 0.513 = 7,631 um2 of free area
 - south band: the free area that the partitions' row, its channels and the 3.24 um strip of rows for the lane port
   buffers leave to be found below them, plus the SRAMs with their 2 um halos (5,559.6 um2) and the keep-out, over the
-  core width, gives 64.80 um on the row grid. The tallest SRAM column needs 48.2 um with its halos.
-- die: 204.336 x 152.820 um (31,226 um2, 1.34:1)
+  core width, gives 64.26 um on the row grid. The tallest SRAM column needs 48.2 um with its halos.
+- die: two rows of margin above and below the core, 206.064 x 151.200 um (31,157 um2, 1.36:1)
 
-On the routed layout the top's cells take 51.1% of the free area and 60.3% of the south band's free area, and a
-partition's cells take 57.2% of its core (run records, "Closure at the specification's outline").
+On the routed layout the top's cells take 51.5% of the free area and 60.9% of the south band's free area, and a
+partition's cells take 56.8% of its core (run records, "Closure at the specification's outline").
 
 =========== =================== ============== ==============
 Level       Die (um)            Area (um2)     Keep-out (um)
 =========== =================== ============== ==============
-hos_lane    48.816 x 82.620     4,033.2        -
-hos_top     204.336 x 152.820   31,226         34.056 square
+hos_lane    49.248 x 82.620     4,068.9        -
+hos_top     206.064 x 151.200   31,157         34.344 square
 =========== =================== ============== ==============
 
 Spare cells

@@ -85,3 +85,23 @@ figures are in ``runs/signoff.csv``: setup +48.3 ps and hold +9.1 ps in the part
 +12.0 ps at the top, cell area 2,216 and 3,837.5 um2 by its own count, no DRC marker in the judged rules, and no
 objection to the spare cells in ``structure``, ``equiv``, ``rtl``, ``placement`` or ``constrained``. A clone of
 commit 7d9a8ff with an empty build folder rebuilt both levels to the same final DEFs, byte for byte.
+
+After the lock machine fix
+--------------------------
+
+The fix of the lock machine (its count wraps modulo the spacing while locked) added 24.7 um2 to each partition's
+synthesized cells (1,723.6 to 1,748.3 um2, 10,933 to 11,190 cells). With the same settings the partition's width
+then rounded to the next pin step, 49.248 um, and the top, four partitions wide, grew to 206.064 um.
+
+=== ======================================= ===================== ============= ===============================
+Run Change                                  Die (um)              Utilization   Result
+=== ======================================= ===================== ============= ===============================
+O8  partition after the fix                 49.248 x 82.620       56.8%         in the band, 4,068.9 um2
+O9  top on O8, margins 1.296 / 1.08 um      206.064 x 152.280     51.0%         31,380 um2, over the 31,300 ceiling
+O10 top margin above and below 0.54 um      206.064 x 151.200     51.5%         in the band, 31,157 um2
+=== ======================================= ===================== ============= ===============================
+
+Two rows of margin above and below the top's core, as in the partition, gave back 223 um2 of die. In O10 the ECO
+added 229 hold buffers and resized 24 cells, for hold at the fast corner from 9.3 to 12.9 ps, and the partition's
+ECO in O8 added 190 hold buffers (9.2 to 10.2 ps). Sign-off passed both in whole runs S11 (``hos_lane``, commit
+f4579cb) and S12 (``hos_top``, same commit): setup +48.5 and +45.6 ps, hold +9.6 and +12.1 ps.
