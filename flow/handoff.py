@@ -43,6 +43,9 @@ def stress(args):
         out += [line for line in own if line not in moves]
         out.append(f"({len(moves)} lines of lanes leaving and joining the sum left out)")
         cycles = [int(match.group(1)) for line in own for match in [re.match(r"FIGURE cycles (\d+)$", line)] if match]
+        for field in ("lane wander: ", "stress: overflows "):
+            if not any(field in line for line in own):
+                failed.append(f"{path}: no line with '{field.strip()}'")
         if "BENCH PASS" not in own:
             failed.append(f"{path}: no BENCH PASS")
         if not cycles or cycles[0] < STRESS_CYCLES:
