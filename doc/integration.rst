@@ -107,8 +107,8 @@ Clock           Pin                      Source                                 
 Inside the block, ``core_clk`` runs on a planned trunk from its pin to an H-tree under the partition row, which takes
 it to the four partitions' clock pins and to a tap for the top's own registers. A lane clock reaches only its own
 partition. The budgets of the core-side and register ports count from the clock's mean arrival at the block's
-registers (see Port budgets). In the current layout that arrival is about 333 ps after the ``core_clk`` pin and
-75 ps after the ``reg_clk`` pin at SS (sign-off run S8, clock figures).
+registers (see Port budgets). In the release 1.0 layout that arrival is about 329 ps after the ``core_clk`` pin
+and 69 ps after the ``reg_clk`` pin at SS (sign-off run R1, clock figures).
 
 Resets
 ------
@@ -171,8 +171,8 @@ it along its length.
 The rail budget is 3% of the supply (21 mV at 0.7 V) from the chip's bumps to any cell. The block keeps 2% of it
 (14 mV) from its M7 straps to its cells, and a partition's own grid has 1% of that 2%. That leaves 1% (7 mV) for the
 chip's grid up to the straps. Sign-off holds the top's grid to 2% and each partition's grid to 1% separately, so it
-is their sum at a partition's cells that the block's share must cover. In sign-off runs S8 and S7 the top's grid
-dropped 1.03% and a partition's 0.17%, 1.20% together. Both were computed statically at the typical corner with the
+is their sum at a partition's cells that the block's share must cover. In sign-off run R1 the top's grid
+dropped 1.03% and a partition's 0.16%, 1.19% together. Both were computed statically at the typical corner with the
 workload's activity and 2.5 mW for each SRAM.
 
 Keep-out

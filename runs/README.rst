@@ -25,4 +25,13 @@ S6      5425517  hos_top   sign-off            +53.9    0      +9.9     -       
 S7      a6bc7ca  hos_lane  sign-off, PASS      +32.7    0      +8.9     -         0     2,152        ``signoff/hos_lane.txt``
 S8      d509ed5  hos_top   sign-off, PASS      +53.9    0      +9.9     -         0     3,788        ``signoff/hos_top.txt``
 C2      e3c4db9  both      project checks      +23.8    0      +9.5     -         -     -            ``checks/final.txt``
+O5      cad6bba  hos_lane  route, ECO          +41.2    0      +10.1    0         0     2,235        ``outline_closure.rst``
+O7      cad6bba  hos_top   route, ECO          +34.5    0      +12.7    0         0     3,892        ``outline_closure.rst``
+S9      b9e23b1  hos_lane  sign-off, PASS      +48.3    0      +9.1     -         0     2,216        ``outline_closure.rst``
+S10     b9e23b1  hos_top   sign-off, PASS      +41.1    0      +12.0    -         0     3,838        ``outline_closure.rst``
+O8      2275718  hos_lane  route, ECO          +36.1    0      +10.2    0         0     2,242        ``outline_closure.rst``
+O10     3dac1dd  hos_top   route, ECO          +38.5    0      +12.9    0         0     3,905        ``outline_closure.rst``
+S11     f4579cb  hos_lane  sign-off, PASS      +48.5    0      +9.6     -         0     2,220        ``signoff.csv``
+S12     f4579cb  hos_top   sign-off, PASS      +45.6    0      +12.1    -         0     3,851        ``signoff.csv``
+R1      a358993  both      release 1.0, PASS   +45.6    0      +9.6     -         0     -            ``release_1.0.rst``
 ======= ======== ========= =================== ======== ====== ======== ========= ===== ============ ===========================

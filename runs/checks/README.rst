@@ -74,3 +74,27 @@ Notes
 - The flow routed the top once more after the views were copied. ``make checks`` on that build gave the same
   verdicts, with 63.2% utilization, 67.9% in the south band, +18.8 ps of core_clk setup slack at SS, 365.2 ps of
   core_clk insertion and 56.1 ps of skew.
+
+Release 1.0
+-----------
+
+The output of ``make checks`` in the release run R1 is in ``final.txt``; the table above and the files beside this one
+are from the first pass on the routed layouts (run C1) and stay as its record. In R1 all twelve checks passed:
+
+==================================== =========== ========================================================= =======
+Check                                Level       Figure                                                    Result
+==================================== =========== ========================================================= =======
+utilization band                     hos_lane    56.8% of the core (56.5% to 58%)                          pass
+utilization band                     hos_top     51.5% of the free area (50.5% to 52%), south band 60.9%   pass
+pins, keep-out, SRAMs, layers, scan  both        8 and 44 chains of at most 469 flops                      pass
+Gray buses                           both        worst bit 184.1 ps, spread 62.8 ps                        pass
+SLVT share                           both        3.6% lane, 2.6% top, 3.3% in all                          pass
+flat timing of the hand-off set      hos_top     worst setup +36.1 ps, hold +10.2 ps                       pass
+core_clk tree at SS                  hos_top     366.7 ps insertion, 53.1 ps skew                          pass
+lane clock trees at SS               hos_top     161.4 ps from the pin, 41.8 ps skew                       pass
+scan shift                           both        44 chains, no wrong or unknown bit                        pass
+four-state run                       RTL         no unknown control output                                 pass
+==================================== =========== ========================================================= =======
+
+After the top's sign-off, the flat timing held against its report passed in both modes, and all 15 bad-input cases
+failed their checks, as they must.
