@@ -3,9 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by working concrete cases through it: area
 and pin counts against the floorplan, timing budgets across the boundaries and corners, the clock and power plans and
-the design's own hazards. A second reading of the plan added cases D1 to D3, and a reading of the first signed-off layouts
-against the requirements added D4 to D8. Each row gives the failing case, its
-severity, what the design does about it, and the test or run that covers it. Bench runs are named by their plusargs
+the design's own hazards. A second reading of the plan added cases D1 to D3, and a reading of the first signed-off
+layouts against the requirements added D4 to D8. Each row gives the failing case, its severity, what the design does
+about it, and the test or run that covers it. Bench runs are named by their plusargs
 (``+test=NAME``) in the top-level testbench unless the partition bench is named.
 
 .. list-table::
@@ -143,4 +143,11 @@ severity, what the design does about it, and the test or run that covers it. Ben
        random starts before reset.
      - minor
      - The assertions are back, judged only after a clock edge with the reset asserted.
-     - every run of the top-level bench; run records, "Assertions in gate simulation"
+     - every run of the top-level bench; run records, "Tracker assertions in gate simulation"
+   * - D9
+     - A centring step that carried a locked lane's marker count past the spacing (the marker word skipped) left the
+       count off the spacing for good, so the lane never counted a miss and stayed locked when its markers stopped.
+     - serious
+     - A locked lane counts modulo the spacing.
+     - ``+test=markers`` (63 centrings that step forward, then no marker: every lane unlocks at its fourth miss); the
+       partition bench's ``+test=lock`` at a spacing of 102
