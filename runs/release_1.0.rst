@@ -53,7 +53,8 @@ four-state run from X                               no unknown control output af
 
 The check lines and verdicts of both sign-off runs are in ``runs/signoff/``, the checks' output in
 ``runs/checks/final.txt``, the stress runs of the hand-off set in ``runs/lane_stress.txt``, and the recorded figures
-in ``runs/signoff.csv``, which the release's ``record`` check compared within 2%.
+in ``runs/signoff.csv``, written by runs S11 and S12 on the same layouts, which the release's ``record`` check
+compared within 2% (21 of 21 and 25 of 25 items passed).
 
 What it left out
 ----------------
