@@ -6,19 +6,20 @@ Release 1.0 was built by ``make release`` in a fresh clone of commit a358993, wi
 post-route ECO stage included), wrote the hand-off set, ran the twelve project checks, ran the sign-off command with
 ``--release`` on the partition and then on the top, and held the flat timing of the hand-off set against the top's
 sign-off report. The final DEFs of both levels equal, byte for byte, those of the working build that sign-off runs
-S11 and S12 passed.
+S11 and S12 passed. The
+whole target took 2,490 s and ended with exit status 0.
 
-=============================================== ================ ===========================================
+=============================================== ================ ================================================
 Step                                            Wall time        Verdict
-=============================================== ================ ===========================================
+=============================================== ================ ================================================
 layout, ``hos_lane`` (10 stages)                68 s             0 router DRC markers, ECO: 190 hold buffers
 layout, ``hos_top`` (10 stages)                 123 s            0 router DRC markers, ECO: 229 hold buffers
 hand-off set (constraints, reports, stress)     about 12 min     12 of 12 constraint read-backs pass
 project checks                                  about 1 min      0 of 12 failed
 sign-off ``hos_lane --release``                 433 s            SIGNOFF PASS, 28 passed
-sign-off ``hos_top --release``                  1,145 s      SIGNOFF PASS, 30 passed
-flat timing against the top's report            about 4 min     func and shift pass, every gap within its tolerance
-=============================================== ================ ===========================================
+sign-off ``hos_top --release``                  1,145 s          SIGNOFF PASS, 30 passed
+flat timing against the top's report            under 1 min      func and shift pass, every gap within tolerance
+=============================================== ================ ================================================
 
 Main figures
 ------------
