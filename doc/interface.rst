@@ -96,8 +96,9 @@ Address   Name            Type  Fields
 ``0x003`` ``ERR``         RW1C  ``[0]`` late arm, ``[1]`` round discarded, ``[7:4]`` lane error (``st_err``, read only)
 ``0x004`` ``FRAME``       RO    ``[15:0]`` frame count
 ``0x005`` ``SYMCOUNT``    RO    ``[15:0]`` ``dmd_symcount`` at the last frame start
-``0x006`` ``HO_ARM``      RW    write ``[15:0]``: arm a handover at that frame; read ``[15:0]`` armed frame, ``[16]``
-                                armed
+``0x006`` ``HO_ARM``      RW    write ``[15:0]``: arm a handover at that frame; write ``[31]`` set: cancel the
+                                armed handover (``[15:0]`` ignored; release 1.1); read ``[15:0]`` frame of the last
+                                accepted arm, ``[16]`` armed
 ``0x007`` ``HO_COUNT``    RO    ``[15:0]`` handovers done
 ========= =============== ===== ==================================================================================
 
@@ -145,6 +146,8 @@ Where requests meet
 - A ``HO_ARM`` write in a frame-start cycle is checked against the count after that frame start.
 - A new accepted arm replaces a pending one. If it lands in the cycle in which the old one fires, the old one fires and
   the new one stays armed.
+- A cancel (``HO_ARM`` with bit 31 set) stops a pending handover if it lands before the firing edge; in the firing edge
+  the old arm fires, as it does for a replacing arm. A cancel sets no error, and with nothing armed it changes nothing.
 - ``STEER_SRV`` or ``STEER_TGT`` in the cycles between ``nco_swap`` and the bank flip writes the bank named by the select
   as it stands in that cycle. Software should not write steering phases in the five cycles after a frame start that
   fires a handover.

@@ -285,6 +285,31 @@ transferred values (the lane NCOs keep running) until the first lag results comp
 ``nco_load`` is held off from the swap pulse until ``sel`` has flipped, so the lanes never load one bank with the other
 beam's word.
 
+Cancel
+^^^^^^
+
+A write of ``HO_ARM`` with bit 31 set is a cancel (from release 1.1). It clears the armed bit and ``next``, sets no
+error, and changes neither the frame count nor ``HO_COUNT``. Bits 30:0 of a cancel are ignored. ``HO_ARM`` then reads
+bit 16 clear and, in bits 15:0, the frame of the last accepted arm, which a cancel leaves as it was (0 after reset). A
+cancel with nothing armed changes nothing. The next arm is checked as any other.
+
+A cancel takes effect at the edge at which the handover controller takes the write, the same edge at which an arm
+written in its place would be checked. Counted as in the table above, for an arm of the frame that starts at edge 0:
+
+=============== ==================================================================================================
+Cancel at edge  Effect
+=============== ==================================================================================================
+-1 or earlier   The arm is gone before the frame start: no swap, ``HO_COUNT`` unchanged.
+0               ``next`` is cleared in the edge that registers the frame start, so edge 1 sets no swap: the
+                handover does not happen. The frame count advances at edge 1 as always.
+1               Too late: edge 1 takes the swap from the old ``next``, as it does for a replacing arm. The handover
+                happens and ``HO_COUNT`` counts it; the armed bit is clear after the edge either way, and no error is
+                set.
+2 or later      Nothing is armed any more; the cancel changes nothing.
+=============== ==================================================================================================
+
+An arm for a later frame is cleared by a cancel at any edge before its own edge 1 in the same way.
+
 Register port
 ~~~~~~~~~~~~~
 

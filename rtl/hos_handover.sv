@@ -3,6 +3,7 @@
 // same edge, and the "next frame is armed" bit is decided from the written frame in the cycle that accepts it, so an
 // arm for the next frame fires even when it lands just before the frame start. The swap flop drives the serving
 // tracker's transfer and every lane's nco_swap, and lane Doppler loads are held back until the lanes' banks have flipped.
+// An arm write with the cancel bit clears the armed and next bits without an error and keeps the armed frame.
 module hos_handover (
   input  logic        clk,
   input  logic        srst_n,
@@ -12,6 +13,7 @@ module hos_handover (
 
   input  logic        arm_we,
   input  logic [15:0] arm_frame,
+  input  logic        arm_cancel,
   output logic        arm_late,
 
   output logic [15:0] frame_count,
@@ -76,6 +78,8 @@ module hos_handover (
   logic [15:0] ahead_after;
   logic        window_now;
   logic        window_after;
+  logic        arm_try;
+  logic        cancel;
   logic        accept;
   logic        fire;
 
@@ -83,7 +87,9 @@ module hos_handover (
   assign ahead_after  = arm_frame - count_plus1;
   assign window_now   = (ahead_now != 16'd0) && (!ahead_now[15] || ahead_now == 16'h8000);
   assign window_after = (ahead_after != 16'd0) && (!ahead_after[15] || ahead_after == 16'h8000);
-  assign accept       = arm_we && (start_check ? window_after : window_now);
+  assign arm_try      = arm_we && !arm_cancel;
+  assign cancel       = arm_we && arm_cancel;
+  assign accept       = arm_try && (start_check ? window_after : window_now);
   assign fire         = start_q && next_armed;
 
   always_ff @(posedge clk) begin
@@ -102,12 +108,13 @@ module hos_handover (
         frame_symcount <= symcount_q;
       end
 
-      // A new arm replaces the old one, even in the edge at which the old one fires
+      // A new arm replaces the old one, even in the edge at which the old one fires. A cancel clears the arm and
+      // leaves the armed frame; in the firing edge it is too late, since the swap is taken from the old next bit.
       if (accept) begin
         armed       <= 1'b1;
         armed_frame <= arm_frame;
         next_armed  <= (arm_frame == count_next_plus1);
-      end else if (fire) begin
+      end else if (fire || cancel) begin
         armed      <= 1'b0;
         next_armed <= 1'b0;
       end else begin
@@ -115,7 +122,7 @@ module hos_handover (
       end
 
       swap     <= fire;
-      arm_late <= arm_we && !accept;
+      arm_late <= arm_try && !accept;
       if (fire) begin
         handover_count <= handover_count + 16'd1;
       end

@@ -32,6 +32,7 @@ module hos_regfile (
   input  logic             arm_late,
   output logic             arm_we,
   output logic [15:0]      arm_frame,
+  output logic             arm_cancel,
 
   // Tracker buses
   output logic             trk_srv_sel,
@@ -93,7 +94,8 @@ module hos_regfile (
   assign cfg_wdata = acc_wdata;
   assign trk_we    = acc_we;
   assign trk_wdata = acc_wdata;
-  assign arm_frame = acc_wdata[15:0];
+  assign arm_frame  = acc_wdata[15:0];
+  assign arm_cancel = acc_wdata[31];
 
   // Address windows
   logic       hit_top;

@@ -350,6 +350,7 @@ module hos_top (
   // Handover
   logic        arm_we;
   logic [15:0] arm_frame;
+  logic        arm_cancel;
   logic        arm_late;
   logic [15:0] frame_count;
   logic [15:0] frame_symcount;
@@ -365,6 +366,7 @@ module hos_top (
     .dmd_symcount     (dmd_symcount),
     .arm_we           (arm_we),
     .arm_frame        (arm_frame),
+    .arm_cancel       (arm_cancel),
     .arm_late         (arm_late),
     .frame_count      (frame_count),
     .frame_symcount   (frame_symcount),
@@ -432,6 +434,7 @@ module hos_top (
     .arm_late       (arm_late),
     .arm_we         (arm_we),
     .arm_frame      (arm_frame),
+    .arm_cancel     (arm_cancel),
     .trk_srv_sel    (trk_srv_sel),
     .trk_tgt_sel    (trk_tgt_sel),
     .trk_we         (trk_we),
