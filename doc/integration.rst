@@ -126,8 +126,8 @@ Reset               Pin                      What it resets
 =================== ======================== ================================================================
 
 The resets may be applied and released in any order, and each one alone leaves the others' domains working, as the
-specification describes in section "Resets". At power-up we hold all six low until the clocks run, release
-``core_rst_n`` and ``reg_rst_n``, and release each lane's reset once its PHY clock is stable. Software then programs
+specification describes in section "Resets". At power-up all six are held low until the clocks run. Then ``core_rst_n``
+and ``reg_rst_n`` are released, and each lane's reset once its PHY clock is stable. Software then programs
 each lane's marker and spacing and only then enables the lane in ``CTRL``. A lane reset later on drops that lane
 alone, and it rejoins through a new deskew round.
 

@@ -86,7 +86,7 @@ if {$role eq "write"} {
   foreach row [worst_slacks] { puts $stream [join [list slack {*}$row] \t] }
   close $stream
 
-  # Hand-off copy: write_sdc's output behind a header of our own, without the driving cells' library and with
+  # Hand-off copy: write_sdc's output behind the set's own header, without the driving cells' library and with
   # each corner's copy of a derate once
   set stream [open $work/$level.$mode.written.sdc]
   set lines {}

@@ -13,8 +13,8 @@ partitions' own runs), IR drop (1.03% against the top's 2%), DRC, LVS and gate s
     FAIL  levels    hos_lane: build/signoff_runs/lane2/report.json says FAIL
     SIGNOFF FAIL hos_top (not signed off): 27 passed; failed: mutants, levels, record
 
-The tracker's lag sums were right in the simulator and wrong in the RTL as the mutation tool reads it. We read each
-tracker unit through that reader on its own, with the rest as written, and ran the tracker's unit bench: only the
+The tracker's lag sums were right in the simulator and wrong in the RTL as the mutation tool reads it. Each tracker
+unit was read through that reader on its own, with the rest as written, and the tracker's unit bench was run: only the
 sample writer differed. Its indexed part-select write (``wr_data[16*place +: 16] <= in_sample``) was built wrongly by
 the reader, so every packed word was wrong. The write is now a case on the slot, which both read alike, and the
 tracker bench then matched with all units read by the reader. The synthesized netlist was never affected: the

@@ -9,7 +9,7 @@ to the four partition pins, with the top's sinks tapped from the centre. It plac
 
 The first detailed route left 75 DRC markers, all on M7 over the partitions. The lane ports had been buffered in the
 south band, so each lane bit went down across its partition to a buffer and back up to the partition's north pins.
-We placed the lane port buffers in a strip of rows above the partitions instead, with a soft blockage that keeps
+The lane port buffers were placed in a strip of rows above the partitions instead, with a soft blockage that keeps
 other logic out of it, since sign-off wants a buffer at every port and the lane budget already allows for one. The
 route then had no marker (T2), and 85 nets that had crossed the partitions on M7 were gone.
 
