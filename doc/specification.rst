@@ -35,8 +35,8 @@ A core-side sample (``smp_data``, ``dmd_data``) is 32 bits, I in ``[31:16]`` and
 Core timing and slots
 ---------------------
 
-Each lane delivers one word every 4 ns, so the core clock sees one word per lane every four cycles. We call these four
-cycles a word slot, and the top and all four partitions count them with a 2-bit slot counter that leaves reset in the
+Each lane delivers one word every 4 ns, so the core clock sees one word per lane every four cycles. These four cycles
+are called a word slot, and the top and all four partitions count them with a 2-bit slot counter that leaves reset in the
 same cycle everywhere. The cycles of a slot carry:
 
 ==== =============================
@@ -351,8 +351,8 @@ Partition port budgets
 Every core-side pin of the partition is registered inside it and driven from, or read by, a flop of the top, so a
 budget is a split of one 1,000 ps period between the two levels. The top's share covers the flop's clock-to-output
 (about 60 ps at SS), a buffered wire of up to 40 um from the south band to the partition's south edge (about 120 ps),
-the 15 ps of nominal skew between partition pins and the OCV on the unshared clock paths (about 40 ps). We round that
-up and give the partition the rest:
+the 15 ps of nominal skew between partition pins and the OCV on the unshared clock paths (about 40 ps). That is rounded
+up, and the partition gets the rest:
 
 ================================= ========== ========== =========================================================
 Partition pins                    Max (ps)   Min (ps)   Reason
@@ -419,9 +419,9 @@ The plan's estimates (about 2,600 um2 of cells per partition, 2,700 um2 for the 
 about 198 x 152 um. At RTL freeze the floorplan scripts derive the outline from the measured cell areas, as below.
 
 Scan twins, port buffers, timing repair, the clock tree and the hold buffers of routing and of the post-route ECO
-make the routed cell area larger than the synthesized one. We count the scan twins' extra width exactly, allow a
-growth factor measured on the last routed run of each level (1.143 for the partition, 1.130 for the top), add the
-spare cells, and aim 0.7 points under each utilization limit (57.3% and 51.3%), since the row grid moves the result by
+make the routed cell area larger than the synthesized one. The scan twins' extra width is counted exactly, with a
+growth factor measured on the last routed run of each level (1.143 for the partition, 1.130 for the top) and the
+spare cells added, and the outline aims 0.7 points under each utilization limit (57.3% and 51.3%), since the row grid moves the result by
 up to 0.3 points. The project's floorplan check holds the routed layout between 1.5 points under each limit and the
 limit.
 

@@ -25,8 +25,8 @@ set floorplan_kind partition
 set floorplan_inputs {}
 set floorplan_utilization 0.58
 # Port buffers, repair, the tree and the hold buffers of routing and the ECO grew the scan netlist by 14.3% in
-# the last routed run (taps included, spare cells not). We aim 0.7 points under the limit, since the step that
-# rounds the height moves it by 0.3.
+# the last routed run (taps included, spare cells not). The aim is 0.7 points under the limit, since the step
+# that rounds the height moves it by 0.3.
 set floorplan_growth 1.143
 set floorplan_aim 0.573
 set floorplan_height_step 0.54

@@ -25,8 +25,8 @@ set floorplan_kind top
 set floorplan_inputs [concat $block_lefs]
 set floorplan_utilization 0.52
 # Port buffers, repair, the tree and the hold buffers of routing and the ECO grew the scan netlist by about 13%
-# in the last routed run (taps included, spare cells not). We aim 0.7 points under the limit; the south band then
-# runs at about 62% local density.
+# in the last routed run (taps included, spare cells not). The aim is 0.7 points under the limit, and the south
+# band then runs at about 62% local density.
 set floorplan_growth 1.130
 set floorplan_aim 0.513
 set floorplan_height_step 0.54
@@ -104,3 +104,6 @@ set route_gds_allow_empty {fakeram.*}
 # reads a few ps less hold inside a partition than its own run does
 set eco_setup_margin 0
 set eco_hold_margin 10
+
+# Metal-only changes route on the lowest layers that reach the spares
+set metal_eco_layers M2-M3
