@@ -128,6 +128,114 @@ $(eval $(call level_rules,hos_top,$(STAGES)))
 # The top starts from the partition's routed views
 $(BUILD)/hos_top/synth/1_synth.sum $(BUILD)/hos_top/2_floorplan.sum: $(BUILD)/hos_lane/8_views.done
 
+# Release 1.1 is release 1.0's top with the handover cancel made in metal and vias alone. Release 1.0 is rebuilt
+# whole from its commit in a folder of its own, and its layouts must match the sums of its record; the change then
+# runs on that top, and only the partition of the current sources, which must match release 1.0's too, is used.
+BASE_COMMIT := a358993dc9493189f15273b720e661632d22619f
+BASE := $(BUILD)/base_1.0
+BASE_SUMS := runs/release_1.0.sums
+METAL := $(BUILD)/metal
+METAL_TOP := $(METAL)/hos_top
+METAL_PATCH := flow/hos_top.cancel.tcl
+TECH_LEF = $(shell printf 'source flow/platform.tcl\nputs $$tech_lef\n' | PLATFORM_DIR=$(PLATFORM_DIR) tclsh)
+
+.PHONY: base metal
+base: $(BASE)/base.sum
+metal: $(METAL_TOP)/8_views.done
+
+# The base is built again only where its layouts miss the record's sums
+$(BASE)/base.sum: FORCE
+	@mkdir -p $(BASE)
+	@if python3 flow/layout_sum.py --check $(BASE_SUMS) --root $(BASE)/build > $(BASE)/sums.txt 2>&1; then \
+	  echo "base: release 1.0 layouts match their record"; \
+	else \
+	  git cat-file -e $(BASE_COMMIT)^{commit} 2> /dev/null || \
+	    { echo "base: commit $(BASE_COMMIT) of release 1.0 is not in this clone's history"; exit 1; }; \
+	  echo "== base: release 1.0 from commit $(BASE_COMMIT)"; \
+	  rm -rf $(BASE) && mkdir -p $(BASE) && git archive $(BASE_COMMIT) | tar -x -C $(BASE); \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -C $(BASE) hos_lane hos_top > $(BASE)/build.log 2>&1 || { tail -20 $(BASE)/build.log; exit 1; }; \
+	  echo "base: built in $$(( $$(date +%s) - start )) s"; \
+	  python3 flow/layout_sum.py --check $(BASE_SUMS) --root $(BASE)/build | tee $(BASE)/sums.txt; \
+	fi
+	$(call stamp,$(BASE_SUMS),$(BASE_COMMIT))
+
+# The current partition must be release 1.0's, since the base top was built on it
+.PHONY: check-lane-1.0
+check-lane-1.0: hos_lane
+	python3 flow/layout_sum.py --check $(BASE_SUMS) --root $(BUILD) --only hos_lane/
+
+$(METAL_TOP)/metal_eco.sum: $(BASE)/base.sum $(BUILD)/hos_lane/8_views.done FORCE
+	$(call stamp,$(BASE)/build/hos_top/final/hos_top.def $(METAL_PATCH) flow/metal_eco.tcl flow/metal_eco_route.tcl \
+	  flow/metal_eco_final.tcl flow/metal_eco_def.py flow/metal_eco_diff.py flow/gds.py flow/common.tcl \
+	  $(STAGE_HOOKS)/metal_eco_route.tcl $(wildcard constraints/hos_top.*.sdc) $(BUILD)/hos_lane/final/hos_lane.lef,\
+	  $(call settings,hos_top,metal) $(call settings,hos_top,floorplan_routing))
+
+$(METAL_TOP)/%: LEVEL := hos_top
+$(METAL_TOP)/%: OUT := $(METAL_TOP)
+metal_env = LEVEL=hos_top OUT=$(METAL_TOP) SDC=constraints/hos_top.func.sdc BASE=$(BASE)/build/hos_top \
+  PATCH=$(METAL_PATCH) KLAYOUT=$(KLAYOUT)
+
+$(METAL_TOP)/7_eco.odb: $(METAL_TOP)/metal_eco.sum
+	rm -rf $(METAL_TOP)/final && mkdir -p $(METAL_TOP)/final $(METAL_TOP)/reports
+	ln -sfn ../hos_lane $(METAL)/hos_lane
+	cp $(BASE)/build/hos_top/reports/scan_chains.rpt $(METAL_TOP)/reports/
+	$(call run_stage,7_metal_edit,$(metal_env) $(PNR_RUN) $(METAL_TOP)/logs/7_metal_edit.log flow/metal_eco.tcl)
+	python3 flow/metal_eco_def.py hold $(METAL_TOP)/metal_eco_open.def $(METAL_TOP)/eco_nets.txt $(TECH_LEF) \
+	  $(METAL_TOP)/metal_eco_held.def
+	$(call run_stage,7_metal_route,$(metal_env) $(PNR_RUN) $(METAL_TOP)/logs/7_metal_route.log flow/metal_eco_route.tcl)
+	python3 flow/metal_eco_def.py splice $(METAL_TOP)/metal_eco_open.def $(METAL_TOP)/metal_eco_routed.def \
+	  $(METAL_TOP)/eco_nets.txt $(METAL_TOP)/final/hos_top.def
+	python3 flow/metal_eco_diff.py $(BASE)/build/hos_top/final/hos_top.def $(METAL_TOP)/final/hos_top.def \
+	  $(METAL_TOP)/eco_nets.txt $(TECH_LEF) > $(METAL_TOP)/reports/metal_eco_diff.rpt || \
+	  { cat $(METAL_TOP)/reports/metal_eco_diff.rpt; exit 1; }
+	$(call run_stage,7_metal_final,$(metal_env) $(PNR_RUN) $(METAL_TOP)/logs/7_metal_final.log flow/metal_eco_final.tcl)
+	cat $(METAL_TOP)/reports/metal_eco.rpt
+
+# The top's views, each corner in a session of its own. The abstract that they write must hold release 1.0's pins
+# and obstructions, and release 1.0's own file is then handed off.
+$(METAL_TOP)/8_views.done: $(METAL_TOP)/7_eco.odb
+	$(call run_stage,8_views_SS,$(metal_env) CORNER=SS $(PNR_RUN) $(METAL_TOP)/logs/8_views_SS.log flow/views.tcl)
+	$(call run_stage,8_views_TT,$(metal_env) CORNER=TT $(PNR_RUN) $(METAL_TOP)/logs/8_views_TT.log flow/views.tcl)
+	$(call run_stage,8_views_FF,$(metal_env) CORNER=FF $(PNR_RUN) $(METAL_TOP)/logs/8_views_FF.log flow/views.tcl)
+	python3 flow/layout_sum.py --check $(BASE_SUMS) --root $(METAL) --only hos_top/final/hos_top.lef
+	cp $(BASE)/build/hos_top/final/hos_top.lef $(METAL_TOP)/final/hos_top.lef
+	touch $@
+
+# Bad inputs of the metal-only change: a patch that names a cell that is no spare, a wire moved outside the change,
+# and a release 1.0 view unlike its record. Each must fail with its own message.
+.PHONY: case-metal-spare case-metal-diff case-metal-sums
+METAL_CASES := $(BUILD)/checks/cases/metal
+METAL_CASE_DEF ?= $(BUILD)/hos_lane/final/hos_lane.def
+
+define expect_message
+@mkdir -p $(METAL_CASES)
+@status=0; ( $(2) ) > $(METAL_CASES)/$(1).log 2>&1 || status=$$?; \
+  grep -h -m 3 -- '$(3)' $(METAL_CASES)/$(1).log || true; \
+  if [ $$status -ne 0 ] && grep -q -- '$(3)' $(METAL_CASES)/$(1).log; then echo "case $(1): failed as it must"; \
+  else echo "case $(1): NOT FAILED (exit status $$status)"; exit 1; fi
+endef
+
+case-metal-spare: $(BASE)/base.sum
+	$(call expect_message,metal-spare,mkdir -p $(METAL_CASES)/spare/reports && LEVEL=hos_top OUT=$(METAL_CASES)/spare \
+	  SDC=constraints/hos_top.func.sdc BASE=$(BASE)/build/hos_top PATCH=tests/cases/metal/not_a_spare.tcl \
+	  $(PNR_RUN) $(METAL_CASES)/spare.pnr.log flow/metal_eco.tcl,is not a spare: refused)
+
+case-metal-diff:
+	@mkdir -p $(METAL_CASES)
+	python3 tests/cases/metal/move_wire.py $(METAL_CASE_DEF) $(METAL_CASES)/moved.def
+	: > $(METAL_CASES)/no_nets.txt
+	$(call expect_message,metal-diff,python3 flow/metal_eco_diff.py $(METAL_CASE_DEF) $(METAL_CASES)/moved.def \
+	  $(METAL_CASES)/no_nets.txt $(TECH_LEF),but is not one of the change.s nets)
+
+case-metal-sums:
+	@mkdir -p $(METAL_CASES)/sums/hos_lane/final
+	cp $(BUILD)/hos_lane/final/hos_lane.{gds,v,lef,spef} $(BUILD)/hos_lane/final/hos_lane_{SS,TT,FF}.lib \
+	  $(METAL_CASES)/sums/hos_lane/final/
+	python3 tests/cases/metal/move_wire.py $(METAL_CASE_DEF) $(METAL_CASES)/sums/hos_lane/final/hos_lane.def
+	$(call expect_message,metal-sums,python3 flow/layout_sum.py --check $(BASE_SUMS) --root $(METAL_CASES)/sums \
+	  --only hos_lane/,DIFFERS   hos_lane/final/hos_lane.def)
+
 # Views for chip integration, rebuilt whole in build/handoff from the final views of both levels, with constraints
 # that stand alone, the Gray-bus and lane stress reports, a README and a manifest
 HANDOFF := $(BUILD)/handoff
@@ -137,14 +245,14 @@ HANDOFF_CORNERS := SS TT FF
 STA ?= sta
 STRESS_SEEDS := 1 2 3
 
-handoff_env = LEVEL=$(1) MODE=$(2) HANDOFF=$(HANDOFF) WORK=$(HANDOFF_WORK) FINAL=$(BUILD)/$(1)/final \
+handoff_env = LEVEL=$(1) MODE=$(2) HANDOFF=$(HANDOFF) WORK=$(HANDOFF_WORK) FINAL=$(METAL)/$(1)/final \
   PLATFORM_DIR=$(PLATFORM_DIR)
 
-handoff: hos_top
+handoff: metal
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	for level in $(LEVELS); do \
-	  cp $(BUILD)/$$level/final/$$level.{gds,lef,v,spef} $(BUILD)/$$level/final/$${level}_{SS,TT,FF}.lib $(HANDOFF)/; \
+	  cp $(METAL)/$$level/final/$$level.{gds,lef,v,spef} $(METAL)/$$level/final/$${level}_{SS,TT,FF}.lib $(HANDOFF)/; \
 	done
 	@echo "== handoff: constraints, written on the routed layout and read back one corner a session"
 	@status=0; \
@@ -162,7 +270,7 @@ handoff: hos_top
 	done; done; \
 	python3 flow/handoff.py sdc $(HANDOFF_WORK) > $(HANDOFF)/sdc_check.txt && test $$status -eq 0
 	@echo "== handoff: reports"
-	$(checks_make) check-gray-hos_lane check-gray-hos_top
+	$(checks_make) CHECKS_VIEWS=$(METAL) check-gray-hos_lane check-gray-hos_top
 	python3 flow/handoff.py gray $(CHECKS_OUT)/gray_bus-hos_lane.log $(CHECKS_OUT)/gray_bus-hos_top.log \
 	  > $(HANDOFF)/gray_bus.txt
 	python3 flow/handoff.py stress-files designs/hos_top.json $(PLATFORM_DIR) > $(HANDOFF_WORK)/stress.f
@@ -172,16 +280,21 @@ handoff: hos_top
 	done
 	python3 flow/handoff.py stress $(foreach seed,$(STRESS_SEEDS),$(HANDOFF_WORK)/stress_$(seed).log) \
 	  > $(HANDOFF)/lane_stress.txt
+	cp $(METAL_TOP)/reports/metal_eco.rpt $(HANDOFF)/metal_change.txt
+	{ python3 flow/layout_sum.py --check $(BASE_SUMS) --root $(METAL) --only hos_lane/ && \
+	  python3 flow/layout_sum.py --check $(BASE_SUMS) --root $(METAL) --only hos_top/final/hos_top.lef; } \
+	  > $(HANDOFF)/release_1.0_sums.txt || { cat $(HANDOFF)/release_1.0_sums.txt; exit 1; }
 	python3 flow/handoff.py readme > $(HANDOFF)/README.rst
 	python3 flow/handoff.py manifest $(HANDOFF) > $(HANDOFF)/manifest.txt
 	cat $(HANDOFF)/manifest.txt
 
-# Sign-off: both levels from their sources, the project checks, then the sign-off command on the partition and on
-# the top, whose levels check reads the partition's verdict, and the flat timing held against the top's report.
+# Sign-off of release 1.1: the partition from its sources, the top from release 1.0's with the metal-only change,
+# the project checks on those layouts, then the sign-off command on the partition and on the top, whose levels
+# check reads the partition's verdict, and the flat timing held against the top's report.
 # Every step goes ahead even if one before it fails.
 .PHONY: signoff
-signoff: handoff
-	$(MAKE) --no-print-directory checks
+signoff: handoff hos_top-synth check-lane-1.0
+	$(MAKE) --no-print-directory checks CHECKS_VIEWS=$(METAL)
 	status=0; \
 	signoff run signoff/hos_lane.toml || status=1; \
 	signoff run signoff/hos_top.toml || status=1; \
@@ -190,8 +303,8 @@ signoff: handoff
 
 # Release: the same from a clean build folder, with the release bars, each level's wall time in the log
 .PHONY: release
-release: handoff
-	$(MAKE) --no-print-directory checks
+release: handoff hos_top-synth check-lane-1.0
+	$(MAKE) --no-print-directory checks CHECKS_VIEWS=$(METAL)
 	status=0; \
 	for level in hos_lane hos_top; do \
 	  start=$$(date +%s); \

@@ -14,7 +14,7 @@ CI_PLACED := $(BUILD)/hos_lane/4_place.odb
 CI_FUNCTION := lock,design,bench,mutants,coverage
 
 CI_STEPS := ci-tools ci-function-hos_lane ci-function-hos_top ci-place-hos_lane ci-equiv-hos_lane \
-            ci-early-hos_lane ci-early-hos_top ci-checks-hos_lane
+            ci-early-hos_lane ci-early-hos_top ci-checks-hos_lane ci-metal-cases
 
 .PHONY: ci $(CI_STEPS) ci-place-rules-func ci-place-rules-shift ci-place-cases ci-floorplan-hos_lane ci-scan-hos_lane
 
@@ -118,3 +118,9 @@ ci-scan-hos_lane: $(CI_NETLIST) sim-tools
 	$(call run_check,scan_shift-hos_lane,PLATFORM_DIR=$(CHECKS_PLATFORM) python3 checks/scan_shift.py --top hos_lane \
 	  --netlist $(CI_NETLIST) --chains $(BUILD)/hos_lane/reports/scan_chains.rpt --out $(CHECKS_OUT)/scan_hos_lane && \
 	  $(SIM_RUN) -f $(CHECKS_OUT)/scan_hos_lane/files.f $(SIM_TOP) scan_shift_tb $(SIM_GATES))
+
+# 7. The metal-only change's own checks on bad inputs made from the partition's final views
+
+.PHONY: ci-metal-cases
+ci-metal-cases: hos_lane
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) case-metal-diff case-metal-sums

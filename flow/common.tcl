@@ -67,6 +67,22 @@ proc save_stage {name args} {
   if {"-def" in $args} { write_def $::out/$name.def }
 }
 
+# Worst setup and hold slack of each corner, in ps
+proc worst_slacks {} {
+  set result {}
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      set worst none
+      foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "none" || $slack < $worst} { set worst $slack }
+      }
+      lappend result [expr {$worst eq "none" ? $worst : [format %.1f $worst]}]
+    }
+  }
+  return $result
+}
+
 # Worst and total negative slack of each clock, setup and hold, at both corners
 proc report_clock_slack {file} {
   set report [open $file w]

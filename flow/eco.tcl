@@ -9,22 +9,6 @@ load_stage 6_route
 file mkdir $out/final
 set rules $platform_dir/rcx_patterns.rules
 
-# Worst setup and hold slack of each corner, in ps
-proc worst_slacks {} {
-  set result {}
-  foreach corner {slow fast} {
-    foreach delay {max min} {
-      set worst none
-      foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
-        set slack [get_property $path slack]
-        if {$worst eq "none" || $slack < $worst} { set worst $slack }
-      }
-      lappend result [expr {$worst eq "none" ? $worst : [format %.1f $worst]}]
-    }
-  }
-  return $result
-}
-
 proc design_state {} {
   set masters {}
   set locations {}

@@ -126,8 +126,19 @@ File                             Contents
 ``sdc_check.txt``                the constraints read back on these files in sta, against the flow's own
 ``gray_bus.txt``                 Gray pointer buses of the elastic buffers, delay and spread at SS
 ``lane_stress.txt``              three stress runs of the top-level testbench, each over 40,000 cycles
+``metal_change.txt``             log of the metal-only change of release 1.1 on the top
+``release_1.0_sums.txt``         the files that release 1.1 keeps from release 1.0, checked against its sums
 ``manifest.txt``                 size and SHA-256 of every other file
 ================================ =====================================================================================
+
+Release 1.1
+-----------
+
+This set is release 1.1. Its ``hos_top`` is the layout of release 1.0 with the handover cancel added on spare cells
+in metal and vias alone: no cell was added, removed, moved or resized, and only the wires of the nets that
+``metal_change.txt`` lists changed. ``hos_top.lef`` and every ``hos_lane`` file are those of release 1.0, which
+``release_1.0_sums.txt`` shows against release 1.0's record. The netlist, parasitics, timing views and GDS of the top
+are new.
 
 Parasitics
 ----------

@@ -2,10 +2,23 @@
 include = "signoff/hos_top.limits.toml"
 design = "designs/hos_top.json"
 
+# Release 1.1 is release 1.0's top with a metal-only change; -D layout=build/hos_top times the layout that the
+# flow builds from the current sources instead
+[vars]
+layout = "build/metal/hos_top"
+
 [files]
 synth = "build/hos_top/synth/1_synth.v"
-def = "build/hos_top/final/hos_top.def"
-gds = "build/hos_top/final/hos_top.gds"
+def = "$layout/final/hos_top.def"
+gds = "$layout/final/hos_top.gds"
+
+# The change moves spare cells' pins off their tie nets and routes the nets it touched on M1 to M3. Release 1.0's
+# wires of two of those nets ran on M4, so M4 and V3 change where they are taken out.
+[frozen]
+start = "build/base_1.0/build/hos_top/final/hos_top.def"
+keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "V1", "V2", "V3"]
+reason = "release 1.1 takes the handover cancel on spare cells, in metal and vias alone"
 
 [[mode]]
 name = "func"
