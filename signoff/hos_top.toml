@@ -13,11 +13,11 @@ def = "$layout/final/hos_top.def"
 gds = "$layout/final/hos_top.gds"
 
 # The change moves spare cells' pins off their tie nets and routes the nets it touched on M1 to M3. Release 1.0's
-# wires of two of those nets ran on M4, so M4 and V3 change where they are taken out.
+# wires of two of those nets ran on M4, so M4 and V3 change where they are taken out; every layer above is held.
 [frozen]
 start = "build/base_1.0/build/hos_top/final/hos_top.def"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "V1", "V2", "V3"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "release 1.1 takes the handover cancel on spare cells, in metal and vias alone"
 
 [[mode]]
