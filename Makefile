@@ -143,7 +143,7 @@ TECH_LEF = $(shell printf 'source flow/platform.tcl\nputs $$tech_lef\n' | PLATFO
 base: $(BASE)/base.sum
 metal: $(METAL_TOP)/8_views.done
 
-# The base is built again only where its layouts miss the record's sums
+# The base is built again only where its layouts miss the record's sums, by its own make at its own thread count
 $(BASE)/base.sum: FORCE
 	@mkdir -p $(BASE)
 	@if python3 flow/layout_sum.py --check $(BASE_SUMS) --root $(BASE)/build > $(BASE)/sums.txt 2>&1; then \
@@ -154,7 +154,8 @@ $(BASE)/base.sum: FORCE
 	  echo "== base: release 1.0 from commit $(BASE_COMMIT)"; \
 	  rm -rf $(BASE) && mkdir -p $(BASE) && git archive $(BASE_COMMIT) | tar -x -C $(BASE); \
 	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory -C $(BASE) hos_lane hos_top > $(BASE)/build.log 2>&1 || { tail -20 $(BASE)/build.log; exit 1; }; \
+	  env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u THREADS make --no-print-directory -C $(BASE) hos_lane hos_top \
+	    > $(BASE)/build.log 2>&1 || { tail -20 $(BASE)/build.log; exit 1; }; \
 	  echo "base: built in $$(( $$(date +%s) - start )) s"; \
 	  python3 flow/layout_sum.py --check $(BASE_SUMS) --root $(BASE)/build | tee $(BASE)/sums.txt; \
 	fi

@@ -107,8 +107,8 @@ Clock           Pin                      Source                                 
 Inside the block, ``core_clk`` runs on a planned trunk from its pin to an H-tree under the partition row, which takes
 it to the four partitions' clock pins and to a tap for the top's own registers. A lane clock reaches only its own
 partition. The budgets of the core-side and register ports count from the clock's mean arrival at the block's
-registers (see Port budgets). In the release 1.0 layout that arrival is about 329 ps after the ``core_clk`` pin
-and 69 ps after the ``reg_clk`` pin at SS (sign-off run R1, clock figures).
+registers (see Port budgets). In the release 1.0 layout, whose clock tree release 1.1 keeps, that arrival is about
+329 ps after the ``core_clk`` pin and 69 ps after the ``reg_clk`` pin at SS (sign-off run R1, clock figures).
 
 Resets
 ------
@@ -227,12 +227,49 @@ A metal-only change keeps every cell where it is and changes wires and vias only
 2. Take the inputs that are needed off ``spare_tie_n`` and connect them, and the outputs, to the functional nets. A
    spare flop gets its clock from the nearest leaf net of the clock's tree, which adds a few ps of skew that the
    new timing must show.
-3. Remove the wires of every net whose pins changed and route them again on the routed database (incremental global
-   route, then detailed route), leaving the other nets' wires as they are.
+3. Remove the wires of every net whose pins changed and route them again, with every other net held where it is.
+   The router otherwise shifts neighbouring wires to make room.
 4. Extract, time the block with the hand-off constraints at SS and FF, and run the sign-off again on the new GDS.
 
-The flow's post-route ECO stage (``flow/eco.tcl``) shows the database steps for the repair case: it records the
-cells and wires before, routes only the nets on changed cells, and lists what changed.
+The flow's metal-only stage, which made release 1.1, takes these steps by script (next section).
+
+Release 1.1 change
+------------------
+
+Release 1.1 adds the handover cancel (a ``HO_ARM`` write with bit 31 set, specification section "Cancel") to release
+1.0's top as a metal-only change. No cell was added, removed, moved or resized, and the ports, pins, outline,
+placement and clock tree are release 1.0's. ``hos_top.lef`` and every ``hos_lane`` file of the hand-off set are
+release 1.0's files, and ``release_1.0_sums.txt`` in the set shows them against release 1.0's record.
+
+The change takes five cells of spare cluster 25, the cluster nearest the handover logic:
+
+=============== ============== ======================================= ==============================================
+Spare           Type           Drives                                  Loads
+=============== ============== ======================================= ==============================================
+``spare_25_4``  ``NOR2x1``     cancel: the arm strobe with bit 31 set  ``spare_25_5``
+``spare_25_5``  ``INVx2``      no cancel                               ``spare_25_8``
+``spare_25_8``  ``AO22x1``     armed and no cancel (B inputs left on   the hold terms of the armed and next bits
+                               the tie, so the cell is an AND)
+``spare_25_2``  ``NAND2x1``    no arm without bit 31                   the late-arm term
+``spare_25_6``  ``INVx2``      the arm strobe without bit 31           the window check and the late-arm flop
+=============== ============== ======================================= ==============================================
+
+The arm strobe now reaches the window check and the late-arm flop only without bit 31, so a cancel is never accepted
+and never late. The armed term that both hold paths read is cleared by a cancel, so the armed and next bits clear at
+the same edge. The cells lie 5 to 19 um from the pins they join, and the paths through them have over 480 ps of
+setup slack and over 95 ps of hold slack at the flow's corners, so the arm check still settles in one core cycle.
+Cluster 25 keeps a ``NAND2x1``, a ``NOR2x1``, the ``BUFx4``, the ``AOI21x1`` and the flop, and the other 27 clusters
+are untouched.
+
+Ten nets changed: the five new ones, the four nets of release 1.0 whose loads moved to the new cells or that feed
+them (``_00088_``, ``_05190_``, ``_20186_`` and ``_21852_``), and the cluster's tie net. They were routed on M2 and M3
+with every other net held, so the new wires lie on M1 to M3 and V1 to V2. Two of the rerouted nets had release 1.0
+wires on M4, so M4 and V3 change where those were taken out. The masks that change are therefore M1 to M4 and V1 to
+V3. M5 to M9, V4 and above, and every base layer are release 1.0's.
+
+A chip that holds release 1.0 takes release 1.1 by replacing the top's GDS, netlist, SPEF and timing views with
+those of the 1.1 set. The LEF and the partition's views stay as they are. ``metal_change.txt`` in the set is the
+stage's log, with the cells used, their distances, the nets changed and the slacks before and after.
 
 Estimates and what was not checked
 ----------------------------------
@@ -269,8 +306,8 @@ command, so its list leaves the comparison out, and ``make check-timing`` is run
 Hand-off set
 ------------
 
-``make handoff`` writes the set into ``build/handoff`` from the final views of both levels and rebuilds it whole each
-time. Its README describes each file, and its manifest gives every file's size and SHA-256.
+``make handoff`` writes the set into ``build/handoff`` from the final views of both levels, the top being release
+1.0's with the metal-only change, and rebuilds it whole each time. Its README describes each file, and its manifest gives every file's size and SHA-256.
 
 ================================ =====================================================================================
 Files                            Contents
@@ -284,6 +321,8 @@ Files                            Contents
                                  against the flow's constraints on the routed layout
 ``gray_bus.txt``                 delay and spread of the elastic buffers' Gray pointer bits at SS
 ``lane_stress.txt``              three stress runs of the top-level testbench, each over 40,000 cycles
+``metal_change.txt``             log of the metal-only change of release 1.1
+``release_1.0_sums.txt``         the files kept from release 1.0, checked against its record
 ``README.rst``, ``manifest.txt`` what the set holds, with sizes and sums
 ================================ =====================================================================================
 
