@@ -203,6 +203,12 @@ $(METAL_TOP)/8_views.done: $(METAL_TOP)/7_eco.odb
 	cp $(BASE)/build/hos_top/final/hos_top.lef $(METAL_TOP)/final/hos_top.lef
 	touch $@
 
+# Picture of the change: the new nets highlighted on M2 and M3 around their pins
+.PHONY: metal-picture
+metal-picture: $(METAL_TOP)/8_views.done
+	QT_QPA_PLATFORM=offscreen LEVEL=hos_top DEF=$(METAL_TOP)/final/hos_top.def NETS=$(METAL_TOP)/eco_nets.txt \
+	  IMAGE=$(METAL_TOP)/metal_change.png $(OPENROAD) -gui -exit -no_splash -no_init flow/metal_picture.tcl
+
 # Bad inputs of the metal-only change: a patch that names a cell that is no spare, a wire moved outside the change,
 # and a release 1.0 view unlike its record. Each must fail with its own message.
 .PHONY: case-metal-spare case-metal-diff case-metal-sums
