@@ -65,3 +65,23 @@ traced metal to the cells' pins without device extraction (the kit has no LVS de
 are typical-only estimates, and the ``rtl`` check rests a few compare points on random cycles instead of a proof.
 The bad-input cases of the project checks were run in the same build folder after the release (``make
 check-cases`` and ``make case-timing`` once the top's report existed): every one of the 15 cases failed its check, as it must.
+
+Sums of the final views
+-----------------------
+
+``runs/release_1.0.sums`` holds the SHA-256 of release 1.0's final views as run R1 built them (written by
+``flow/layout_sum.py`` from that run's build folder, with a GDS summed over its records with the time stamps set to
+zero and a LEF with its pins in name order). The two that define the layout:
+
+================================ ==================================================================
+File                             SHA-256
+================================ ==================================================================
+``hos_top/final/hos_top.def``    ``c1c60454119d4cbe684aaca3603c1a2b6a65f9295710d8d461f8533857a25e75``
+``hos_top/final/hos_top.gds``    ``46ec9706d3e855936585e79cab5f53905eae95f5fc5084fa4bca8d7d1507aa94``
+``hos_lane/final/hos_lane.def``  ``48bca5270cd1c76f6ee80b3c0e39f879897dbd8b6158b340f1db44b34e881997``
+``hos_lane/final/hos_lane.gds``  ``d64e638c4439776bc585ec40520493d7539b68f23efd81e2d0fcda9b3d14b625``
+================================ ==================================================================
+
+The build of release 1.1 rebuilds release 1.0 from commit a358993 in ``build/base_1.0`` (``make base``) and stops
+unless every file matches these sums. A rebuild in another build folder, at the flow's fixed thread count, matched
+all 16.
