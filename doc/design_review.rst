@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before any design work, by working concrete cases through it: area
 and pin counts against the floorplan, timing budgets across the boundaries and corners, the clock and power plans and
 the design's own hazards. A second reading of the plan added cases D1 to D3, and a reading of the first signed-off
-layouts against the requirements added D4 to D8. Each row gives the failing case, its severity, what the design does
+layouts against the requirements added D4 to D8. C1 to C5 are the cases of the handover cancel of release 1.1. Each
+row gives the failing case, its severity, what the design does
 about it, and the test or run that covers it. Bench runs are named by their plusargs
 (``+test=NAME``) in the top-level testbench unless the partition bench is named.
 
@@ -151,3 +152,41 @@ about it, and the test or run that covers it. Bench runs are named by their plus
      - A locked lane counts modulo the spacing.
      - ``+test=markers`` (63 centrings that step forward, then no marker: every lane unlocks at its fourth miss); the
        partition bench's ``+test=lock`` at a spacing of 102
+   * - C1
+     - A cancel that lands in the edge that registers the frame start (edge 0), after ``next`` was set in the frame
+       before. Clearing only the armed bit would leave edge 1 to take the swap from ``next``.
+     - serious
+     - A cancel clears the armed bit and ``next`` in the edge that takes it, so edge 1 sets no swap. The frame count
+       advances as always, and no error is set.
+     - ``+test=handover``: cancels landing at edges -2, -1 and 0 of the armed frame, placed by the arm race, with no
+       switch at ``dmd_data``, ``HO_COUNT`` unchanged, the armed and next bits clear and ``ERR.late`` clear
+   * - C2
+     - A cancel that lands in the firing edge (edge 1) meets the swap taken in that edge. Stopping it there would
+       leave the transfer or the lanes' bank flip half done, or a handover that ``HO_COUNT`` does not count.
+     - serious
+     - The cancel is too late, as a replacing arm is in that edge. The handover happens and is counted, the armed
+       bit is clear after the edge, no error is set, and a cancel at edge 2 or later changes nothing.
+     - ``+test=handover``: cancels at edges 1 and 2, each with one switch in all four lanes at ``dmd_data``,
+       ``HO_COUNT`` up by one and ``HO_ARM`` reading the armed frame with bit 16 clear
+   * - C3
+     - An arm for a later frame has ``next`` decided again when the count moves at edge 1 of the frame before. A
+       cancel in that edge could be undone by that decision and fire at the armed frame.
+     - serious
+     - A cancel clears an arm for a later frame at any edge before the armed frame's own edge 1.
+     - ``+test=handover``: cancels at edges -2 to 2 of the frame start before the armed frame, with no switch at
+       that frame start or at the armed one; a cancel three frames ahead
+   * - C4
+     - A cancel whose bits 15:0 name a frame, or that comes with nothing armed, taken as an arm would arm that frame
+       or set ``ERR.late``.
+     - minor
+     - Bit 31 makes the write a cancel and bits 30:0 are ignored. With nothing armed it changes nothing, and
+       ``HO_ARM`` keeps the frame of the last accepted arm (0 after reset).
+     - ``+test=handover``: a cancel after reset naming the next frame, a cancel of all ones after a handover, and
+       cancels naming another or the armed frame, each with ``HO_ARM``, ``STATUS`` and ``ERR.late`` read back and
+       no switch at the next frame start
+   * - C5
+     - An arm written after a cancel must be checked as any other, not lost or taken as late because of the cancel.
+     - minor
+     - The next arm is checked against the count as usual.
+     - ``+test=handover``: a cancel, then a late arm that sets ``ERR.late`` and keeps the cancelled frame in
+       ``HO_ARM``, then an arm for the next frame that fires and is counted
