@@ -119,3 +119,17 @@ reason = "lane resets go straight to the partitions, whose own runs check the re
 [[goal]]
 figure = "bench_handover_output_cycles_max"
 max = 15
+
+# The cancel of release 1.1: the default draw of mutants may miss its few lines, so three faults in it must each
+# fail the bench
+[[fault]]
+patch = "tests/faults/cancel_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/cancel_keeps_next.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/cancel_late_error.patch"
+fails = "bench"
