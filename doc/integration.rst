@@ -307,7 +307,8 @@ Hand-off set
 ------------
 
 ``make handoff`` writes the set into ``build/handoff`` from the final views of both levels, the top being release
-1.0's with the metal-only change, and rebuilds it whole each time. Its README describes each file, and its manifest gives every file's size and SHA-256.
+1.0's with the metal-only change, and rebuilds it whole each time. Its README describes each file, and its manifest
+gives every file's size and SHA-256.
 
 ================================ =====================================================================================
 Files                            Contents

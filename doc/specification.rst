@@ -421,8 +421,8 @@ about 198 x 152 um. At RTL freeze the floorplan scripts derive the outline from 
 Scan twins, port buffers, timing repair, the clock tree and the hold buffers of routing and of the post-route ECO
 make the routed cell area larger than the synthesized one. The scan twins' extra width is counted exactly, with a
 growth factor measured on the last routed run of each level (1.143 for the partition, 1.130 for the top) and the
-spare cells added, and the outline aims 0.7 points under each utilization limit (57.3% and 51.3%), since the row grid moves the result by
-up to 0.3 points. The project's floorplan check holds the routed layout between 1.5 points under each limit and the
+spare cells added. The outline aims 0.7 points under each utilization limit (57.3% and 51.3%), since the row grid
+moves the result by up to 0.3 points. The project's floorplan check holds the routed layout between 1.5 points under each limit and the
 limit.
 
 Partition:
@@ -484,6 +484,10 @@ evenly between them, and each cluster goes to the row segment nearest its grid p
 already cut under the SRAMs and the keep-out, so no cluster lands there. Every input, the flop's clock too, is tied
 to the cluster's ``TIELOx1``, and the outputs stay open. The cells and the tie nets are ``dont_touch``, so timing
 repair and the clock tree builder leave them alone, and the legalizer only moves them as far as it moves any cell.
+
+Release 1.1 used five cells of one top cluster for the handover cancel (integration notes, "Release 1.1 change").
+A metal-only change takes a spare by query: a cell of the cluster's mix under ``dont_touch``, every input on a net
+that only a tie-low cell drives, and no output connected. The flow refuses any other cell.
 
 Post-route ECO
 ~~~~~~~~~~~~~~
