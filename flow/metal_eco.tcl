@@ -188,7 +188,7 @@ foreach name $eco_nets {
 # What the edit took, for the stage's report
 set report [open $out/reports/metal_eco_edit.rpt w]
 puts $report "Base: $base/final/$design_top.odb; patch: [file tail $patch]"
-puts $report [format "%-14s %-14s %-12s %-16s %12s" gate cell type cluster "distance um"]
+puts $report [format "%-14s %-14s %-12s %-16s %s" gate cell type cluster "distance to its pins (um)"]
 foreach gate $eco_gates {
   lassign $gate name type
   lassign [dict get $used $name] inst tie
@@ -198,7 +198,7 @@ foreach gate $eco_gates {
                   [expr {double(abs($cx - $x) + abs($cy - $y)) / $dbu}]]
 }
 puts $report "spare clusters untouched: [expr {[dict size $clusters] - [llength [lsort -unique [lmap entry [dict values $used] { lindex $entry 1 }]]]}] of [dict size $clusters]"
-puts $report "slack before (ps): [join $slack_before { }]"
+puts $report [format "worst slack before (ps): setup SS %s, hold SS %s, setup FF %s, hold FF %s" {*}$slack_before]
 close $report
 puts [exec cat $out/reports/metal_eco_edit.rpt]
 

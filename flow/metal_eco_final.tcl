@@ -23,7 +23,7 @@ set slack_after [worst_slacks]
 
 set report [open $out/reports/metal_eco.rpt w]
 puts $report [string trimright [read [open $out/reports/metal_eco_edit.rpt]]]
-puts $report "slack after (ps):  [join $slack_after { }]"
+puts $report [format "worst slack after (ps):  setup SS %s, hold SS %s, setup FF %s, hold FF %s" {*}$slack_after]
 puts $report "rule violations: $violations; wiring faults (opens, dead ends, rings): $wiring_faults"
 puts $report [string trimright [read [open $out/reports/metal_eco_diff.rpt]]]
 close $report
