@@ -35,9 +35,9 @@ hos_top,exceptions,11
 hos_top,hold_slack_ns,0.01212
 hos_top,max_delays_ns,1
 hos_top,period_ns,1
-hos_top,power_mw,73.1486
+hos_top,power_mw,73.1488
 hos_top,serving_rate,0.5
 hos_top,setup_slack_ns,0.045634
-hos_top,synth_cells,20429
+hos_top,synth_cells,20490
 hos_top,timed_endpoints,23408
-hos_top,wire_length_um,180259
+hos_top,wire_length_um,180410
