@@ -103,7 +103,7 @@ if {$mode ne "clocks" && $signoff ne ""} {
 
     # The sign-off run must be of the layout handed over: its inputs' sums against the manifest's
     set matched {}
-    foreach {- name sum} [regexp -all -inline {"build/hos_\w+/final/([\w.]+)": "([0-9a-f]{64})"} $report] {
+    foreach {- name sum} [regexp -all -inline {"build/(?:[\w.]+/)*final/([\w.]+)": "([0-9a-f]{64})"} $report] {
       if {![dict exists $listed $name]} continue
       if {[dict get $listed $name] ne $sum} { error "sign-off read another $name than the hand-off set holds" }
       lappend matched $name
