@@ -34,4 +34,14 @@ O10     3dac1dd  hos_top   route, ECO          +38.5    0      +12.9    0       
 S11     f4579cb  hos_lane  sign-off, PASS      +48.5    0      +9.6     -         0     2,220        ``signoff.csv``
 S12     f4579cb  hos_top   sign-off, PASS      +45.6    0      +12.1    -         0     3,851        ``signoff.csv``
 R1      a358993  both      release 1.0, PASS   +45.6    0      +9.6     -         0     -            ``release_1.0.rst``
+M1      7a5d73a  hos_top   metal-only change   +38.5    0      +12.9    -         0     3,851        ``release_1.1.rst``
+A1      c48689d  hos_top   all-layer, partial  +66.4    0      +12.5    -         0     3,861        ``signoff/hos_top_all_layer.txt``
+S13     2bdd15b  hos_lane  sign-off, PASS      +48.5    0      +9.6     -         0     2,220        ``signoff.csv``
+S14     dbdc818  hos_top   sign-off, PASS      +45.6    0      +12.1    -         0     3,851        ``signoff.csv``
+R2      bc43d21  both      release 1.1, PASS*  +45.6    0      +9.6     -         0     -            ``release_1.1.rst``
+R3      af26c27  both      release 1.1, PASS   +45.6    0      +9.6     -         0     -            ``release_1.1.rst``
 ======= ======== ========= =================== ======== ====== ======== ========= ===== ============ ===========================
+
+R2 gave SIGNOFF PASS at both levels and passed every project check, but stopped at its last step, the flat timing
+held against the top's sign-off report, on a fault of that check's own (it looked for the top's inputs under their
+old build folder). R3 is the same target from a fresh clone of the commit with the fix.
