@@ -44,89 +44,98 @@ define run_stage
 endef
 
 FORCE:
-.PHONY: FORCE all handoff $(LEVELS) $(foreach l,$(LEVELS),$(addprefix $(l)-,$(STAGES) picture clean)) tool-versions
+.PHONY: FORCE all handoff $(LEVELS) $(GRADE_LEVELS) \
+  $(foreach l,$(LEVELS) $(GRADE_LEVELS),$(addprefix $(l)-,$(STAGES) picture clean)) tool-versions
 
 all: hos_lane hos_top
 
 tool-versions:
 	@$(TOOL_VERSIONS)
 
-# The rules of one level; $(1) is the level, $(2) its stages
+# Levels of the 1.2 GHz grade: the same designs, built from their own settings and constraints, which source the
+# 1.0 GHz grade's, in a folder of their own
+GRADE := 1g2
+GRADE_LEVELS := hos_lane_$(GRADE) hos_top_$(GRADE)
+$(foreach level,$(LEVELS),$(eval dir_$(level) := $(BUILD)/$(level))$(eval design_$(level) := $(level)))
+$(foreach level,$(LEVELS),$(eval dir_$(level)_$(GRADE) := $(BUILD)/$(GRADE)/$(level))\
+  $(eval design_$(level)_$(GRADE) := $(level))$(eval sdc_common_$(level)_$(GRADE) := constraints/$(level).common.sdc))
+
+# The rules of one level; $(1) is the level's settings name, $(2) its stages
 define level_rules
 $(1): $(1)-$(lastword $(2))
-$(1)-synth: $(BUILD)/$(1)/synth/1_synth.v
-$(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
-$(1)-scan: $(BUILD)/$(1)/3_scan.odb
-$(1)-place: $(BUILD)/$(1)/4_place.odb
-$(1)-cts: $(BUILD)/$(1)/5_cts.odb
-$(1)-route: $(BUILD)/$(1)/6_route.odb
-$(1)-eco: $(BUILD)/$(1)/7_eco.odb
-$(1)-views: $(BUILD)/$(1)/8_views.done
+$(1)-synth: $(dir_$(1))/synth/1_synth.v
+$(1)-floorplan: $(dir_$(1))/2_floorplan.odb
+$(1)-scan: $(dir_$(1))/3_scan.odb
+$(1)-place: $(dir_$(1))/4_place.odb
+$(1)-cts: $(dir_$(1))/5_cts.odb
+$(1)-route: $(dir_$(1))/6_route.odb
+$(1)-eco: $(dir_$(1))/7_eco.odb
+$(1)-views: $(dir_$(1))/8_views.done
 
 $(1)-clean:
-	rm -rf $(BUILD)/$(1)
+	rm -rf $(dir_$(1))
 
-$(1)-picture: OUT := $(BUILD)/$(1)
+$(1)-picture: OUT := $(dir_$(1))
 $(1)-picture:
-	QT_QPA_PLATFORM=offscreen DEF=$$(firstword $$(wildcard $$(OUT)/final/$(1).def $$(OUT)/4_place.def $$(OUT)/2_floorplan.def)) \
+	QT_QPA_PLATFORM=offscreen DEF=$$(firstword $$(wildcard $$(OUT)/final/$(design_$(1)).def $$(OUT)/4_place.def $$(OUT)/2_floorplan.def)) \
 	  OUT=$$(OUT) LEVEL=$(1) $(OPENROAD) -exit -no_splash -no_init flow/picture.tcl
 
-$(BUILD)/$(1)/%: LEVEL := $(1)
-$(BUILD)/$(1)/%: OUT := $(BUILD)/$(1)
-$(BUILD)/$(1)/%: SDC_FUNC ?= constraints/$(1).func.sdc
-$(BUILD)/$(1)/%: SDC_FILES ?= $$(wildcard constraints/$(1).*.sdc constraints/port_*.sdc)
-$(BUILD)/$(1)/%: STAGE_ENV = LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$$(SDC_FUNC)
+$(dir_$(1))/%: LEVEL := $(1)
+$(dir_$(1))/%: OUT := $(dir_$(1))
+$(dir_$(1))/%: SDC_FUNC ?= constraints/$(1).func.sdc
+$(dir_$(1))/%: SDC_FILES ?= $$(wildcard constraints/$(1).*.sdc $(sdc_common_$(1)) constraints/port_*.sdc)
+$(dir_$(1))/%: STAGE_ENV = LEVEL=$(1) OUT=$(dir_$(1)) SDC=$$(SDC_FUNC)
 
-$(BUILD)/$(1)/synth/1_synth.sum: FORCE
+$(dir_$(1))/synth/1_synth.sum: FORCE
 	$$(call stamp,$$(call setting,$(1),rtl_files) $$(SDC_FILES) tools/synth.tcl tools/tools.mk flow/platform.tcl \
 	  $$(call setting,$(1),synth_inputs),$$(call settings,$(1),synth) $$(call setting,$(1),rtl_files) $$(PLATFORM_DIR))
-$(BUILD)/$(1)/synth/1_synth.v: $(BUILD)/$(1)/synth/1_synth.sum
+$(dir_$(1))/synth/1_synth.v: $(dir_$(1))/synth/1_synth.sum
 	$$(call run_stage,1_synth,$$(STAGE_ENV) $$(SYNTH_RUN))
 
-$(BUILD)/$(1)/2_floorplan.sum: $(BUILD)/$(1)/synth/1_synth.v FORCE
+$(dir_$(1))/2_floorplan.sum: $(dir_$(1))/synth/1_synth.v FORCE
 	$$(call stamp,$$< $$(SDC_FILES) flow/floorplan.tcl flow/top_outline.tcl flow/pdn.tcl flow/common.tcl flow/platform.tcl \
 	  $$(call setting,$(1),floorplan_inputs),$$(call settings,$(1),design) $$(call settings,$(1),floorplan) $$(THREADS))
-$(BUILD)/$(1)/3_scan.sum: $(BUILD)/$(1)/2_floorplan.odb FORCE
+$(dir_$(1))/3_scan.sum: $(dir_$(1))/2_floorplan.odb FORCE
 	$$(call stamp,$$< $$(SDC_FILES) flow/scan.tcl flow/common.tcl,$$(call settings,$(1),scan))
-$(BUILD)/$(1)/4_place.sum: $(BUILD)/$(1)/3_scan.odb FORCE
+$(dir_$(1))/4_place.sum: $(dir_$(1))/3_scan.odb FORCE
 	$$(call stamp,$$< $$(SDC_FILES) flow/place.tcl flow/scan_chains.tcl flow/spare_cells.tcl flow/common.tcl,\
 	  $$(call settings,$(1),scan) $$(call settings,$(1),place) $$(THREADS))
-$(BUILD)/$(1)/5_cts.sum: $(BUILD)/$(1)/4_place.odb FORCE
+$(dir_$(1))/5_cts.sum: $(dir_$(1))/4_place.odb FORCE
 	$$(call stamp,$$< $$(SDC_FILES) flow/cts.tcl flow/clock_trunk.tcl flow/common.tcl,$$(call settings,$(1),cts) $$(THREADS))
-$(BUILD)/$(1)/6_route.sum: $(BUILD)/$(1)/5_cts.odb FORCE
+$(dir_$(1))/6_route.sum: $(dir_$(1))/5_cts.odb FORCE
 	$$(call stamp,$$< $$(SDC_FILES) flow/route.tcl flow/common.tcl,$$(call settings,$(1),route) $$(THREADS))
-$(BUILD)/$(1)/7_eco.sum: $(BUILD)/$(1)/6_route.odb FORCE
+$(dir_$(1))/7_eco.sum: $(dir_$(1))/6_route.odb FORCE
 	$$(call stamp,$$< $$(SDC_FILES) flow/eco.tcl flow/gds.py flow/common.tcl,\
 	  $$(call settings,$(1),route) $$(call settings,$(1),eco) $$(THREADS))
-$(BUILD)/$(1)/8_views.sum: $(BUILD)/$(1)/7_eco.odb FORCE
+$(dir_$(1))/8_views.sum: $(dir_$(1))/7_eco.odb FORCE
 	$$(call stamp,$$< $$(SDC_FILES) flow/views.tcl flow/common.tcl,$$(call settings,$(1),views))
 
-$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.sum
+$(dir_$(1))/2_floorplan.odb: $(dir_$(1))/2_floorplan.sum
 	$$(call run_stage,2_floorplan,$$(STAGE_ENV) $$(PNR_RUN) $$(OUT)/logs/2_floorplan.log flow/floorplan.tcl)
-$(BUILD)/$(1)/3_scan.odb: $(BUILD)/$(1)/3_scan.sum
+$(dir_$(1))/3_scan.odb: $(dir_$(1))/3_scan.sum
 	$$(call run_stage,3_scan,$$(STAGE_ENV) $$(PNR_RUN) $$(OUT)/logs/3_scan.log flow/scan.tcl)
-$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.sum
+$(dir_$(1))/4_place.odb: $(dir_$(1))/4_place.sum
 	$$(call run_stage,4_place,$$(STAGE_ENV) $$(PNR_RUN) $$(OUT)/logs/4_place.log flow/place.tcl)
-$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.sum
+$(dir_$(1))/5_cts.odb: $(dir_$(1))/5_cts.sum
 	$$(call run_stage,5_cts,$$(STAGE_ENV) $$(PNR_RUN) $$(OUT)/logs/5_cts.log flow/cts.tcl)
-$(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.sum
+$(dir_$(1))/6_route.odb: $(dir_$(1))/6_route.sum
 	$$(call run_stage,6_route,$$(STAGE_ENV) $$(PNR_RUN) $$(OUT)/logs/6_route.log flow/route.tcl)
-$(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/7_eco.sum
+$(dir_$(1))/7_eco.odb: $(dir_$(1))/7_eco.sum
 	$$(call run_stage,7_eco,$$(STAGE_ENV) KLAYOUT=$(KLAYOUT) $$(PNR_RUN) $$(OUT)/logs/7_eco.log flow/eco.tcl)
 
 # Each corner's views in a session of its own
-$(BUILD)/$(1)/8_views.done: $(BUILD)/$(1)/8_views.sum
+$(dir_$(1))/8_views.done: $(dir_$(1))/8_views.sum
 	$$(call run_stage,8_views_SS,$$(STAGE_ENV) CORNER=SS $$(PNR_RUN) $$(OUT)/logs/8_views_SS.log flow/views.tcl)
 	$$(call run_stage,8_views_TT,$$(STAGE_ENV) CORNER=TT $$(PNR_RUN) $$(OUT)/logs/8_views_TT.log flow/views.tcl)
 	$$(call run_stage,8_views_FF,$$(STAGE_ENV) CORNER=FF $$(PNR_RUN) $$(OUT)/logs/8_views_FF.log flow/views.tcl)
 	touch $$@
 endef
 
-$(eval $(call level_rules,hos_lane,$(STAGES)))
-$(eval $(call level_rules,hos_top,$(STAGES)))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(call level_rules,$(level),$(STAGES))))
 
 # The top starts from the partition's routed views
-$(BUILD)/hos_top/synth/1_synth.sum $(BUILD)/hos_top/2_floorplan.sum: $(BUILD)/hos_lane/8_views.done
+$(dir_hos_top)/synth/1_synth.sum $(dir_hos_top)/2_floorplan.sum: $(dir_hos_lane)/8_views.done
+$(dir_hos_top_1g2)/synth/1_synth.sum $(dir_hos_top_1g2)/2_floorplan.sum: $(dir_hos_lane_1g2)/8_views.done
 
 # Release 1.1 is release 1.0's top with the handover cancel made in metal and vias alone. Release 1.0 is rebuilt
 # whole from its commit in a folder of its own, and its layouts must match the sums of its record; the change then

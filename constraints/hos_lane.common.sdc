@@ -2,19 +2,23 @@
 
 set here [file dirname [info script]]
 
-# Clocks
+# Clocks of the grade that the mode's file names: 1.0 GHz, or the 1.2 GHz grade
+if {![info exists hos_grade]} {
+    set hos_grade 1g0
+}
+lassign [dict get {1g0 {1000 4000} 1g2 {833 3333}} $hos_grade] core_func_period lane_func_period
 if {$hos_mode eq "shift"} {
     set core_period 10000
     set lane_period 10000
 } else {
-    set core_period 1000
-    set lane_period 4000
+    set core_period $core_func_period
+    set lane_period $lane_func_period
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name lane_rclk -period $lane_period [get_ports lane_rclk]
 
-set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks core_clk]
-set_clock_uncertainty -setup [expr {0.03 * $lane_period}] [get_clocks lane_rclk]
+set_clock_uncertainty -setup [expr {round(0.03 * $core_period)}] [get_clocks core_clk]
+set_clock_uncertainty -setup [expr {round(0.03 * $lane_period)}] [get_clocks lane_rclk]
 set_clock_uncertainty -hold 10 [get_clocks {core_clk lane_rclk}]
 
 # Propagated once the tree is built
@@ -72,7 +76,7 @@ foreach side {-max -min} {
 }
 
 # The lane reset is asynchronous and reaches only its synchronizer, so its wire is bounded instead of timed
-set_max_delay 1000 -ignore_clock_latency -from [get_ports lane_rst_n]
+set_max_delay $core_func_period -ignore_clock_latency -from [get_ports lane_rst_n]
 set_false_path -hold -from [get_ports lane_rst_n]
 
 # Elastic buffer crossings. lane_rclk and core_clk are asynchronous, so each crossing gets a bound on its wire and
@@ -91,14 +95,14 @@ set_max_delay 800 -ignore_clock_latency -from $wptr_gray -to $wptr_meta
 set_false_path -hold -from $wptr_gray -to $wptr_meta
 
 # Stop flag to the core side, through a synchronizer as deep as the pointer's, so the stop lands first
-set_max_delay 1000 -ignore_clock_latency -from $stop_flag -to $stop_meta
+set_max_delay $core_func_period -ignore_clock_latency -from $stop_flag -to $stop_meta
 set_false_path -hold -from $stop_flag -to $stop_meta
 
 # Core reset state to the lane side, from the partition's own core_srst_n flop
-set_max_delay 1000 -ignore_clock_latency -from $core_run -to $core_run_meta
+set_max_delay $core_func_period -ignore_clock_latency -from $core_run -to $core_run_meta
 set_false_path -hold -from $core_run -to $core_run_meta
 
 # Buffer entries, read by the core only after the synchronized write pointer has passed them, two or more core
 # cycles after the write, so the word is stable when it is sampled
-set_max_delay 1000 -ignore_clock_latency -from $entries -to $read_word
+set_max_delay $core_func_period -ignore_clock_latency -from $entries -to $read_word
 set_false_path -hold -from $entries -to $read_word

@@ -3,24 +3,31 @@
 set here [file dirname [info script]]
 set lanes {0 1 2 3}
 
-# Clocks
+# Clocks of the grade that the mode's file names: 1.0 GHz, or the 1.2 GHz grade. The grade's bench runs its
+# register clock at ten core periods of 0.832 ns, and the power check's workload clock may not run faster than the
+# SDC's, so the grade's reg_clk is 8.33 ns, tighter than the 10 ns of the specification.
+if {![info exists hos_grade]} {
+    set hos_grade 1g0
+}
+lassign [dict get {1g0 {1000 4000 10000} 1g2 {833 3333 8330}} $hos_grade] \
+    core_func_period lane_func_period reg_func_period
 if {$hos_mode eq "shift"} {
     set core_period 10000
     set lane_period 10000
     set reg_period 10000
 } else {
-    set core_period 1000
-    set lane_period 4000
-    set reg_period 10000
+    set core_period $core_func_period
+    set lane_period $lane_func_period
+    set reg_period $reg_func_period
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks core_clk]
+set_clock_uncertainty -setup [expr {round(0.03 * $core_period)}] [get_clocks core_clk]
 foreach lane $lanes {
     create_clock -name lane_rclk$lane -period $lane_period [get_ports lane_rclk$lane]
-    set_clock_uncertainty -setup [expr {0.03 * $lane_period}] [get_clocks lane_rclk$lane]
+    set_clock_uncertainty -setup [expr {round(0.03 * $lane_period)}] [get_clocks lane_rclk$lane]
 }
 create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
-set_clock_uncertainty -setup [expr {0.03 * $reg_period}] [get_clocks reg_clk]
+set_clock_uncertainty -setup 300 [get_clocks reg_clk]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # Propagated once the tree is built
@@ -94,7 +101,7 @@ foreach {clock period bits} $chains {
 # The resets are asynchronous and each reaches only a reset synchronizer (the lanes' inside the partitions), so their
 # wires are bounded instead of timed
 set resets [get_ports {core_rst_n reg_rst_n lane_rst_n0 lane_rst_n1 lane_rst_n2 lane_rst_n3}]
-set_max_delay 1000 -ignore_clock_latency -from $resets
+set_max_delay $core_func_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # Register port crossings. reg_clk and core_clk are asynchronous, so each crossing gets a bound on its wire and logic
@@ -109,18 +116,18 @@ set core_rdata [get_cells u_regfile.rdata*]
 set port_rdata [get_cells u_reg_front.reg_rdata*]
 
 # Request flag into the core
-set_max_delay 1000 -ignore_clock_latency -from $req_flag -to $req_meta
+set_max_delay $core_func_period -ignore_clock_latency -from $req_flag -to $req_meta
 set_false_path -hold -from $req_flag -to $req_meta
 
 # Held address, direction and write data, copied in the core only after the synchronized flag is seen and held by
 # the front end until the done flag has returned
-set_max_delay 1000 -ignore_clock_latency -from $req_held -to $req_copy
+set_max_delay $core_func_period -ignore_clock_latency -from $req_held -to $req_copy
 set_false_path -hold -from $req_held -to $req_copy
 
 # Done flag back to the front end
-set_max_delay 1000 -ignore_clock_latency -from $done_flag -to $done_meta
+set_max_delay $core_func_period -ignore_clock_latency -from $done_flag -to $done_meta
 set_false_path -hold -from $done_flag -to $done_meta
 
 # Read data, held by the core while done is high and registered by the front end only after the synchronized done
-set_max_delay 1000 -ignore_clock_latency -from $core_rdata -to $port_rdata
+set_max_delay $core_func_period -ignore_clock_latency -from $core_rdata -to $port_rdata
 set_false_path -hold -from $core_rdata -to $port_rdata

@@ -33,6 +33,11 @@ if {$floorplan_kind eq "partition"} {
   set die_width [expr {0.432 * round(($core_width + 2 * $floorplan_margin_x) / 0.432)}]
   set core_width [expr {$die_width - 2 * $floorplan_margin_x}]
   set die_height [expr {$floorplan_height_step * round(($core_area / $core_width + 2 * $floorplan_margin_y) / $floorplan_height_step)}]
+  # A level that must keep an earlier release's outline gives it as floorplan_die
+  if {[llength $floorplan_die]} {
+    lassign $floorplan_die die_width die_height
+    set core_width [expr {$die_width - 2 * $floorplan_margin_x}]
+  }
   set core_height [expr {$die_height - 2 * $floorplan_margin_y}]
   set die_box [list 0 0 $die_width $die_height]
   set core_box [list $floorplan_margin_x $floorplan_margin_y \

@@ -47,6 +47,12 @@ set band_height [expr {($free_needed - $channel_area - $strip_area + $sram_area 
 set tallest_column [tcl::mathfunc::max {*}[lmap column $columns { lindex $column 3 }]]
 set band_height [expr {max($band_height, $tallest_column + 2 * $floorplan_macro_halo)}]
 set core_height [expr {$floorplan_height_step * round(($band_height + $partition_height + $floorplan_buffer_strip) / $floorplan_height_step)}]
+if {[llength $floorplan_die]} {
+  if {abs([lindex $floorplan_die 0] - $die_width) > 0.001} {
+    error "top outline: the partitions and channels give a die [format %.3f $die_width] um wide, not [lindex $floorplan_die 0] um"
+  }
+  set core_height [expr {[lindex $floorplan_die 1] - 2 * $floorplan_margin_y}]
+}
 set die_height [expr {$core_height + 2 * $floorplan_margin_y}]
 set band_height [expr {$core_height - $partition_height - $floorplan_buffer_strip}]
 set core_area [expr {$core_width * $core_height}]

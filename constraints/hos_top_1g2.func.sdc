@@ -1,0 +1,4 @@
+# hos_top, 1.2 GHz grade, functional mode
+set hos_mode func
+set hos_grade 1g2
+source [file join [file dirname [info script]] hos_top.common.sdc]

@@ -1,0 +1,16 @@
+# Top, 1.2 GHz grade: the 1.0 GHz grade's settings on the grade's partition, with release 1.0's outline
+
+source flow/hos_top.cfg.tcl
+
+set block_lefs {build/1g2/hos_lane/final/hos_lane.lef}
+set block_libs_ss {build/1g2/hos_lane/final/hos_lane_SS.lib}
+set block_libs_tt {build/1g2/hos_lane/final/hos_lane_TT.lib}
+set block_libs_ff {build/1g2/hos_lane/final/hos_lane_FF.lib}
+set block_gds {build/1g2/hos_lane/final/hos_lane.gds}
+
+# Synthesis
+set synth_inputs $block_libs_ss
+
+# Floorplan: the chip keeps release 1.0's outline
+set floorplan_inputs [concat $block_lefs]
+set floorplan_die {206.064 151.200}
