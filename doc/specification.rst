@@ -12,6 +12,8 @@ The block is built as one lane partition, ``hos_lane``, placed four times (``u_l
 ``hos_top``, which holds the combiner, the two trackers with their eight SRAMs, the handover controller and the register
 port. Ports and registers are listed in the Interface document. This page gives the behaviour, the arithmetic (bit-exact, as
 the reference model in ``tb/hos_model_pkg.sv`` computes it), the timing of events, and the floorplan and clocking.
+Times in ns are those of release 1.x at 1.0 GHz. The 1.2 GHz grade runs the same design with faster clocks and has a
+section of its own at the end.
 
 Number formats
 --------------
@@ -498,3 +500,131 @@ where the slack is under 0 ps and hold where it is under 10 ps, routes only the 
 logs the cells added, removed, resized and moved, the nets routed again and the worst slacks before and after. The
 hold margin covers the few picoseconds of hold that the flat timing of the whole block reads below a partition's own
 run. Hand-off views and sign-off read the stage's output.
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade is release 1.1 with every clock of the core and the lane array 1.2 times faster. It is a drop-in
+for release 1.1. The RTL is release 1.1's and works the same cycle for cycle, so every rate and latency that this
+specification gives in cycles holds as written: a lane word every four core cycles, a serving sample every two, a
+refresh every 2,048 cycles and the first sample of a new beam at ``dmd_data`` by edge 15. The top keeps release 1.0's
+ports, pins, pin order and outline (206.064 x 151.200 um), and the partition keeps its ports and its outline (49.248
+x 82.620 um). The outline is therefore taken over from release 1.0 and is not derived again from the grade's cell
+areas. Corners and OCV derates are those of release 1.x. What changes is the time that a cycle is worth, and with it
+the budgets below.
+
+Clocks
+~~~~~~
+
+===================== =========== ========= ================= ====== ==============================================
+Clock                 Release 1.x Grade     Setup uncertainty Hold   Note
+===================== =========== ========= ================= ====== ==============================================
+``core_clk``          1,000 ps    833 ps    25 ps             10 ps  1.2 GHz
+``lane_rclk0`` to 3   4,000 ps    3,333 ps  100 ps            10 ps  300 MHz, 600 Msample/s a lane
+``reg_clk``           10 ns       8.33 ns   300 ps            10 ps  10 ns in the limits, 8.33 ns in the constraints
+scan shift            10 ns       10 ns     300 ps            10 ps  on every clock pin
+===================== =========== ========= ================= ====== ==============================================
+
+Setup uncertainty is 3% of each period in the limits, and ``reg_clk`` keeps its 300 ps.
+
+The control CPU's port does not get faster, and the limits still allow ``reg_clk`` a 10 ns period. The grade's
+constraints time it at 8.33 ns all the same. The testbenches, which the grade shares with release 1.1, run the
+register clock at ten core periods, which is 8.32 ns at the grade's bench period (below), and the sign-off power run
+does not accept a workload clock faster than the constraints give. Ten periods of the grade's core clock, 8.33 ns,
+cover the benches and are tighter than the limit. A chip that runs the port at 10 ns has 1.67 ns more margin
+than the grade's timing shows.
+
+The testbenches run the grade with ``+period_ns=0.832``, a picosecond under the core period. At 0.833 ns the core half
+period (416.5 ps) is off the benches' 1 ps grid and gets rounded, while the top bench makes its lane clock four core
+periods in whole picoseconds, 4 x 833 = 3,332 ps. The two clocks then drift apart by 4 ps a word, and the elastic
+buffers overflow or run dry after about 27,000 cycles, inside a 40,000-cycle stress run. At 0.832 ns the core, lane and
+register clocks (832, 3,328 and 8,320 ps) are on the grid and keep their ratios. The grade's design files give 0.832
+ns as the benches' period and 0.833 ns as the target.
+
+Port budgets
+~~~~~~~~~~~~
+
+A budget that the chip counts in ns stays in ns, so the block's share of the path shrinks with the period. The table
+gives what is left inside the block in the grade, with release 1.x's figure beside it. For an input it runs from the
+pin to the capturing flop, setup included, and for an output from the launching clock edge to the pin. Minimum delays
+are those of release 1.x.
+
+=================================== ========= ================ ============================== ==========
+Ports                               Max (ps)  Counted from     Left in the grade (ps)         1.x (ps)
+=================================== ========= ================ ============================== ==========
+lane inputs, at the top             1,600     lane clock pin   1,667 - 1,600 - 100 = -33      280
+lane inputs, at the partition       1,650     lane clock pin   1,667 - 1,650 - 100 = -83      230
+``dmd_frame_start``,                550       mean arrival     833 - 550 - 25 = 258           420
+``dmd_symcount`` (in)
+``dmd_data``, ``dmd_valid`` (out)   500       mean arrival     833 - 500 - 25 = 308           470
+register port, each way             4,500     mean arrival     8,330 - 4,500 - 300 = 3,530    5,200
+partition core-side inputs          400       mean arrival     833 - 400 - 25 = 408           570
+partition core-side outputs         450       mean arrival     833 - 450 - 25 = 358           520
+scan ports, shift only              2,000     as in 1.x        unchanged                      -
+=================================== ========= ================ ============================== ==========
+
+The lane figures are before the capture flop's clock insertion, which the next section deals with. The top's shares
+of the core-side budgets are wire and flop delays, which do not scale with the clock, so the partition takes the
+whole cut.
+
+The demodulator's interface paths are those of release 1.x, so its budgets stay at 550 ps in and 500 ps out. Scaled
+with the clock (about 458 and 417 ps), they would give the block time that the chip does not have. Kept in ns, they
+leave 258 ps from pin to flop and 308 ps from flop to pin, so the flops of ``dmd_frame_start``, ``dmd_symcount``,
+``dmd_data`` and ``dmd_valid`` sit at the east edge with nothing but the port buffers between them and their pins.
+
+Lane capture
+~~~~~~~~~~~~
+
+The PHYs are those of release 1.x, so a lane word still reaches the top's pin up to 1.6 ns after the rising edge of
+``lane_rclk`` that launched it. We capture it on the falling edge, which at 300 MHz comes at 1,667 ps, only 67 ps
+after the PHY's 1,600 ps. After 100 ps of setup uncertainty the word is 33 ps late at the top pin, and 83 ps late at
+the partition pin with the partition's 1,650 ps share, before the capture flop's clock insertion is counted. The
+insertion has to make up the difference and pay for the wire from the pin and the flop's setup time. In release
+1.1's layout the lane clock reaches its sinks about 161 ps after the partition pin (run R3), which would leave the
+lane input paths at about -1 ps at SS.
+
+The grade therefore delays the clock of the 41 falling-edge capture flops of each lane (the 40 bits of
+``lane_data`` and ``lane_valid``, in ``hos_lane_input``) with a delay line inserted between the clock tree and those
+flops. The capture moves later into the data window, and the insertion delay of these flops, tree and line together,
+must stay within the 350 ps target from the partition pin. The RTL is unchanged. The line's delay is set from the
+layout runs. Two other paths of these flops see the line:
+
+- The capture's hold check is against the previous falling edge, half a period before the launching edge. Even at
+  350 ps of insertion it keeps well over a nanosecond of margin.
+- The capture flops feed the rising-edge retime flops half a period later. Those are on the tree without the line,
+  so the path gets 1,667 ps less the line's delay and the 100 ps of uncertainty, which is still most of the half
+  period.
+
+The partition keeps 1,650 ps of the lane budget, counted from its own ``lane_rclk`` pin. Since the lane clock runs
+through the top as well, what the partition sees of the top is the data's delay less the clock's, and the top's share
+is set on that difference. The top's path from a lane pin to the partition's data pin, less its ``lane_rclk``
+insertion from the lane clock pin to the partition's clock pin, must stay under 50 ps.
+
+Crossings and resets
+~~~~~~~~~~~~~~~~~~~~
+
+Each crossing between clocks, and the wire from each asynchronous reset pin to its synchronizer, is bounded by one
+core period, 833 ps, in place of 1,000 ps. The Gray pointer bits keep their 800 ps bound, which is still under a core
+period, so the bits of one pointer step still land within a core cycle of each other.
+
+Targets
+~~~~~~~
+
+The grade's other targets are release 1.x's, with new power goals and a new SRAM power behind the IR drop.
+
+=============================== =======================================================================
+Item                            Target
+=============================== =======================================================================
+Gray pointer bits               under 800 ps to the first synchronizer flop, spread within 150 ps
+``lane_rclk`` insertion, skew   at most 350 ps from the partition pin, 80 ps for each lane clock
+``core_clk`` insertion, skew    at most 600 ps, 100 ps across the top and the partitions
+SLVT share                      under 32% of cells, with the LVT share recorded beside it
+hold                            met at FF at both levels and flat
+flat timing                     met in both modes
+static IR drop                  1% for a partition, 2% for the top, with 3.0 mW for each SRAM
+power                           at most 6.07 mW for a partition and 96.6 mW for the top
+die                             release 1.0's outline at both levels
+=============================== =======================================================================
+
+The power goals are release 1.0's figures (4.602 mW for a partition and 73.15 mW for the top, run R1) scaled by 1.2,
+with 10% added. Each SRAM counts 3.0 mW, the assumed 2.5 mW scaled with the clock in the same way.
