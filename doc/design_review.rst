@@ -4,9 +4,9 @@ Design review
 The plan was reviewed against the requirements before any design work, by working concrete cases through it: area
 and pin counts against the floorplan, timing budgets across the boundaries and corners, the clock and power plans and
 the design's own hazards. A second reading of the plan added cases D1 to D3, and a reading of the first signed-off
-layouts against the requirements added D4 to D8. C1 to C5 are the cases of the handover cancel of release 1.1. Each
-row gives the failing case, its severity, what the design does
-about it, and the test or run that covers it. Bench runs are named by their plusargs
+layouts against the requirements added D4 to D8. C1 to C5 are the cases of the handover cancel of release 1.1, and
+G1 to G5 those of the 1.2 GHz grade (specification, "1.2 GHz grade"). Each row gives the failing case, its
+severity, what the design does about it, and the test or run that covers it. Bench runs are named by their plusargs
 (``+test=NAME``) in the top-level testbench unless the partition bench is named.
 
 .. list-table::
@@ -190,3 +190,50 @@ about it, and the test or run that covers it. Bench runs are named by their plus
      - The next arm is checked against the count as usual.
      - ``+test=handover``: a cancel, then a late arm that sets ``ERR.late`` and keeps the cancelled frame in
        ``HO_ARM``, then an arm for the next frame that fires and is counted
+   * - G1
+     - The testbenches run ``reg_clk`` at ten core periods, 8.32 ns at the grade's bench period, while the limits
+       allow the register port 10 ns. Constraints at 10 ns would have the power run clock its workload 20% faster
+       than the constraints time the block, which sign-off does not accept.
+     - serious
+     - The grade's constraints time ``reg_clk`` at 8.33 ns, ten periods of its core clock and tighter than the limit.
+       The design files give 8.32 ns for the benches and 8.33 ns as the target. The chip may still run the port at
+       10 ns.
+     - the grade's sign-off ``power`` and ``design`` at the top, where ``reg_clk`` is
+   * - G2
+     - At ``+period_ns=0.833`` the core half period (416.5 ps) is off the benches' 1 ps grid and is rounded, and the
+       top bench's lane clock is 4 x 833 = 3,332 ps against the 3,333 ps of the constraints. Lane and core clocks
+       drift 4 ps a word apart, and the elastic buffers overflow or run dry after about 27,000 cycles.
+     - serious
+     - The grade's benches run at ``+period_ns=0.832``, with core, lane and register clocks of 832, 3,328 and 8,320 ps,
+       all on the grid and in exact ratio. The design files give 0.832 ns as the period and 0.833 ns as the target.
+     - every bench run of the grade to its end at ``+period_ns=0.832`` (sign-off ``bench`` of the grade at both
+       levels)
+   * - G3
+     - Lane capture at 300 MHz. The falling edge comes at 1,667 ps and the PHY's data at 1,600 ps, so after 100 ps of
+       setup uncertainty the path is at 1,667 - 1,600 - 100 = -33 ps at the top pin, and at -83 ps at the partition
+       pin with its 1,650 ps share, before the clock's insertion. Release 1.1's layout, with about 161 ps of lane
+       clock insertion, would sit at about -1 ps.
+     - serious
+     - A delay line after the clock tree delays the clock of the 41 capture flops of each lane (``hos_lane_input``),
+       with their insertion within 350 ps and the RTL unchanged. Hold is checked against the previous falling edge,
+       and the retime flops keep most of half a period. The top's data path to the partition pin less its lane clock
+       path to the partition's clock pin stays under 50 ps.
+     - the lane input paths at SS and FF at both levels and flat: sign-off ``slack`` of the grade at each level, and
+       the flat timing check on the grade's layouts
+   * - G4
+     - The grade's open items stand on the pending list that sign-off reads for every configuration. A row keyed to
+       ``hos_lane`` or ``hos_top``, or to a pattern such as ``hos_*``, would also cover release 1.1's levels, whose
+       ``make release`` runs sign-off with ``--release`` and accepts nothing open.
+     - serious
+     - Pending rows of the grade name only ``hos_lane_1g2`` and ``hos_top_1g2``, with no pattern that matches
+       release 1.1's names.
+     - release 1.1's ``make release``, with sign-off at ``--release`` on both levels
+   * - G5
+     - The demodulator's paths are release 1.x's. Budgets scaled with the clock (about 458 ps in and 417 ps out) would
+       give the block time that the chip does not have. Kept at 550 and 500 ps, they leave the block 833 - 550 - 25 =
+       258 ps from pin to flop and 833 - 500 - 25 = 308 ps from flop to pin, against 420 and 470 ps at 1.0 GHz.
+     - serious
+     - The grade's limits and constraints keep the demodulator budgets in ns, and the flops of ``dmd_frame_start``,
+       ``dmd_symcount``, ``dmd_data`` and ``dmd_valid`` sit at the east edge with nothing but the port buffers
+       between them and their pins.
+     - the top's sign-off ``sdc`` and ``slack`` items of the grade
