@@ -271,6 +271,66 @@ A chip that holds release 1.0 takes release 1.1 by replacing the top's GDS, netl
 those of the 1.1 set. The LEF and the partition's views stay as they are. ``metal_change.txt`` in the set is the
 stage's log, with the cells used, their distances, the nets changed and the slacks before and after.
 
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade is the same block with its core and lane clocks 1.2 times faster, and it drops into a chip made for
+release 1.1. The top keeps release 1.0's ports, pins, pin order and outline, so ``hos_top.lef`` keeps its size
+(206.064 x 151.200 um) and its pins, and the pin map and the keep-out above hold for it as they stand. The partition
+keeps its ports and its outline (49.248 x 82.620 um). The RTL is release 1.1's, handover cancel included, and the
+block does the same cycle for cycle, so the register map, the reset order and the software sequence are unchanged.
+
+Clocks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+============== ============ ==================== ======================================================
+Clock          Release 1.1  Grade                Setup uncertainty in the grade's timing
+============== ============ ==================== ======================================================
+``core_clk``   1.0 GHz      1.2 GHz (833 ps)     25 ps
+``lane_rclkN`` 250 MHz      300 MHz (3,333 ps)   100 ps
+``reg_clk``    100 MHz      100 MHz, timed at    300 ps
+                            8.33 ns
+scan shift     100 MHz      100 MHz              300 ps
+============== ============ ==================== ======================================================
+
+Hold uncertainty is 10 ps on every clock, as before. The lane clocks come from the same PHYs, which now deliver 600
+Msample/s a lane.
+
+The register port may stay at 100 MHz. The grade's constraints time ``reg_clk`` at 8.33 ns, ten core periods,
+because the grade's testbenches run the register clock at 8.32 ns and sign-off may not run them faster than the
+constraints. A chip that runs the port at 10 ns therefore has more margin on its ``reg_clk`` paths than the grade's
+views show.
+
+Budgets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The port budgets of the table in "Port budgets" keep their values in ps: 1,600 ps on the lane inputs from the lane
+clock pin, 550 ps on the demodulator's inputs, 500 ps on its outputs and 4,500 ps each way on the register port, from
+the mean arrival at the block's registers, and 2,000 ps on the scan ports in shift. The chip's side of each of these
+paths is what it was for release 1.1, and the block takes the whole cut of the shorter period. Lane words are still
+captured on the falling edge of the lane clock, now 1,667 ps after the rising edge. The partition delays the clock of
+its capture flops to make room for that, which the chip does not see at the pins.
+
+Each crossing inside the block, and the wire from each reset pin to its synchronizer, is bounded to 833 ps, one core
+period, in place of 1,000 ps. These bounds still need no exception of the chip's own.
+
+Views and build targets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make hos_lane_1g2`` and ``make hos_top_1g2`` build the grade in ``build/1g2/hos_lane`` and ``build/1g2/hos_top``,
+apart from release 1.1's folders. Each level's final views are in its ``final`` folder: DEF, GDS, LEF, netlist, SPEF,
+and Liberty views at SS, TT and FF (``hos_top_SS.lib`` and so on). The Liberty views are written in the same way as
+release 1.1's, but from the grade's functional constraints, so they hold the grade's clocks and are not interchangeable
+with release 1.1's. The grade's constraints are ``constraints/hos_top_1g2.func.sdc`` and ``hos_top_1g2.shift.sdc``
+(``hos_lane_1g2.*`` for the partition). They select the grade and source the constraints that it shares with release
+1.1, which is where the clocks, budgets and bounds above are set. Unlike the constraints of the hand-off set, they
+source other files and are read where they stand in the repository.
+
+A chip that holds release 1.1 takes the grade by replacing the GDS, LEF, netlists, SPEF, Liberty views and
+constraints of both levels. The top's LEF keeps release 1.0's size and pins, so the chip's floorplan and its
+connections to the block stay as they are. The targets ``hos_lane``, ``hos_top``, ``handoff`` and the rest of
+release 1.1 keep building the 1.0 GHz block, and ``make handoff`` still writes release 1.1's set.
+
 Estimates and what was not checked
 ----------------------------------
 
