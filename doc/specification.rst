@@ -580,8 +580,9 @@ The PHYs are those of release 1.x, so a lane word still reaches the top's pin up
 after the PHY's 1,600 ps. After 100 ps of setup uncertainty the word is 33 ps late at the top pin, and 83 ps late at
 the partition pin with the partition's 1,650 ps share, before the capture flop's clock insertion is counted. The
 insertion has to make up the difference and pay for the wire from the pin and the flop's setup time. In release
-1.1's layout the lane clock reaches its sinks about 161 ps after the partition pin (run R3), which would leave the
-lane input paths at about -1 ps at SS.
+1.1's layout the lane clock reaches its sinks about 161 ps after the partition pin (run R3). Timed at the grade's
+clocks, that layout would leave the lane input paths at about -1 ps at SS. This is an estimate, since no run of the
+grade is recorded yet.
 
 The grade therefore delays the clock of the 41 falling-edge capture flops of each lane (the 40 bits of
 ``lane_data`` and ``lane_valid``, in ``hos_lane_input``) with a delay line inserted between the clock tree and those
