@@ -212,7 +212,7 @@ severity, what the design does about it, and the test or run that covers it. Ben
      - Lane capture at 300 MHz. The falling edge comes at 1,667 ps and the PHY's data at 1,600 ps, so after 100 ps of
        setup uncertainty the path is at 1,667 - 1,600 - 100 = -33 ps at the top pin, and at -83 ps at the partition
        pin with its 1,650 ps share, before the clock's insertion. Release 1.1's layout, with about 161 ps of lane
-       clock insertion, would sit at about -1 ps.
+       clock insertion, would sit at about -1 ps (an estimate, not a run of the grade).
      - serious
      - A delay line after the clock tree delays the clock of the 41 capture flops of each lane (``hos_lane_input``),
        with their insertion within 350 ps and the RTL unchanged. Hold is checked against the previous falling edge,
