@@ -15,6 +15,27 @@ if {$cts_trunk_port ne ""} {
 }
 run_hook cts_tree
 
+# Late capture: a driver and a delay line ahead of the registers that cts_delayed_sinks names, on each leaf net that
+# reaches them, so that their clock arrives later than the rest of the tree by the delay line
+if {[llength $cts_delayed_sinks]} {
+  lassign $cts_delayed_sinks pattern driver_cell delay_cells
+  set leaves [dict create]
+  foreach pin [get_pins $pattern/CLK] {
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set line 0
+  foreach {net pins} $leaves {
+    set input [get_pins [get_full_name [insert_buffer -buffer_cell $driver_cell -load_pins $pins \
+      -buffer_name late_capture_${line}_driver -net_name late_capture_${line}_net]]/A]
+    foreach cell $delay_cells {
+      set input [get_pins [get_full_name [insert_buffer -buffer_cell $cell -load_pins $input \
+        -buffer_name late_capture_${line}_delay -net_name late_capture_${line}_net]]/A]
+    }
+    puts "Clock tree: [llength $pins] registers of $net behind a delay line of [expr {1 + [llength $delay_cells]}] cells"
+    incr line
+  }
+}
+
 # Port budgets now count from the tree's mean arrival, so the constraints are read again
 set ::clock_tree_built 1
 read_constraints

@@ -62,6 +62,8 @@ set cts_buffers {BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_max_skew 25
 set cts_hold_margin 10
+# Registers clocked late on purpose: {pattern driver {delay cells}}, or none
+set cts_delayed_sinks {}
 set cts_trunk_port {}
 
 # Routing: fill and decaps of every flavour, placed before the detailed route
@@ -71,6 +73,19 @@ foreach vt {R L SL} {
     DECAPx4_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx10_ASAP7_75t_$vt
 }
 set route_gds_allow_empty {}
+
+# Timing reports: path classes by endpoint, the first match wins
+set report_classes {
+  "lane capture"         {u_input.capture_*}
+  "lane retime"          {u_input.*}
+  "elastic buffer"       {u_buffer.*}
+  "deskew line"          {u_deskew.*}
+  "NCO"                  {u_nco.*}
+  "complex multiplier"   {u_cmul.*}
+  "marker lock"          {u_lock.*}
+  "lane registers"       {u_regs.*}
+  "output ports"         {smp_* dsk_* cfg_* st_* scan_out*}
+}
 
 # Post-route ECO: hold is repaired to 10 ps over the uncertainty, because the flat timing of the whole block
 # reads a few ps less hold inside a partition than its own run does

@@ -4,3 +4,8 @@ source flow/hos_lane.cfg.tcl
 
 # Floorplan: the chip keeps release 1.0's partition outline
 set floorplan_die {49.248 82.620}
+
+# Clock tree: the falling-edge capture flops are clocked late by a BUFx4 and an HB4 delay cell, about 120 ps at SS
+# and 63 ps at FF. At 300 MHz their edge comes 67 ps after the PHY's 1.6 ns, and at FF, where the tree is fastest,
+# the port paths missed by 31 ps without it.
+set cts_delayed_sinks {u_input.capture_* BUFx4_ASAP7_75t_R {HB4xp67_ASAP7_75t_R}}

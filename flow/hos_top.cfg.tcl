@@ -87,6 +87,8 @@ set cts_buffers {BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_max_skew 25
 set cts_hold_margin 10
+# Registers clocked late on purpose: {pattern driver {delay cells}}, or none
+set cts_delayed_sinks {}
 set cts_trunk_port core_clk
 set cts_trunk_buffer BUFx16f_ASAP7_75t_L
 set cts_trunk_step 40
@@ -101,6 +103,24 @@ foreach vt {R L SL} {
     DECAPx4_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx10_ASAP7_75t_$vt
 }
 set route_gds_allow_empty {fakeram.*}
+
+# Timing reports: path classes by endpoint, the first match wins
+set report_classes {
+  "correlator feed"      {u_trk_*.u_feed.*}
+  "correlator sums"      {u_trk_*.g_corr*}
+  "pilot generator"      {u_trk_*.u_pilot.*}
+  "loops"                {u_trk_*.u_engine.*}
+  "SRAM"                 {u_trk_*.u_hist*.u_macro/* u_trk_*.u_lag*.u_macro/*}
+  "sample writer"        {u_trk_*.u_writer.*}
+  "tracker"              {u_trk_*}
+  "handover"             {u_handover.*}
+  "combiner"             {u_combiner.*}
+  "register port"        {u_reg_front.* u_regfile.* reg_*}
+  "deskew control"       {u_deskew.*}
+  "partition pins"       {u_lane*}
+  "demodulator ports"    {dmd_*}
+  "scan ports"           {scan_out*}
+}
 
 # Post-route ECO: hold is repaired to 10 ps over the uncertainty, because the flat timing of the whole block
 # reads a few ps less hold inside a partition than its own run does
