@@ -137,6 +137,31 @@ $(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(call level_rules,$(level),$(S
 $(dir_hos_top)/synth/1_synth.sum $(dir_hos_top)/2_floorplan.sum: $(dir_hos_lane)/8_views.done
 $(dir_hos_top_1g2)/synth/1_synth.sum $(dir_hos_top_1g2)/2_floorplan.sum: $(dir_hos_lane_1g2)/8_views.done
 
+# Setup and hold by path class in each mode and corner, on a level's final layout under the 1.2 GHz grade's
+# constraints: $(call path_classes,SETTINGS,FINAL VIEWS WITHOUT SUFFIX,LEVEL,OUTPUT FOLDER)
+CLASS_CORNERS := SS TT FF
+define path_classes
+@mkdir -p $(4)
+@status=0; pids=(); \
+for mode in func shift; do for corner in $(CLASS_CORNERS); do \
+  LEVEL=$(1) CORNER=$$corner ODB=$(2).odb SPEF=$(2).spef SDC=constraints/$(3)_$(GRADE).$$mode.sdc \
+    REPORT=$(4)/$(3).$$mode.$$corner.txt $(PNR) -exit -no_splash -threads 2 flow/path_classes.tcl \
+    > $(4)/$(3).$$mode.$$corner.log 2>&1 & pids+=($$!); \
+done; done; \
+for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
+cat $(4)/$(3).*.txt; test $$status -eq 0
+endef
+
+# Release 1.1's layouts, unchanged, at the grade's clocks; the top sees release 1.1's partition views
+.PHONY: first-timing-$(GRADE) classes-$(GRADE)
+first-timing-$(GRADE): check-lane-1.0 metal
+	$(call path_classes,hos_lane,$(BUILD)/hos_lane/final/hos_lane,hos_lane,$(BUILD)/$(GRADE)/first_timing)
+	$(call path_classes,hos_top,$(METAL_TOP)/final/hos_top,hos_top,$(BUILD)/$(GRADE)/first_timing)
+
+classes-$(GRADE): hos_top_$(GRADE)
+	$(call path_classes,hos_lane_$(GRADE),$(dir_hos_lane_$(GRADE))/final/hos_lane,hos_lane,$(BUILD)/$(GRADE)/classes)
+	$(call path_classes,hos_top_$(GRADE),$(dir_hos_top_$(GRADE))/final/hos_top,hos_top,$(BUILD)/$(GRADE)/classes)
+
 # Release 1.1 is release 1.0's top with the handover cancel made in metal and vias alone. Release 1.0 is rebuilt
 # whole from its commit in a folder of its own, and its layouts must match the sums of its record; the change then
 # runs on that top, and only the partition of the current sources, which must match release 1.0's too, is used.

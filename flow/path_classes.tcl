@@ -38,20 +38,26 @@ foreach delay {max min} {
   set worst [dict create]
   set failing [dict create]
   set total [dict create]
-  foreach path [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 \
-                  -slack_max 0.0] {
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
     set slack [get_property $path slack]
     set class [path_class [get_full_name [get_property $path endpoint]]]
     if {![dict exists $worst $class] || $slack < [dict get $worst $class]} { dict set worst $class $slack }
-    dict incr failing $class
-    dict set total $class [expr {([dict exists $total $class] ? [dict get $total $class] : 0.0) + $slack}]
+    if {![dict exists $failing $class]} {
+      dict set failing $class 0
+      dict set total $class 0.0
+    }
+    if {$slack < 0} {
+      dict incr failing $class
+      dict set total $class [expr {[dict get $total $class] + $slack}]
+    }
   }
   puts $report [format "%s: %d failing endpoints" [expr {$delay eq "max" ? "setup" : "hold"}] \
                   [tcl::mathop::+ 0 {*}[dict values $failing]]]
+  puts $report [format "  %-28s %14s %10s %14s" class "worst ps" failing "failing total"]
   foreach class [lsort -command {apply {{a b} { expr {[dict get $::worst $a] < [dict get $::worst $b] ? -1 : 1} }}} \
                    [dict keys $worst]] {
-    puts $report [format "  %-28s worst %8.1f ps  endpoints %5d  total %9.1f ps" $class [dict get $worst $class] \
-                    [dict get $failing $class] [dict get $total $class]]
+    puts $report [format "  %-28s %14.1f %10d %14.1f" $class [dict get $worst $class] [dict get $failing $class] \
+                    [dict get $total $class]]
   }
 }
 close $report
