@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include checks/checks.mk
+include tb/bench.mk
 .DEFAULT_GOAL := all
 
 SHELL := /bin/bash
