@@ -7,6 +7,7 @@ include tools/equiv.mk
 CI_OUT := $(BUILD)/ci
 CI_THREADS ?= 8
 EQUIV_THREADS := $(CI_THREADS)
+TB_THREADS := $(CI_THREADS)
 CI_NETLIST := $(CI_OUT)/hos_lane/4_place.v
 CI_PLACED := $(BUILD)/hos_lane/4_place.odb
 
@@ -14,7 +15,7 @@ CI_PLACED := $(BUILD)/hos_lane/4_place.odb
 CI_FUNCTION := lock,design,bench,mutants,coverage
 
 CI_STEPS := ci-tools ci-function-hos_lane ci-function-hos_top ci-place-hos_lane ci-equiv-hos_lane \
-            ci-early-hos_lane ci-early-hos_top ci-checks-hos_lane ci-metal-cases
+            ci-early-hos_lane ci-early-hos_top ci-checks-hos_lane ci-metal-cases ci-model-selftest ci-bench-1g2
 
 .PHONY: ci $(CI_STEPS) ci-place-rules-func ci-place-rules-shift ci-place-cases ci-floorplan-hos_lane ci-scan-hos_lane
 
@@ -124,3 +125,10 @@ ci-scan-hos_lane: $(CI_NETLIST) sim-tools
 .PHONY: ci-metal-cases
 ci-metal-cases: hos_lane
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) case-metal-diff case-metal-sums
+
+# 8. Reference model self-test, and the short bench runs of the 1.2 GHz grade on the RTL, each with its bad input
+
+.PHONY: ci-model-selftest ci-bench-1g2
+ci-model-selftest: model-selftest case-model-selftest
+
+ci-bench-1g2: bench-1g2-short case-bench-1g2
