@@ -137,6 +137,8 @@ $(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(call level_rules,$(level),$(S
 # The top starts from the partition's routed views
 $(dir_hos_top)/synth/1_synth.sum $(dir_hos_top)/2_floorplan.sum: $(dir_hos_lane)/8_views.done
 $(dir_hos_top_1g2)/synth/1_synth.sum $(dir_hos_top_1g2)/2_floorplan.sum: $(dir_hos_lane_1g2)/8_views.done
+# The grade keeps release 1.0's pins, read from the base's views
+$(dir_hos_lane_1g2)/2_floorplan.sum $(dir_hos_top_1g2)/2_floorplan.sum: $(BASE)/base.sum
 
 # Setup and hold by path class in each mode and corner, on a level's final layout under the 1.2 GHz grade's
 # constraints: $(call path_classes,SETTINGS,FINAL VIEWS WITHOUT SUFFIX,LEVEL,OUTPUT FOLDER)

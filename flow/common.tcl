@@ -154,6 +154,31 @@ proc spare_cluster_area {} {
 # Pins. A fixed one lies within a micron of its place along its edge, given in um as an expression of
 # die_width and die_height. A port that reaches a partition's pin is placed straight across from that pin on
 # the edge named for it. Every other port goes on the first edge whose patterns name it.
+# Pins of an earlier release: every signal pin of the DEF's PINS section, fixed at its layer and box
+proc pins_from_def {def} {
+  set stream [open $def]
+  set text [read $stream]
+  close $stream
+  if {![regexp {\nPINS \d+ ;\n(.*?)\nEND PINS} $text -> section]} { error "pins_from_def: no PINS section in $def" }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set placed 0
+  foreach entry [regexp -all -inline {\s- [^;]*;} $section] {
+    if {[string match "*+ SPECIAL*" $entry]} continue
+    if {![regexp {^\s- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;$} \
+            $entry -> name layer x0 y0 x1 y1 x y]} {
+      error "pins_from_def: cannot read the pin entry '[string trim $entry]' of $def"
+    }
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x + ($x0 + $x1) / 2.0) / $dbu}] \
+      [expr {($y + ($y0 + $y1) / 2.0) / $dbu}]] -pin_size [list [expr {double($x1 - $x0) / $dbu}] \
+      [expr {double($y1 - $y0) / $dbu}]]
+    incr placed
+  }
+  if {$placed != [llength [[ord::get_db_block] getBTerms]] - 2} {
+    error "pins_from_def: $placed signal pins in $def for [llength [[ord::get_db_block] getBTerms]] ports and 2 supplies"
+  }
+  puts "pins_from_def: $placed signal pins placed as in $def"
+}
+
 proc constrain_pins {} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

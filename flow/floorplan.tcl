@@ -60,8 +60,12 @@ source flow/pdn.tcl
 {*}$floorplan_routing
 
 # Pins on their edges
-constrain_pins
-place_pins -hor_layers M4 -ver_layers M5
+if {$floorplan_pins_def ne ""} {
+  pins_from_def $floorplan_pins_def
+} else {
+  constrain_pins
+  place_pins -hor_layers M4 -ver_layers M5
+}
 
 report_design_area
 save_stage 2_floorplan -def

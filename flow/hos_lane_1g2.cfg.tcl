@@ -2,8 +2,10 @@
 
 source flow/hos_lane.cfg.tcl
 
-# Floorplan: the chip keeps release 1.0's partition outline
+# Floorplan: the chip keeps release 1.0's partition outline, and its pins stay where release 1.0 has them
 set floorplan_die {49.248 82.620}
+set floorplan_pins_def build/base_1.0/build/hos_lane/final/hos_lane.def
+set floorplan_inputs [list $floorplan_pins_def]
 
 # Clock tree: the falling-edge capture flops are clocked late by a BUFx4 and an HB4 delay cell, about 120 ps at SS
 # and 63 ps at FF. At 300 MHz their edge comes 67 ps after the PHY's 1.6 ns, and at FF, where the tree is fastest,

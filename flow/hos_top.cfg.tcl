@@ -25,6 +25,8 @@ set floorplan_kind top
 set floorplan_inputs [concat $block_lefs]
 # Outline: from the utilization aim, unless a grade keeps an earlier release's (width and height in um)
 set floorplan_die {}
+# Pins: placed by the flow, unless a grade keeps those of an earlier release's DEF
+set floorplan_pins_def {}
 set floorplan_utilization 0.52
 # Port buffers, repair, the tree and the hold buffers of routing and the ECO grew the scan netlist by about 13%
 # in the last routed run (taps included, spare cells not). The aim is 0.7 points under the limit, and the south

@@ -11,6 +11,7 @@ set block_gds {build/1g2/hos_lane/final/hos_lane.gds}
 # Synthesis
 set synth_inputs $block_libs_ss
 
-# Floorplan: the chip keeps release 1.0's outline
-set floorplan_inputs [concat $block_lefs]
+# Floorplan: the chip keeps release 1.0's outline and pins
 set floorplan_die {206.064 151.200}
+set floorplan_pins_def build/base_1.0/build/hos_top/final/hos_top.def
+set floorplan_inputs [concat $block_lefs $floorplan_pins_def]

@@ -5,8 +5,10 @@ load_stage 3_scan
 
 # Cells first without pins, then the pins again near their cells on the same edges
 global_placement -skip_io -density $place_density
-constrain_pins
-place_pins -hor_layers M4 -ver_layers M5
+if {$floorplan_pins_def eq ""} {
+  constrain_pins
+  place_pins -hor_layers M4 -ver_layers M5
+}
 global_placement -timing_driven -routability_driven -density $place_density
 run_hook place_global
 
