@@ -137,8 +137,6 @@ $(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(call level_rules,$(level),$(S
 # The top starts from the partition's routed views
 $(dir_hos_top)/synth/1_synth.sum $(dir_hos_top)/2_floorplan.sum: $(dir_hos_lane)/8_views.done
 $(dir_hos_top_1g2)/synth/1_synth.sum $(dir_hos_top_1g2)/2_floorplan.sum: $(dir_hos_lane_1g2)/8_views.done
-# The grade keeps release 1.0's pins, read from the base's views
-$(dir_hos_lane_1g2)/2_floorplan.sum $(dir_hos_top_1g2)/2_floorplan.sum: $(BASE)/base.sum
 
 # Setup and hold by path class in each mode and corner, on a level's final layout under the 1.2 GHz grade's
 # constraints: $(call path_classes,SETTINGS,FINAL VIEWS WITHOUT SUFFIX,LEVEL,OUTPUT FOLDER)
@@ -179,6 +177,9 @@ TECH_LEF = $(shell printf 'source flow/platform.tcl\nputs $$tech_lef\n' | PLATFO
 .PHONY: base metal
 base: $(BASE)/base.sum
 metal: $(METAL_TOP)/8_views.done
+
+# The grade keeps release 1.0's pins, read from the base's views
+$(dir_hos_lane_1g2)/2_floorplan.sum $(dir_hos_top_1g2)/2_floorplan.sum: $(BASE)/base.sum
 
 # The base is built again only where its layouts miss the record's sums, by its own make at its own thread count
 $(BASE)/base.sum: FORCE
