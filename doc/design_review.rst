@@ -202,7 +202,8 @@ severity, what the design does about it, and the test or run that covers it. Ben
    * - G2
      - At ``+period_ns=0.833`` the core half period (416.5 ps) is off the benches' 1 ps grid and is rounded, and the
        top bench's lane clock is 4 x 833 = 3,332 ps against the 3,333 ps of the constraints. Lane and core clocks
-       drift 4 ps a word apart, and the elastic buffers overflow or run dry after about 27,000 cycles.
+       drift apart by about a word in every 830 lane words. Run at 0.833 ns, six of the top bench's twelve runs and
+       two of the partition bench's five failed on the buffer occupancy, the first at cycle 7,951.
      - serious
      - The grade's benches run at ``+period_ns=0.832``, with core, lane and register clocks of 832, 3,328 and 8,320 ps,
        all on the grid and in exact ratio. The design files give 0.832 ns as the period and 0.833 ns as the target.

@@ -536,10 +536,11 @@ than the grade's timing shows.
 
 The testbenches run the grade with ``+period_ns=0.832``, a picosecond under the core period. At 0.833 ns the core half
 period (416.5 ps) is off the benches' 1 ps grid and gets rounded, while the top bench makes its lane clock four core
-periods in whole picoseconds, 4 x 833 = 3,332 ps. The two clocks then drift apart by 4 ps a word, and the elastic
-buffers overflow or run dry after about 27,000 cycles, inside a 40,000-cycle stress run. At 0.832 ns the core, lane and
-register clocks (832, 3,328 and 8,320 ps) are on the grid and keep their ratios. The grade's design files give 0.832
-ns as the benches' period and 0.833 ns as the target.
+periods in whole picoseconds, 4 x 833 = 3,332 ps. The two clocks then drift apart by about a word in every 830 lane
+words. Run at 0.833 ns, six of the top bench's twelve runs and two of the partition bench's five failed, the first at
+cycle 7,951 with a buffer occupancy out of range (Testbench README, "Runs at the 1.2 GHz grade"). At 0.832 ns the
+core, lane and register clocks (832, 3,328 and 8,320 ps) are on the grid and keep their ratios. The grade's design
+files give 0.832 ns as the benches' period and 0.833 ns as the target.
 
 Port budgets
 ~~~~~~~~~~~~
