@@ -15,6 +15,16 @@ final = $(CHECKS_VIEWS)/$(1)/final/$(1)
 chains = $(CHECKS_VIEWS)/$(1)/reports/scan_chains.rpt
 latest_def = $(firstword $(wildcard $(call final,$(1)).def) $(CHECKS_VIEWS)/$(1)/4_place.def)
 
+# A grade's checks read its own settings and constraints (flow/hos_top_1g2.cfg.tcl, constraints/hos_top_1g2.func.sdc)
+# on views that keep the design names: $(call check_settings,LEVEL)
+CHECKS_GRADE ?=
+check_settings = $(1)$(if $(CHECKS_GRADE),_$(CHECKS_GRADE))
+
+# Everything that points the checks at a grade, and where they then write: $(call grade_checks,1g2)
+grade_checks = CHECKS_GRADE=$(1) CHECKS_VIEWS=build/$(1) CHECKS_OUT=$(call grade_checks_out,$(1)) \
+  HANDOFF_VIEWS=build/$(1)/handoff SIGNOFF_TOP=build/signoff/hos_top_$(1)
+grade_checks_out = $(if $(1),build/$(1)/checks,$(CHECKS_OUT))
+
 # $(call run_check,NAME,COMMAND): the full log goes to the build folder, the check's own lines to the screen. A check
 # passes only with exit status 0 and its own PASS line.
 define run_check
@@ -43,7 +53,7 @@ CHECK_CASES := case-floorplan-pins case-floorplan-chain case-floorplan-keepout c
                case-slvt case-timing case-scan-netlist case-scan-report case-xprop \
                case-metal-spare case-metal-diff case-metal-sums
 
-.PHONY: checks check-cases sim-tools $(CHECKS) $(CHECK_CASES) check-timing check-timing-signoff-func \
+.PHONY: checks checks-1g2 check-cases sim-tools $(CHECKS) $(CHECK_CASES) check-timing check-timing-signoff-func \
   check-timing-signoff-shift case-timing-func case-timing-clocks case-timing-manifest case-timing-signoff \
   case-timing-handoff
 
@@ -53,6 +63,9 @@ checks:
 	@failed=0; for check in $(CHECKS); do $(checks_make) $$check || failed=$$((failed + 1)); done; \
 	  echo "checks: $$failed of $(words $(CHECKS)) failed"; test $$failed -eq 0
 
+checks-1g2:
+	@$(checks_make) checks $(call grade_checks,1g2)
+
 check-cases:
 	@failed=0; for case in $(CHECK_CASES); do $(checks_make) $$case || failed=$$((failed + 1)); done; \
 	  echo "check cases: $$failed of $(words $(CHECK_CASES)) targets not failed"; test $$failed -eq 0
@@ -60,8 +73,8 @@ check-cases:
 # 1. Floorplan and scan rules
 
 check-floorplan-hos_lane check-floorplan-hos_top: check-floorplan-%:
-	$(call run_check,floorplan-$*,PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=$* \
-	  DEF=$(or $(FLOORPLAN_DEF_$*),$(call latest_def,$*)) SDC=constraints/$*.func.sdc \
+	$(call run_check,floorplan-$*,PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=$(call check_settings,$*) \
+	  DEF=$(or $(FLOORPLAN_DEF_$*),$(call latest_def,$*)) SDC=constraints/$(call check_settings,$*).func.sdc \
 	  CHAINS_OUT=$(CHECKS_OUT)/$*.chains CHAIN_REPORT=$(call chains,$*) $(CHECKS_PNR) checks/floorplan.tcl)
 
 # 2. Gray pointer buses: routed with extracted parasitics where the final views exist, else placed
@@ -73,7 +86,7 @@ gray_inputs_hos_top = NETLISTS="$(call final,hos_top).v $(call final,hos_lane).v
   PARTITION_SPEF=$(call final,hos_lane).spef PARTITION_PATHS="$(PARTITION_PATHS)" PROPAGATED=1
 
 check-gray-hos_lane check-gray-hos_top: check-gray-%:
-	$(call run_check,gray_bus-$*,PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=$* $(gray_inputs_$*) \
+	$(call run_check,gray_bus-$*,PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=$(call check_settings,$*) $(gray_inputs_$*) \
 	  $(CHECKS_PNR) checks/gray_bus.tcl)
 
 # 3. SLVT share
@@ -92,9 +105,9 @@ check-slvt:
 HANDOFF_VIEWS ?= build/handoff
 SIGNOFF_TOP ?= build/signoff/hos_top
 
-flat_views = PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=hos_top MANIFEST=$(HANDOFF_VIEWS)/manifest.txt \
-  NETLISTS="$(HANDOFF_VIEWS)/hos_top.v $(HANDOFF_VIEWS)/hos_lane.v" SPEF=$(HANDOFF_VIEWS)/hos_top.spef \
-  PARTITION_SPEF=$(HANDOFF_VIEWS)/hos_lane.spef PARTITION_PATHS="$(PARTITION_PATHS)"
+flat_views = PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=$(call check_settings,hos_top) \
+  MANIFEST=$(HANDOFF_VIEWS)/manifest.txt NETLISTS="$(HANDOFF_VIEWS)/hos_top.v $(HANDOFF_VIEWS)/hos_lane.v" \
+  SPEF=$(HANDOFF_VIEWS)/hos_top.spef PARTITION_SPEF=$(HANDOFF_VIEWS)/hos_lane.spef PARTITION_PATHS="$(PARTITION_PATHS)"
 flat_mode = MODE=$(1) SDC=$(HANDOFF_VIEWS)/hos_top.$(1).sdc PARTITION_SDC=$(HANDOFF_VIEWS)/hos_lane.$(1).sdc
 
 check-timing: check-timing-func check-timing-shift check-timing-clocks check-timing-signoff-func \
@@ -149,8 +162,8 @@ case-floorplan-pins case-floorplan-chain case-floorplan-keepout case-floorplan-s
 	@mkdir -p $(CHECKS_OUT)/cases
 	python3 tests/cases/floorplan/damage_def.py $* $(call latest_def,$(case_level_$*)) \
 	  $(CHECKS_OUT)/cases/floorplan_$*.def
-	$(call expect_fail,floorplan-$*,PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=$(case_level_$*) \
-	  DEF=$(CHECKS_OUT)/cases/floorplan_$*.def SDC=constraints/$(case_level_$*).func.sdc \
+	$(call expect_fail,floorplan-$*,PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=$(call check_settings,$(case_level_$*)) \
+	  DEF=$(CHECKS_OUT)/cases/floorplan_$*.def SDC=constraints/$(call check_settings,$(case_level_$*)).func.sdc \
 	  CHAINS_OUT=$(CHECKS_OUT)/cases/floorplan_$*.chains $(CHECKS_PNR) checks/floorplan.tcl)
 
 case-gray:

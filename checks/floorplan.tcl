@@ -1,7 +1,6 @@
 # Floorplan and scan rules of one level, judged on its placed or routed DEF
 
 set level $::env(LEVEL)
-set partition [expr {$level eq "hos_lane"}]
 set failures 0
 
 proc judge {name value limit ok} {
@@ -102,6 +101,7 @@ if {[catch {
 } message]} {
   fail_now "cannot read inputs: $message"
 }
+set partition [expr {$design_top eq "hos_lane"}]
 
 set block [ord::get_db_block]
 if {$block eq "NULL" || [llength [$block getInsts]] == 0} { fail_now "no cells in $::env(DEF)" }
@@ -111,7 +111,17 @@ set core_rect [rect [$block getCoreArea]]
 lassign $die_rect die_x0 die_y0 die_x1 die_y1
 set die_width [expr {$die_x1 - $die_x0}]
 
-puts "floorplan $level: [file tail $::env(DEF)], die [format %.1f [um $die_width]] x [format %.1f [um [expr {$die_y1 - $die_y0}]]] um"
+set die_height [expr {$die_y1 - $die_y0}]
+
+puts "floorplan $level: [file tail $::env(DEF)], die [format %.1f [um $die_width]] x [format %.1f [um $die_height]] um"
+
+# Outline kept from an earlier release, where the settings give one
+if {[llength $floorplan_die]} {
+  lassign $floorplan_die kept_width kept_height
+  judge "outline kept from release 1.0" [format "%.3f x %.3f" [um $die_width] [um $die_height]] \
+    [format "%.3f x %.3f" $kept_width $kept_height] \
+    [expr {abs([um $die_width] - $kept_width) < 0.0005 && abs([um $die_height] - $kept_height) < 0.0005}]
+}
 
 # Cells, macros and partitions
 
@@ -153,14 +163,18 @@ if {!$partition} {
 }
 set core_area [expr {([lindex $core_rect 2] - [lindex $core_rect 0]) * ([lindex $core_rect 3] - [lindex $core_rect 1])}]
 
-# The band's floor holds for the routed layout; a placed one has yet to take the tree and hold buffers
+# The band's floor holds for the routed layout; a placed one has yet to take the tree and hold buffers. The floor
+# only guards an outline sized from the utilization aim, so a level that keeps an earlier outline has the ceiling
+# alone.
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
 proc utilization_rule {value limit} {
   set floor [expr {$limit - 1.5}]
-  if {$::routed} {
+  if {[llength $::floorplan_die]} {
+    judge "utilization (kept outline, ceiling only)" [format %.1f%% $value] "<= ${limit}%" [expr {$value <= $limit}]
+  } elseif {$::routed} {
     judge "utilization" [format %.1f%% $value] "${floor}% to ${limit}%" [expr {$value >= $floor && $value <= $limit}]
   } else {
     judge "utilization (placed, ceiling only)" [format %.1f%% $value] "<= ${limit}%" [expr {$value <= $limit}]

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""SLVT share of the standard cells, per level and over the whole design, from the final netlists."""
+"""SLVT share of the standard cells, per level and over the whole design, from the final netlists, with the LVT
+share beside it."""
 
 import argparse
 import re
@@ -38,25 +39,28 @@ def read_modules(paths):
 
 
 def tally(modules, name, stop=(), seen=()):
-    """Standard cells and SLVT cells of a module, with every module below it except those in stop."""
+    """Standard cells, SLVT cells and LVT cells of a module, with every module below it except those in stop."""
     if name in seen:
         raise ValueError(f"module {name} instantiates itself")
-    cells = slvt = 0
+    cells = slvt = lvt = 0
     for cell, count in modules[name].items():
-        if KIT_CELL.search(cell):
+        flavour = KIT_CELL.search(cell)
+        if flavour:
             if PHYSICAL.match(cell):
                 continue
             cells += count
-            slvt += count if cell.endswith("_SL") else 0
+            slvt += count if flavour.group(1) == "SL" else 0
+            lvt += count if flavour.group(1) == "L" else 0
         elif MACRO.match(cell) or cell in stop:
             continue
         elif cell in modules:
-            sub_cells, sub_slvt = tally(modules, cell, stop, seen + (name,))
+            sub_cells, sub_slvt, sub_lvt = tally(modules, cell, stop, seen + (name,))
             cells += count * sub_cells
             slvt += count * sub_slvt
+            lvt += count * sub_lvt
         else:
             raise ValueError(f"{name} instantiates {cell}, which is neither a kit cell, an SRAM nor a netlist module")
-    return cells, slvt
+    return cells, slvt, lvt
 
 
 def main():
@@ -83,17 +87,19 @@ def main():
         return 1
 
     failed = False
-    print(f"slvt {top}: SLVT cells (_SL) over all logic cells, without fill, decap and taps")
-    print(f"  {'level':40} {'SLVT':>8} {'cells':>8} {'share':>7}  limit")
-    for label, cells, slvt in rows:
+    print(f"slvt {top}: SLVT (_SL) and LVT (_L) shares of all logic cells without fill, decap and taps, with a limit "
+          "on SLVT alone")
+    print(f"  {'level':40} {'SLVT':>8} {'LVT':>8} {'cells':>8} {'SLVT %':>7} {'LVT %':>7}  SLVT limit")
+    for label, cells, slvt, lvt in rows:
         if cells == 0:
-            print(f"  {label:40} {'-':>8} {0:>8} {'-':>7}  no cells  FAIL")
+            print(f"  {label:40} {'-':>8} {'-':>8} {0:>8} {'-':>7} {'-':>7}  no cells  FAIL")
             failed = True
             continue
         share = 100.0 * slvt / cells
         ok = share < LIMIT_PCT
         failed |= not ok
-        print(f"  {label:40} {slvt:8d} {cells:8d} {share:6.1f}%  < {LIMIT_PCT:.0f}%  {'ok' if ok else 'FAIL'}")
+        print(f"  {label:40} {slvt:8d} {lvt:8d} {cells:8d} {share:6.1f}% {100.0 * lvt / cells:6.1f}%  "
+              f"< {LIMIT_PCT:.0f}%  {'ok' if ok else 'FAIL'}")
     print(f"slvt {top}: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0
 
