@@ -252,50 +252,75 @@ case-metal-sums:
 	$(call expect_message,metal-sums,python3 flow/layout_sum.py --check $(BASE_SUMS) --root $(METAL_CASES)/sums \
 	  --only hos_lane/,DIFFERS   hos_lane/final/hos_lane.def)
 
-# Views for chip integration, rebuilt whole in build/handoff from the final views of both levels, with constraints
-# that stand alone, the Gray-bus and lane stress reports, a README and a manifest
+# Views for chip integration, rebuilt whole from the final views of both levels, with constraints that stand alone,
+# the Gray-bus and lane stress reports, a README and a manifest: release 1.1's set in build/handoff, the 1.2 GHz
+# grade's in build/1g2/handoff. Each set keeps its work files in a folder beside it.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_WORK := $(HANDOFF)_work
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 STA ?= sta
 STRESS_SEEDS := 1 2 3
 
-handoff_env = LEVEL=$(1) MODE=$(2) HANDOFF=$(HANDOFF) WORK=$(HANDOFF_WORK) FINAL=$(METAL)/$(1)/final \
-  PLATFORM_DIR=$(PLATFORM_DIR)
+# The values of one set: $(call handoff_set,TARGET,VIEWS,GRADE,OUT,PERIOD) gives TARGET the final views in VIEWS
+# with the settings and constraints of GRADE (none for release 1.1), the output folder OUT, and lane stress runs at
+# a core_clk period of PERIOD ns. A grade's settings, constraints and reports carry its name, its views the design's.
+define handoff_set
+$(1): handoff_views := $(2)
+$(1): handoff_suffix := $(if $(3),_$(3))
+$(1): handoff_level := $(if $(3),$$$${level}_$(3),$$$$level)
+$(1): handoff_out := $(4)
+$(1): handoff_py := python3 flow/handoff.py$(if $(3), --grade $(3))
+$(1): handoff_checks := $(if $(3),$(call grade_checks,$(3)),CHECKS_VIEWS=$(2))
+$(1): handoff_checks_out := $(call grade_checks_out,$(3))
+$(1): handoff_period := $(5)
+endef
 
-handoff: metal
-	rm -rf $(HANDOFF) $(HANDOFF_WORK)
-	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+handoff_env = LEVEL=$(handoff_level) MODE=$$mode HANDOFF=$(handoff_out) WORK=$(handoff_out)_work \
+  FINAL=$(handoff_views)/$$level/final PLATFORM_DIR=$(PLATFORM_DIR)
+
+.PHONY: handoff-views handoff-views-1g2
+$(eval $(call handoff_set,handoff-views,$(METAL),,$(HANDOFF),1))
+$(eval $(call handoff_set,handoff-views-1g2,$(BUILD)/1g2,1g2,$(BUILD)/1g2/handoff,0.832))
+
+# What every set holds
+handoff-views handoff-views-1g2:
+	rm -rf $(handoff_out) $(handoff_out)_work
+	mkdir -p $(handoff_out) $(handoff_out)_work
 	for level in $(LEVELS); do \
-	  cp $(METAL)/$$level/final/$$level.{gds,lef,v,spef} $(METAL)/$$level/final/$${level}_{SS,TT,FF}.lib $(HANDOFF)/; \
+	  cp $(handoff_views)/$$level/final/$$level.{gds,lef,v,spef} $(handoff_views)/$$level/final/$${level}_{SS,TT,FF}.lib $(handoff_out)/; \
 	done
 	@echo "== handoff: constraints, written on the routed layout and read back one corner a session"
 	@status=0; \
 	for level in $(LEVELS); do for mode in $(HANDOFF_MODES); do \
-	  log=$(HANDOFF_WORK)/$$level.$$mode; \
-	  $(call handoff_env,$$level,$$mode) ROLE=write $(OPENROAD) -exit -no_splash -no_init -threads 4 \
+	  log=$(handoff_out)_work/$$level.$$mode; \
+	  $(handoff_env) ROLE=write $(OPENROAD) -exit -no_splash -no_init -threads 4 \
 	    flow/handoff_sdc.tcl > $$log.write.log 2>&1 || { tail -20 $$log.write.log; exit 1; }; \
 	  pids=(); \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    $(call handoff_env,$$level,$$mode) ROLE=load CORNER=$$corner $(STA) -no_splash -exit flow/handoff_sdc.tcl \
+	    $(handoff_env) ROLE=load CORNER=$$corner $(STA) -no_splash -exit flow/handoff_sdc.tcl \
 	      > $$log.$$corner.log 2>&1 & pids+=($$!); \
 	  done; \
 	  for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
 	  for corner in $(HANDOFF_CORNERS); do tail -1 $$log.$$corner.log; done; \
 	done; done; \
-	python3 flow/handoff.py sdc $(HANDOFF_WORK) > $(HANDOFF)/sdc_check.txt && test $$status -eq 0
+	$(handoff_py) sdc $(handoff_out)_work > $(handoff_out)/sdc_check.txt && test $$status -eq 0
 	@echo "== handoff: reports"
-	$(checks_make) CHECKS_VIEWS=$(METAL) check-gray-hos_lane check-gray-hos_top
-	python3 flow/handoff.py gray $(CHECKS_OUT)/gray_bus-hos_lane.log $(CHECKS_OUT)/gray_bus-hos_top.log \
-	  > $(HANDOFF)/gray_bus.txt
-	python3 flow/handoff.py stress-files designs/hos_top.json $(PLATFORM_DIR) > $(HANDOFF_WORK)/stress.f
+	$(checks_make) $(handoff_checks) check-gray-hos_lane check-gray-hos_top
+	$(handoff_py) gray $(handoff_checks_out)/gray_bus-hos_lane.log $(handoff_checks_out)/gray_bus-hos_top.log \
+	  > $(handoff_out)/gray_bus.txt
+	$(handoff_py) stress-files designs/hos_top$(handoff_suffix).json $(PLATFORM_DIR) > $(handoff_out)_work/stress.f
 	for seed in $(STRESS_SEEDS); do \
-	  $(SIM_RUN) -f $(HANDOFF_WORK)/stress.f $(SIM_TOP) hos_tb +test=stress +seed=$$seed +period_ns=1 \
-	    > $(HANDOFF_WORK)/stress_$$seed.log 2>&1 || { tail -20 $(HANDOFF_WORK)/stress_$$seed.log; exit 1; }; \
+	  $(SIM_RUN) -f $(handoff_out)_work/stress.f $(SIM_TOP) hos_tb +test=stress +seed=$$seed +period_ns=$(handoff_period) \
+	    > $(handoff_out)_work/stress_$$seed.log 2>&1 || { tail -20 $(handoff_out)_work/stress_$$seed.log; exit 1; }; \
 	done
-	python3 flow/handoff.py stress $(foreach seed,$(STRESS_SEEDS),$(HANDOFF_WORK)/stress_$(seed).log) \
-	  > $(HANDOFF)/lane_stress.txt
+	$(handoff_py) stress $(foreach seed,$(STRESS_SEEDS),$(handoff_out)_work/stress_$(seed).log) \
+	  > $(handoff_out)/lane_stress.txt
+
+# Release 1.1: the partition of release 1.0 and the top with the metal-only change, which the set shows against
+# release 1.0's sums
+handoff-views: metal
+handoff: handoff-views
 	cp $(METAL_TOP)/reports/metal_eco.rpt $(HANDOFF)/metal_change.txt
 	{ python3 flow/layout_sum.py --check $(BASE_SUMS) --root $(METAL) --only hos_lane/ && \
 	  python3 flow/layout_sum.py --check $(BASE_SUMS) --root $(METAL) --only hos_top/final/hos_top.lef; } \
@@ -303,6 +328,36 @@ handoff: metal
 	python3 flow/handoff.py readme > $(HANDOFF)/README.rst
 	python3 flow/handoff.py manifest $(HANDOFF) > $(HANDOFF)/manifest.txt
 	cat $(HANDOFF)/manifest.txt
+
+# The 1.2 GHz grade: both levels from build/1g2, the clock trees, and the top's abstract held to release 1.1's,
+# which is release 1.0's file. The set is written whole even where the abstract or the clock trees fail, so that
+# the failures stand in it and the checks can still read it, and the target then fails on their verdicts. The clock
+# check reads the set through its manifest, so a first manifest is written ahead of it and the last one at the end.
+HANDOFF_1g2 := $(BUILD)/1g2/handoff
+RELEASE_TOP_LEF := $(BASE)/build/hos_top/final/hos_top.lef
+
+.PHONY: handoff-1g2 case-handoff-lef
+handoff-views-1g2: hos_lane_1g2 hos_top_1g2
+handoff-1g2: base handoff-views-1g2
+	python3 flow/handoff.py --grade 1g2 lef $(RELEASE_TOP_LEF) $(HANDOFF_1g2)/hos_top.lef \
+	  > $(HANDOFF_1g2)/lef_check.txt || cat $(HANDOFF_1g2)/lef_check.txt
+	python3 flow/handoff.py --grade 1g2 manifest $(HANDOFF_1g2) > $(HANDOFF_1g2)/manifest.txt
+	$(checks_make) $(call grade_checks,1g2) check-timing-clocks || true
+	python3 flow/handoff.py --grade 1g2 clocks $(call grade_checks_out,1g2)/timing-hos_top-clocks.log \
+	  > $(HANDOFF_1g2)/clock_tree.txt
+	python3 flow/handoff.py --grade 1g2 readme --period 0.832 > $(HANDOFF_1g2)/README.rst
+	python3 flow/handoff.py --grade 1g2 manifest $(HANDOFF_1g2) > $(HANDOFF_1g2)/manifest.txt
+	cat $(HANDOFF_1g2)/manifest.txt
+	@failed=0; for report in lef_check clock_tree; do \
+	  tail -1 $(HANDOFF_1g2)/$$report.txt; tail -1 $(HANDOFF_1g2)/$$report.txt | grep -q ': PASS' || failed=1; \
+	done; test $$failed -eq 0
+
+# Bad input of the abstract comparison: release 1.1's top abstract with core_clk moved up by four M4 tracks
+case-handoff-lef:
+	@mkdir -p $(CHECKS_OUT)/cases
+	python3 tests/cases/handoff/move_pin.py $(RELEASE_TOP_LEF) core_clk $(CHECKS_OUT)/cases/hos_top_moved_pin.lef
+	$(call expect_fail,lef_check-moved-pin,python3 flow/handoff.py lef $(RELEASE_TOP_LEF) \
+	  $(CHECKS_OUT)/cases/hos_top_moved_pin.lef)
 
 # Sign-off of release 1.1: the partition from its sources, the top from release 1.0's with the metal-only change,
 # the project checks on those layouts, then the sign-off command on the partition and on the top, whose levels
@@ -329,3 +384,4 @@ release: handoff hos_top-synth check-lane-1.0
 	done; \
 	$(MAKE) --no-print-directory check-timing-signoff-func check-timing-signoff-shift || status=1; \
 	exit $$status
+

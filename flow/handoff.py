@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Text files of the hand-off set: the stress runs' file list and report, the Gray-bus and constraint reports, the
-README and the manifest."""
+"""Text files of a hand-off set: the stress runs' file list and report, the Gray-bus, clock and constraint reports,
+the comparison of the top's abstract with release 1.1's, the README and the manifest."""
 
 import argparse
+from decimal import Decimal, InvalidOperation
 import hashlib
 import json
 import os
@@ -14,6 +15,11 @@ STRESS_CYCLES = 40000
 LEVELS = ("hos_lane", "hos_top")
 MODES = ("func", "shift")
 CORNERS = ("SS", "TT", "FF")
+GRADES = {"1g2": "1.2 GHz"}
+
+
+def target(args):
+    return f"make handoff-{args.grade}" if args.grade else "make handoff"
 
 
 def stress_files(args):
@@ -30,7 +36,7 @@ def stress_files(args):
 
 def stress(args):
     """The bench's own lines of each run, where the checker's notes of lanes leaving and joining are only counted."""
-    out = [f"# Lane stress runs of the top-level testbench (tb/hos_tb.sv), one a seed. Written by make handoff "
+    out = [f"# Lane stress runs of the top-level testbench (tb/hos_tb.sv), one a seed. Written by {target(args)} "
            "(flow/handoff.py) from the runs of this build, with the bench's own lines and not the simulator's."]
     failed = []
     for path in args.logs:
@@ -56,17 +62,30 @@ def stress(args):
     return 1 if failed else 0
 
 
+def check_lines(path, verdict):
+    """A check's own lines, from its verdict's first line on, as make shows them."""
+    with open(path) as stream:
+        lines = stream.read().splitlines()
+    start = next((index for index, line in enumerate(lines) if line.startswith(verdict + " ")), None)
+    if start is None:
+        sys.exit(f"handoff: no {verdict} report in {path}")
+    return [line for line in lines[start:] if not line.startswith("[")]
+
+
 def gray(args):
-    """Each check's own lines, from its verdict's first line on, as make shows them."""
     out = ["# Gray pointer buses: output of make check-gray-hos_lane and check-gray-hos_top on the final views that",
-           "# this set holds. Written by make handoff (flow/handoff.py)."]
+           f"# this set holds. Written by {target(args)} (flow/handoff.py)."]
     for path in args.logs:
-        with open(path) as stream:
-            lines = stream.read().splitlines()
-        start = next((index for index, line in enumerate(lines) if line.startswith("gray_bus ")), None)
-        if start is None:
-            sys.exit(f"handoff gray: no report in {path}")
-        out += [""] + [line for line in lines[start:] if not line.startswith("[")]
+        out += [""] + check_lines(path, "gray_bus")
+    print("\n".join(out))
+    return 0
+
+
+def clocks(args):
+    out = ["# Clock trees over the top and its four partitions: output of make check-timing-clocks (the flat timing",
+           "# check's clock mode, insertion delay and skew at SS) on the netlists, parasitics and constraints of this",
+           f"# set. Written by {target(args)} (flow/handoff.py)."]
+    out += [""] + check_lines(args.log, "timing")
     print("\n".join(out))
     return 0
 
@@ -76,7 +95,7 @@ def sdc(args):
     out = ["# Hand-off constraints read back in sta, one session a corner, on the hand-off netlist, Liberty and",
            "# SPEF alone (the SRAMs' Liberty is the kit's). Each is compared with the flow's own SDC as OpenROAD",
            "# resolves it on the routed layout with all three corners loaded: the commands that the timer holds, and",
-           "# the worst setup and hold slack of every path group. Written by make handoff (flow/handoff_sdc.tcl and",
+           f"# the worst setup and hold slack of every path group. Written by {target(args)} (flow/handoff_sdc.tcl and",
            "# flow/handoff.py)."]
     for level in LEVELS:
         for mode in MODES:
@@ -90,6 +109,139 @@ def sdc(args):
     return 0
 
 
+def number(word):
+    try:
+        return Decimal(word)
+    except InvalidOperation:
+        return word
+
+
+def read_lef(path):
+    """Size, origin and pins of the one macro in a LEF file: each pin's direction and its shapes as
+    (layer, kind, values), with numbers as decimals so that 36.768 equals 36.7680."""
+    with open(path) as stream:
+        tokens = re.sub(r"#[^\n]*", "", stream.read()).replace(";", " ; ").split()
+    macro = {"name": None, "SIZE": None, "ORIGIN": None, "pins": {}}
+    pin = layer = None
+    in_port = in_obs = False
+    index = 0
+
+    def statement(start):
+        end = tokens.index(";", start)
+        return tokens[start:end], end + 1
+
+    while index < len(tokens):
+        word = tokens[index]
+        if word in ("UNITS", "PROPERTYDEFINITIONS"):
+            index = tokens.index(word, index + 1) + 1
+        elif word == "MACRO":
+            if macro["name"]:
+                raise ValueError(f"{path}: a second macro, {tokens[index + 1]}")
+            macro["name"] = tokens[index + 1]
+            index += 2
+        elif word == "PIN":
+            pin = tokens[index + 1]
+            macro["pins"][pin] = {"direction": None, "shapes": []}
+            index += 2
+        elif word == "PORT":
+            in_port = True
+            layer = None
+            index += 1
+        elif word == "OBS":
+            in_obs = True
+            index += 1
+        elif word == "END":
+            if in_port or in_obs:
+                in_port = in_obs = False
+                index += 1
+            else:
+                if pin is not None and tokens[index + 1] == pin:
+                    pin = None
+                index += 2
+        else:
+            words, index = statement(index)
+            if in_obs:
+                continue
+            if in_port and words[0] == "LAYER":
+                layer = words[1]
+            elif in_port and words[0] in ("RECT", "POLYGON", "VIA"):
+                macro["pins"][pin]["shapes"].append((layer, words[0], tuple(map(number, words[1:]))))
+            elif pin is not None and words[0] == "DIRECTION":
+                macro["pins"][pin]["direction"] = words[1]
+            elif pin is None and words[0] in ("SIZE", "ORIGIN"):
+                macro[words[0]] = tuple(number(word) for word in words[1:] if word != "BY")
+    if not macro["name"]:
+        raise ValueError(f"{path}: no macro")
+    for item in macro["pins"].values():
+        item["shapes"] = tuple(sorted(item["shapes"], key=str))
+    return macro
+
+
+def shape_text(shape):
+    layer, kind, numbers = shape
+    return f"{layer} {kind} {' '.join(str(number) for number in numbers)}"
+
+
+def lef(args):
+    """The top's abstract against release 1.1's: the same size and origin, and the same pins with the same
+    directions and shapes. Obstructions are not compared."""
+    name = "?"
+    try:
+        reference = read_lef(args.reference)
+        name = reference["name"]
+        candidate = read_lef(args.lef)
+    except (OSError, ValueError, IndexError) as error:
+        print(f"lef_check {name}: FAIL (cannot read: {error})")
+        return 1
+
+    failures = 0
+
+    def judge(item, before, after, ok):
+        nonlocal failures
+        failures += 0 if ok else 1
+        print(f"  {item:34} {before:>22} {after:>22}  {'ok' if ok else 'FAIL'}")
+
+    def listing(names):
+        if names:
+            print(f"    {' '.join(sorted(names)[:12])}{' ...' if len(names) > 12 else ''}")
+
+    print(f"lef_check {name}: {args.lef} against release 1.1's {args.reference}")
+    print(f"  {'':34} {'release 1.1':>22} {'this set':>22}")
+    judge("macro", reference["name"], candidate["name"], reference["name"] == candidate["name"])
+    for key in ("SIZE", "ORIGIN"):
+        before, after = (" x ".join(map(str, macro[key])) if macro[key] else "-" for macro in (reference, candidate))
+        judge(key, before, after, reference[key] == candidate[key])
+
+    old_pins, new_pins = reference["pins"], candidate["pins"]
+    judge("pins", str(len(old_pins)), str(len(new_pins)), len(old_pins) == len(new_pins) and len(old_pins) > 0)
+    missing = set(old_pins) - set(new_pins)
+    extra = set(new_pins) - set(old_pins)
+    judge("pins of release 1.1 missing here", "0", str(len(missing)), not missing)
+    listing(missing)
+    judge("pins not in release 1.1", "0", str(len(extra)), not extra)
+    listing(extra)
+    common = set(old_pins) & set(new_pins)
+    turned = {pin for pin in common if old_pins[pin]["direction"] != new_pins[pin]["direction"]}
+    judge("pins with another direction", "0", str(len(turned)), not turned)
+    listing(turned)
+    moved = sorted(pin for pin in common if old_pins[pin]["shapes"] != new_pins[pin]["shapes"])
+    judge("pins with other shapes", "0", str(len(moved)), not moved)
+    for pin in moved[:5]:
+        before = [shape_text(shape) for shape in old_pins[pin]["shapes"] if shape not in new_pins[pin]["shapes"]]
+        after = [shape_text(shape) for shape in new_pins[pin]["shapes"] if shape not in old_pins[pin]["shapes"]]
+        print(f"    {pin}: {'; '.join(before) or '-'} in release 1.1, {'; '.join(after) or '-'} here")
+    if len(moved) > 5:
+        print(f"    and {len(moved) - 5} more")
+    shapes = sum(len(item["shapes"]) for item in old_pins.values())
+    print(f"  {len(common)} pins compared, {shapes} shapes in release 1.1")
+
+    if failures:
+        print(f"lef_check {name}: FAIL ({failures})")
+        return 1
+    print(f"lef_check {name}: PASS")
+    return 0
+
+
 def commit():
     try:
         head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True)
@@ -100,15 +252,17 @@ def commit():
     return f"commit {head.stdout.strip()}" + (", with uncommitted changes" if dirty.stdout.strip() else "")
 
 
-README = """\
-Gordes-HOS hand-off set
-=======================
+TITLE = "Gordes-HOS hand-off set"
 
-This folder is written by ``make handoff`` from {commit} and is rebuilt whole each time, so nothing in it should be
+INTRO = """\
+This folder is written by ``{target}`` from {commit} and is rebuilt whole each time, so nothing in it should be
 edited. It holds what chip integration needs of ``hos_top``, the Gordes-HOS block, and of ``hos_lane``, the lane
 partition that ``hos_top`` places four times (``u_lane0`` to ``u_lane3``). The integration notes of the project
 describe the pins, clocks, resets, budgets, power and test rules behind these files.
 
+"""
+
+FILES = """\
 Files
 -----
 
@@ -125,12 +279,29 @@ File                             Contents
 ``LEVEL.shift.sdc``              constraints of scan shift (every clock at 100 MHz, ``scan_en`` held at 1)
 ``sdc_check.txt``                the constraints read back on these files in sta, against the flow's own
 ``gray_bus.txt``                 Gray pointer buses of the elastic buffers, delay and spread at SS
+"""
+
+RELEASE_FILES = """\
 ``lane_stress.txt``              three stress runs of the top-level testbench, each over 40,000 cycles
 ``metal_change.txt``             log of the metal-only change of release 1.1 on the top
 ``release_1.0_sums.txt``         the files that release 1.1 keeps from release 1.0, checked against its sums
+"""
+
+GRADE_FILES = """\
+``lane_stress.txt``              three stress runs of the top-level testbench at a {period} ns ``core_clk`` period, each
+                                 over 40,000 cycles
+``clock_tree.txt``               insertion delay and skew of ``core_clk`` and the lane clocks over the top and its
+                                 partitions at SS
+``lef_check.txt``                ``hos_top.lef`` against release 1.1's abstract: size, pin names and pin shapes
+"""
+
+FILES_END = """\
 ``manifest.txt``                 size and SHA-256 of every other file
 ================================ =====================================================================================
 
+"""
+
+RELEASE = """\
 Release 1.1
 -----------
 
@@ -140,6 +311,22 @@ in metal and vias alone: no cell was added, removed, moved or resized, and only 
 ``release_1.0_sums.txt`` shows against release 1.0's record. The netlist, parasitics, timing views and GDS of the top
 are new.
 
+"""
+
+GRADE = """\
+{grade} grade
+{underline}
+
+This set is the {grade} grade of Gordes-HOS, a drop-in for release 1.1. Its clocks are ``core_clk`` at 833 ps,
+``lane_rclk0`` to ``lane_rclk3`` at 3,333 ps and ``reg_clk`` at 8,330 ps. It has release 1.1's ports, pins and
+outline, and the same function cycle for cycle. Both levels were laid out again from the current sources with the
+grade's constraints, inside release 1.0's outlines, so every file here is new, the constraints included.
+``lef_check.txt`` holds ``hos_top.lef`` to release 1.1's abstract, which is release 1.0's file: the same size and
+the same pins, each with the same shapes on the same layers.
+
+"""
+
+COMMON = """\
 Parasitics
 ----------
 
@@ -173,7 +360,15 @@ every corner, so the constraints derate their cell delays by 10% instead of 5%, 
 
 
 def readme(args):
-    print(README.format(commit=commit()), end="")
+    title = TITLE if not args.grade else f"{TITLE}, {GRADES[args.grade]} grade"
+    text = f"{title}\n{'=' * len(title)}\n\n" + INTRO.format(target=target(args), commit=commit()) + FILES
+    if args.grade:
+        grade = GRADES[args.grade]
+        text += GRADE_FILES.format(period=args.period) + FILES_END
+        text += GRADE.format(grade=grade, underline="-" * len(f"{grade} grade"))
+    else:
+        text += RELEASE_FILES + FILES_END + RELEASE
+    print(text + COMMON, end="")
     return 0
 
 
@@ -188,13 +383,14 @@ def manifest(args):
             for block in iter(lambda: stream.read(1 << 20), b""):
                 digest.update(block)
         rows.append(f"{digest.hexdigest()}  {os.path.getsize(path):>10}  {name}")
-    print("# Hand-off set: SHA-256, size in bytes and name of each file. Written by make handoff (flow/handoff.py).")
+    print(f"# Hand-off set: SHA-256, size in bytes and name of each file. Written by {target(args)} (flow/handoff.py).")
     print("\n".join(rows))
     return 0
 
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--grade", choices=sorted(GRADES), help="a grade's set rather than release 1.1's")
     commands = parser.add_subparsers(dest="command", required=True)
     command = commands.add_parser("stress-files")
     command.add_argument("design")
@@ -206,10 +402,18 @@ def main():
     command = commands.add_parser("gray")
     command.add_argument("logs", nargs="+")
     command.set_defaults(run=gray)
+    command = commands.add_parser("clocks")
+    command.add_argument("log")
+    command.set_defaults(run=clocks)
+    command = commands.add_parser("lef")
+    command.add_argument("reference")
+    command.add_argument("lef")
+    command.set_defaults(run=lef)
     command = commands.add_parser("sdc")
     command.add_argument("work")
     command.set_defaults(run=sdc)
     command = commands.add_parser("readme")
+    command.add_argument("--period", default="1", help="core_clk period of the stress runs in ns")
     command.set_defaults(run=readme)
     command = commands.add_parser("manifest")
     command.add_argument("folder")

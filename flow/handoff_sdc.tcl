@@ -5,13 +5,17 @@ set mode $::env(MODE)
 set role $::env(ROLE)
 set handoff $::env(HANDOFF)
 set work $::env(WORK)
-set final $::env(FINAL)/$level
 set corners [expr {$role eq "write" ? {SS TT FF} : [list $::env(CORNER)]}]
 source flow/platform.tcl
 source flow/$level.cfg.tcl
 
-set handoff_sdc $handoff/$level.$mode.sdc
-set flow_facts $work/$level.$mode.flow.tsv
+# A grade's settings and constraints carry its suffix (hos_lane_1g2), while its views and hand-off files keep the
+# design's name
+set final $::env(FINAL)/$design_top
+set handoff_sdc $handoff/$design_top.$mode.sdc
+set flow_facts $work/$design_top.$mode.flow.tsv
+set target "make handoff"
+if {$level ne $design_top} { set target "make handoff-[string range $level [string length ${design_top}_] end]" }
 
 # Slack agreement between the two sessions, in ps
 set tolerance 0.1
@@ -80,7 +84,7 @@ if {$role eq "write"} {
   set ::clock_tree_built 1
   read_sdc constraints/$level.$mode.sdc
   foreach corner $corners { read_spef -corner $corner $final.spef }
-  set written [held_constraints $work/$level.$mode.written.sdc]
+  set written [held_constraints $work/$design_top.$mode.written.sdc]
   set stream [open $flow_facts w]
   foreach command $written { puts $stream "sdc\t$command" }
   foreach row [worst_slacks] { puts $stream [join [list slack {*}$row] \t] }
@@ -88,7 +92,7 @@ if {$role eq "write"} {
 
   # Hand-off copy: write_sdc's output behind the set's own header, without the driving cells' library and with
   # each corner's copy of a derate once
-  set stream [open $work/$level.$mode.written.sdc]
+  set stream [open $work/$design_top.$mode.written.sdc]
   set lines {}
   foreach line [split [string trimright [read $stream]] \n] {
     if {[regexp {^# (generated-by|libraries):} $line]} continue
@@ -99,8 +103,8 @@ if {$role eq "write"} {
   close $stream
   set title [dict get {func "functional mode" shift "scan shift"} $mode]
   set stream [open $handoff_sdc w]
-  puts $stream "# $level constraints, $title, standing alone: no file is sourced"
-  puts $stream "# From constraints/$level.$mode.sdc on the routed layout, by make handoff (flow/handoff_sdc.tcl)."
+  puts $stream "# $design_top constraints, $title, standing alone: no file is sourced"
+  puts $stream "# From constraints/$level.$mode.sdc on the routed layout, by $target (flow/handoff_sdc.tcl)."
   puts $stream "# A port budget with a -reference_pin counts from the clock's arrival at that register, the one"
   puts $stream "# nearest the clock tree's mean arrival at SS, TT and FF together. One without counts from the port."
   puts $stream "# Times are in ps and capacitances in fF, the units of the ASAP7 Liberty files."
@@ -112,11 +116,11 @@ if {$role eq "write"} {
 
 # Read back on the hand-off netlist, parasitics and constraints alone
 set corner [lindex $corners 0]
-read_verilog $handoff/$level.v
-link_design $level
-read_spef $handoff/$level.spef
+read_verilog $handoff/$design_top.v
+link_design $design_top
+read_spef $handoff/$design_top.spef
 read_sdc $handoff_sdc
-set held [lsort -unique [held_constraints $work/$level.$mode.$corner.sdc]]
+set held [lsort -unique [held_constraints $work/$design_top.$mode.$corner.sdc]]
 set slacks [worst_slacks]
 
 # What the flow's session wrote down
@@ -176,7 +180,7 @@ foreach row $slacks {
 }
 foreach key [dict keys $flow_slack] { lappend failures "[join $key]: timed in the flow only" }
 
-set report [open $work/$level.$mode.$corner.txt w]
+set report [open $work/$design_top.$mode.$corner.txt w]
 puts $report "handoff_sdc $level $mode $corner: [llength $held] constraints held and [llength $written] written on the\
   routed layout, [llength $missing] of those not held, [llength $extra] held but not written"
 puts $report "  clocks: [join $clocks {; }]"
@@ -195,5 +199,5 @@ if {[llength $failures]} {
   puts $report "handoff_sdc $level $mode $corner: PASS (slacks within $tolerance ps)"
 }
 close $report
-puts [exec cat $work/$level.$mode.$corner.txt]
+puts [exec cat $work/$design_top.$mode.$corner.txt]
 exit [expr {[llength $failures] ? 1 : 0}]
