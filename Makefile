@@ -385,3 +385,27 @@ release: handoff hos_top-synth check-lane-1.0
 	$(MAKE) --no-print-directory check-timing-signoff-func check-timing-signoff-shift || status=1; \
 	exit $$status
 
+# Sign-off of the 1.2 GHz grade: its hand-off set, the project checks on its layouts, the sign-off command on the
+# partition and then on the top, whose levels check reads the partition's verdict, and the flat timing held against
+# the top's report. Every step after the hand-off set goes ahead even if one before it fails.
+.PHONY: signoff-1g2 release-1g2
+signoff-1g2: handoff-1g2
+	status=0; \
+	$(checks_make) checks-1g2 || status=1; \
+	signoff run signoff/hos_lane_1g2.toml || status=1; \
+	signoff run signoff/hos_top_1g2.toml || status=1; \
+	$(checks_make) $(call grade_checks,1g2) check-timing-signoff-func check-timing-signoff-shift || status=1; \
+	exit $$status
+
+# Release of the grade: the same with the release bars, each level's wall time in the log. The top's frozen table
+# starts from release 1.0's top, which the base target holds to its record.
+release-1g2: base handoff-1g2
+	status=0; \
+	$(checks_make) checks-1g2 || status=1; \
+	for level in hos_lane_1g2 hos_top_1g2; do \
+	  start=$$(date +%s); \
+	  signoff run signoff/$$level.toml --release || status=1; \
+	  echo "release-1g2: $$level sign-off $$(( $$(date +%s) - start )) s"; \
+	done; \
+	$(checks_make) $(call grade_checks,1g2) check-timing-signoff-func check-timing-signoff-shift || status=1; \
+	exit $$status
