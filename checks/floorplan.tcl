@@ -118,7 +118,7 @@ puts "floorplan $level: [file tail $::env(DEF)], die [format %.1f [um $die_width
 # Outline kept from an earlier release, where the settings give one
 if {[llength $floorplan_die]} {
   lassign $floorplan_die kept_width kept_height
-  judge "outline kept from release 1.0" [format "%.3f x %.3f" [um $die_width] [um $die_height]] \
+  judge "outline kept from an earlier release" [format "%.3f x %.3f" [um $die_width] [um $die_height]] \
     [format "%.3f x %.3f" $kept_width $kept_height] \
     [expr {abs([um $die_width] - $kept_width) < 0.0005 && abs([um $die_height] - $kept_height) < 0.0005}]
 }
