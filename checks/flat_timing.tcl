@@ -238,14 +238,35 @@ if {$mode eq "clocks"} {
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction==output"]
     if {[llength $driver]} { set reference [late $driver] }
     set lane_late [lmap pin $lane_sinks { late $pin }]
-    set lane_early [lmap pin $lane_sinks { early $pin }]
     set lane_insertion [expr {[tcl::mathfunc::max {*}$lane_late] - $reference}]
     set lane_branch [branch_point $port]
     set lane_common [expr {$lane_branch eq "" ? 0.0 : [late $lane_branch] - [early $lane_branch]}]
-    set lane_skew [expr {[tcl::mathfunc::max {*}$lane_late] - [tcl::mathfunc::min {*}$lane_early] - $lane_common}]
     judge "$clock insertion from the pin ([llength $lane_sinks] sinks)" [format "%.1f ps" $lane_insertion] "<= 350 ps" \
       [expr {$lane_insertion <= 350}]
-    judge "$clock skew with OCV" [format "%.1f ps" $lane_skew] "<= 80 ps" [expr {$lane_skew <= 80}]
+
+    # Sinks behind a late-capture delay line are clocked later on purpose, so skew is judged within each group and
+    # the planned offset between the groups is reported beside it
+    set groups [dict create]
+    foreach pin $lane_sinks {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      set group [expr {[string match *late_capture_* [get_full_name $driver]] ? "late capture" : "tree"}]
+      dict lappend groups $group $pin
+    }
+    set means {}
+    foreach group [lsort [dict keys $groups]] {
+      set pins [dict get $groups $group]
+      set group_late [lmap pin $pins { late $pin }]
+      set group_skew [expr {[tcl::mathfunc::max {*}$group_late] - [tcl::mathfunc::min {*}[lmap pin $pins { early $pin }]] \
+                              - $lane_common}]
+      set label [expr {[dict size $groups] > 1 ? "$clock skew with OCV, $group ([llength $pins] sinks)" : \
+                         "$clock skew with OCV"}]
+      judge $label [format "%.1f ps" $group_skew] "<= 80 ps" [expr {$group_skew <= 80}]
+      dict set means $group [expr {[tcl::mathop::+ {*}$group_late] / [llength $group_late]}]
+    }
+    if {[dict size $groups] > 1} {
+      puts [format "  %-46s %12s" "$clock late-capture offset, mean to mean" \
+              [format "%.1f ps" [expr {[dict get $means "late capture"] - [dict get $means tree]}]]]
+    }
   }
 }
 

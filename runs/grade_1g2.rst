@@ -1,0 +1,119 @@
+1.2 GHz grade: closure runs
+===========================
+
+The 1.2 GHz grade is release 1.1's RTL laid out again for a 833 ps core clock and a 3,333 ps lane clock, inside
+release 1.0's outlines and with release 1.0's pins. We first timed release 1.1's layouts, unchanged, at the grade's
+clocks, and then made three attempts, each answering what the run before it showed. Runs were on the 15-core machine
+with the flow pinned at 8 threads. Slacks from the flow are those of its own reports after placement (ideal clocks),
+after global routing and after the post-route ECO. Slacks by path class come from ``make first-timing-1g2`` and
+``make classes-1g2`` (``flow/path_classes.tcl``), which time each final layout with its extracted parasitics in one
+session a corner.
+
+F1: release 1.1 at the grade's clocks
+-------------------------------------
+
+``make first-timing-1g2`` times release 1.1's partition and its changed top with the grade's constraints (the top
+sees release 1.1's partition views). The sign-off command's slack check on the same layouts (``--only slack,clocks``,
+``-D layout=build`` and ``-D layout=build/metal``) gave the same picture: the partition missed setup by 113.5 ps at
+SS on the complex multiplier and the lane inputs by 32.5 and 42.5 ps at TT and FF. The top missed by 116.4 ps at SS on
+the correlator sums, and its partition view's ``core_clk`` pin asked for a 964 ps period. No hold check failed in
+either mode, and the shift mode passed at every corner.
+
+Partition, failing setup endpoints by class (worst slack and count):
+
+=================== ================== ================== ==================
+Class               SS                 TT                 FF
+=================== ================== ================== ==================
+complex multiplier  -125.9 ps, 56      +157.5 ps          +310.4 ps
+marker lock         -121.1 ps, 19      +143.4 ps          +286.9 ps
+NCO                 -104.2 ps, 31      +186.7 ps          +346.6 ps
+deskew line         -53.9 ps, 25       +228.7 ps          +384.4 ps
+elastic buffer      -41.9 ps, 8        +234.4 ps          +383.6 ps
+lane capture        -12.0 ps, 41       -32.0 ps, 41       -42.2 ps, 41
+=================== ================== ================== ==================
+
+Top, failing setup endpoints by class at SS (at FF only the lane inputs into the partition pins fail, by up to
+10.4 ps on 164 endpoints):
+
+=================== ================== ====================
+Class               Worst slack        Failing endpoints
+=================== ================== ====================
+correlator sums     -123.5 ps          156
+loops               -97.6 ps           85
+combiner            -97.3 ps           21
+handover            -96.3 ps           3
+tracker             -71.5 ps           13
+correlator feed     -64.1 ps           9
+sample writer       -14.1 ps           1
+register port       -2.3 ps            1
+partition pins      -2.0 ps            12
+=================== ================== ====================
+
+The core paths need about 125 ps, as release 1.x's slacks predicted. The lane inputs fail at every corner and worst
+at FF: the PHY's 1.6 ns is fixed while the capture flops' clock insertion shrinks with the corner, so the faster the
+corner, the later the word looks. The flat timing of F1 was not run, since the grade's hand-off constraints did not
+exist yet; the two level runs above are its record.
+
+P1: synthesis at the grade's clock
+----------------------------------
+
+Cause: release 1.1's netlists were mapped for 1,000 ps, and synthesis relaxes its effort where a level meets its
+clock. Change: each level synthesized against the grade's constraints, with release 1.x's settings otherwise
+(RVT and LVT for mapping, SLVT only by repair), in release 1.0's outlines (``floorplan_die``) and the grade's own
+build folders.
+
+Every core class of both levels met setup at SS after the ECO, and no hold check failed. The one miss left was the
+lane capture, at 31.1 ps at FF in the partition. The partition's utilization came to 57.9% (ceiling 58%) and the
+top's 51.8% (ceiling 52%).
+
+P2: late capture of the lane words
+----------------------------------
+
+Cause: the capture flops' clock arrives too early at fast corners. Change: after the tree, the flow puts a BUFx4
+and an HB4 delay cell between each leaf net and the capture flops on it (``cts_delayed_sinks``), so that the 41
+falling-edge flops of each lane are clocked about 120 ps later at SS and about 63 ps later at FF. Their insertion
+stays under the 350 ps target, the retime flops keep most of the half period, and the capture's hold check, against
+the previous falling edge, does not move.
+
+================================ =========== ============= =========
+Partition                        Placement   Global route  ECO
+================================ =========== ============= =========
+``core_clk`` setup, SS           +147.1 ps   +121.1 ps     +133.3 ps
+``lane_rclk`` setup, FF          -112.9 ps   +33.5 ps      +28.2 ps
+hold, FF                         +2.9 ps     +9.6 ps       +10.1 ps
+================================ =========== ============= =========
+
+At placement the clocks are ideal, so the capture paths show the whole half-period shortfall. The partition's
+sign-off run (S15) gave SIGNOFF PASS with 5.75 mW against the 6.07 mW goal. The top built on it met setup by
+44.3 ps at SS and hold by 11.6 ps at FF in the flow, but its sign-off run failed ``frozen``: 356 pins had moved
+and 336 had another neighbour, because the pin placer puts each pin near its cells and the grade's cells lie
+elsewhere than release 1.0's. That run's other checks up to the power and IR drop passed; it was stopped before
+the mutants and the DRC deck, since the layout had to change.
+
+P3: release 1.0's pins
+----------------------
+
+Cause: the pin placer. Change: both levels read their signal pins from release 1.0's final DEF in the base build
+(``floorplan_pins_def``) and place each at its layer and box, fixed, and skip the pin placer. The partitions and
+SRAMs then stand where release 1.0 has them (all 12 macros checked against the base DEF), as do the halos and the
+keep-out, which follow from the same outline. The partition's pins are release 1.0's too, so no pin moves at either
+level.
+
+================================ =========== ============= =========
+Partition                        Placement   Global route  ECO
+================================ =========== ============= =========
+``core_clk`` setup, SS           +60.1 ps    +35.7 ps      +48.2 ps
+``lane_rclk`` setup, FF          -112.9 ps   +28.7 ps      +24.2 ps
+hold, FF                         -0.6 ps     +10.1 ps      +10.1 ps
+================================ =========== ============= =========
+
+================================ =========== ============= =========
+Top                              Placement   Global route  ECO
+================================ =========== ============= =========
+``core_clk`` setup, SS           +53.9 ps    +14.6 ps      +27.2 ps
+``lane_rclk0`` setup, FF         -11.5 ps    +65.7 ps      +65.7 ps
+hold, FF                         -2.6 ps     +10.5 ps      +12.3 ps
+================================ =========== ============= =========
+
+With the pins held, the partition's core paths lost 85 ps of the slack that free pins gave them, and still met. The
+top's ``frozen`` check passed on this layout (ports, pins, pin order and outline against release 1.0).
