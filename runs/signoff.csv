@@ -23,20 +23,20 @@ hos_lane_1g2,bench_serving_cycles,6000
 hos_lane_1g2,bench_serving_samples,3000
 hos_lane_1g2,bench_window_end_ns,5977
 hos_lane_1g2,bench_window_start_ns,985
-hos_lane_1g2,cell_area_um2,2264.77
+hos_lane_1g2,cell_area_um2,2256.58
 hos_lane_1g2,core_area_um2,3945.23
 hos_lane_1g2,die_area_um2,4068.87
 hos_lane_1g2,excepted_endpoints,196
 hos_lane_1g2,exceptions,11
-hos_lane_1g2,hold_slack_ns,0.009646
+hos_lane_1g2,hold_slack_ns,0.00975
 hos_lane_1g2,max_delays_ns,1.633
 hos_lane_1g2,period_ns,0.833
-hos_lane_1g2,power_mw,5.74816
+hos_lane_1g2,power_mw,5.65645
 hos_lane_1g2,serving_rate,0.5
-hos_lane_1g2,setup_slack_ns,0.02775
+hos_lane_1g2,setup_slack_ns,0.023748
 hos_lane_1g2,synth_cells,11657
 hos_lane_1g2,timed_endpoints,12226
-hos_lane_1g2,wire_length_um,73795
+hos_lane_1g2,wire_length_um,74035.6
 hos_top,bench_cycles,16881
 hos_top,bench_doppler_settle_refreshes,14
 hos_top,bench_handover_output_cycles_max,15
