@@ -35,7 +35,6 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tap_cell TAPCELL_ASAP7_75t_R
-set hold_buffer BUFx2_ASAP7_75t_R
 
 # Stage hooks, where the tool set provides one
 proc run_hook {name} {
@@ -53,6 +52,14 @@ proc read_constraints {} {
 
   # The platform takes clock wires at 51 ohm/um; the tree is routed mostly on M5, which has 19
   set_wire_rc -clock -layer M5
+}
+
+# Hold repair, with the level's hold cells freed from the don't-use list for it alone, since setup repair must not
+# take a delay cell for a buffer
+proc repair_hold {margin} {
+  if {[llength $::cts_hold_cells]} { unset_dont_use $::cts_hold_cells }
+  repair_timing -hold -hold_margin $margin
+  if {[llength $::cts_hold_cells]} { set_dont_use $::cts_hold_cells }
 }
 
 proc load_stage {name} {

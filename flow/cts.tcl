@@ -50,7 +50,7 @@ report_clock_skew -setup > $out/reports/cts_skew.rpt
 report_clock_latency > $out/reports/cts_latency.rpt
 
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_hold $cts_hold_margin
 detailed_placement
 check_placement
 run_hook cts_repair

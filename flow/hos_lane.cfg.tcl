@@ -64,6 +64,8 @@ set cts_buffers {BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_max_skew 25
 set cts_hold_margin 10
+# Cells that hold repair may add beside the buffers, in this and the later stages
+set cts_hold_cells {}
 # Registers clocked late on purpose: {pattern driver {delay cells}}, or none
 set cts_delayed_sinks {}
 set cts_trunk_port {}

@@ -15,3 +15,7 @@ set synth_inputs $block_libs_ss
 set floorplan_die {206.064 151.200}
 set floorplan_pins_def build/base_1.0/build/hos_top/final/hos_top.def
 set floorplan_inputs [concat $block_lefs $floorplan_pins_def]
+
+# Clock tree and later stages: hold repair pads some 1,500 short and scan paths. An HB1 delay cell gives a BUFx2's
+# delay in 80% of its area, which keeps the top under its utilization ceiling.
+set cts_hold_cells {HB1xp67_ASAP7_75t_R}
