@@ -117,3 +117,26 @@ hold, FF                         -2.6 ps     +10.5 ps      +12.3 ps
 
 With the pins held, the partition's core paths lost 85 ps of the slack that free pins gave them, and still met. The
 top's ``frozen`` check passed on this layout (ports, pins, pin order and outline against release 1.0).
+
+The project checks on P3 (``make checks-1g2``) passed 11 of 12. The top's floorplan check failed on utilization:
+3,954 um2 of cells in 7,589 um2 of free area is 52.1%, over the 52% ceiling. P1's top had been at 51.8%, and P3's
+extra wire from the held pins cost the rest.
+
+P4: hold cells
+--------------
+
+Cause: the top pads about 1,500 short paths (most of them scan shift paths between neighbouring flops) for hold at
+FF, and hold repair can only take BUFx2 (0.073 um2), because the platform's don't-use list bars the narrow ``*xp*``
+cells. Change: at the top, hold repair may also take the HB1 delay cell (0.058 um2), which has about a BUFx2's delay
+at every corner. The cell is freed for hold repair alone (``cts_hold_cells``), so setup repair never takes a delay
+cell for a buffer. The partition keeps its settings and its build is unchanged byte for byte.
+
+================================ =========== ============= =========
+Top                              Placement   Global route  ECO
+================================ =========== ============= =========
+``core_clk`` setup, SS           +53.9 ps    +14.1 ps      +24.2 ps
+``lane_rclk0`` setup, FF         -11.5 ps    +65.7 ps      +65.7 ps
+hold, FF                         -2.6 ps     +9.7 ps       +12.4 ps
+================================ =========== ============= =========
+
+The final top holds 1,578 HB1 cells, its cell area fell from 3,954 to 3,920 um2, and its utilization to 51.7%.
