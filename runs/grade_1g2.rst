@@ -125,9 +125,9 @@ extra wire from the held pins cost the rest.
 P4: hold cells
 --------------
 
-Cause: the top pads about 1,500 short paths (most of them scan shift paths between neighbouring flops) for hold at
-FF, and hold repair can only take BUFx2 (0.073 um2), because the platform's don't-use list bars the narrow ``*xp*``
-cells. Change: at the top, hold repair may also take the HB1 delay cell (0.058 um2), which has about a BUFx2's delay
+Cause: the top pads its short paths for hold at FF with about 1,600 cells, and hold repair can only take BUFx2
+(0.073 um2), because the platform's don't-use list bars the narrow ``*xp*`` cells. Of the chains that P4 added,
+347 end on scan inputs, 273 on flop data pins and the rest on gates in front of flops. Change: at the top, hold repair may also take the HB1 delay cell (0.058 um2), which has about a BUFx2's delay
 at every corner. The cell is freed for hold repair alone (``cts_hold_cells``), so setup repair never takes a delay
 cell for a buffer. The partition keeps its settings and its build is unchanged byte for byte.
 
