@@ -60,3 +60,26 @@ hos_top,setup_slack_ns,0.045634
 hos_top,synth_cells,20490
 hos_top,timed_endpoints,23408
 hos_top,wire_length_um,180410
+hos_top_1g2,bench_cycles,16881
+hos_top_1g2,bench_doppler_settle_refreshes,14
+hos_top_1g2,bench_handover_output_cycles_max,15
+hos_top_1g2,bench_handover_output_cycles_min,14
+hos_top_1g2,bench_refresh_cycles,2048
+hos_top_1g2,bench_serving_cycles,6000
+hos_top_1g2,bench_serving_samples,3000
+hos_top_1g2,bench_window_end_ns,13712
+hos_top_1g2,bench_window_start_ns,8720
+hos_top_1g2,cell_area_um2,3865.27
+hos_top_1g2,core_area_um2,30545.2
+hos_top_1g2,die_area_um2,31156.9
+hos_top_1g2,excepted_endpoints,348
+hos_top_1g2,exceptions,11
+hos_top_1g2,hold_slack_ns,0.012123
+hos_top_1g2,max_delays_ns,0.833
+hos_top_1g2,period_ns,0.833
+hos_top_1g2,power_mw,88.3962
+hos_top_1g2,serving_rate,0.5
+hos_top_1g2,setup_slack_ns,0.023888
+hos_top_1g2,synth_cells,20970
+hos_top_1g2,timed_endpoints,23408
+hos_top_1g2,wire_length_um,181743
