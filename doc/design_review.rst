@@ -212,15 +212,16 @@ severity, what the design does about it, and the test or run that covers it. Ben
    * - G3
      - Lane capture at 300 MHz. The falling edge comes at 1,667 ps and the PHY's data at 1,600 ps, so after 100 ps of
        setup uncertainty the path is at 1,667 - 1,600 - 100 = -33 ps at the top pin, and at -83 ps at the partition
-       pin with its 1,650 ps share, before the clock's insertion. Release 1.1's layout, with about 161 ps of lane
-       clock insertion, would sit at about -1 ps (an estimate, not a run of the grade).
+       pin with its 1,650 ps share, before the clock's insertion. Timed at the grade's clocks, release 1.1's
+       partition, with about 161 ps of lane clock insertion, misses these paths by 12.0 ps at SS, 32.0 ps at TT and
+       42.2 ps at FF (run F1): the clock's insertion shrinks at the fast corners and the PHY's 1.6 ns does not.
      - serious
-     - A delay line after the clock tree delays the clock of the 41 capture flops of each lane (``hos_lane_input``),
-       with their insertion within 350 ps and the RTL unchanged. Hold is checked against the previous falling edge,
+     - A delay line after the clock tree (a BUFx4 and an HB4 delay cell) delays the clock of the 41 capture flops of
+       each lane (``hos_lane_input``) by about 114 ps, with their insertion within 350 ps and the RTL unchanged. Hold is checked against the previous falling edge,
        and the retime flops keep most of half a period. The top's data path to the partition pin less its lane clock
        path to the partition's clock pin stays under 50 ps.
      - the lane input paths at SS and FF at both levels and flat: sign-off ``slack`` of the grade at each level, and
-       the flat timing check on the grade's layouts
+       the flat timing check on the grade's layouts (run R4)
    * - G4
      - The grade's open items stand on the pending list that sign-off reads for every configuration. A row keyed to
        ``hos_lane`` or ``hos_top``, or to a pattern such as ``hos_*``, would also cover release 1.1's levels, whose

@@ -577,25 +577,32 @@ Lane capture
 ~~~~~~~~~~~~
 
 The PHYs are those of release 1.x, so a lane word still reaches the top's pin up to 1.6 ns after the rising edge of
-``lane_rclk`` that launched it. We capture it on the falling edge, which at 300 MHz comes at 1,667 ps, only 67 ps
-after the PHY's 1,600 ps. After 100 ps of setup uncertainty the word is 33 ps late at the top pin, and 83 ps late at
-the partition pin with the partition's 1,650 ps share, before the capture flop's clock insertion is counted. The
-insertion has to make up the difference and pay for the wire from the pin and the flop's setup time. In release
-1.1's layout the lane clock reaches its sinks about 161 ps after the partition pin (run R3). Timed at the grade's
-clocks, that layout would leave the lane input paths at about -1 ps at SS. This is an estimate, since no run of the
-grade is recorded yet.
+``lane_rclk`` that launched it. The partition captures it on the falling edge, which at 300 MHz comes at 1,667 ps,
+only 67 ps after the PHY's 1,600 ps. After 100 ps of setup uncertainty the word is 33 ps late at the top pin, and
+83 ps late at the partition pin with the partition's 1,650 ps share, before the capture flop's clock insertion is
+counted. The insertion has to make up the difference and pay for the wire from the pin and the flop's setup time. In
+release 1.1's layout the lane clock reaches its sinks about 161 ps after the partition pin (run R3). Timed at the
+grade's clocks, that layout misses the lane input paths by 12.0 ps at SS, 32.0 ps at TT and 42.2 ps at FF, on all 41
+capture flops (run F1). The miss grows at the fast corners: the PHY's 1.6 ns is fixed, while the clock's insertion
+shrinks with the corner.
 
 The grade therefore delays the clock of the 41 falling-edge capture flops of each lane (the 40 bits of
 ``lane_data`` and ``lane_valid``, in ``hos_lane_input``) with a delay line inserted between the clock tree and those
-flops. The capture moves later into the data window, and the insertion delay of these flops, tree and line together,
-must stay within the 350 ps target from the partition pin. The RTL is unchanged. The line's delay is set from the
-layout runs. Two other paths of these flops see the line:
+flops: a BUFx4 and an HB4 delay cell after each leaf net that reaches them. The RTL is unchanged. The capture moves
+later into the data window, by about 114 ps at SS and 63 ps at FF, and the insertion delay of these flops, tree and
+line together, stays within the 350 ps target from the partition pin (271 ps at most in the grade's layout, run R4).
+Capture on the rising edge with delay cells on the inputs was the other choice; it would change the RTL, and the
+line closes the path without it. Two other paths of these flops see the line:
 
 - The capture's hold check is against the previous falling edge, half a period before the launching edge. Even at
   350 ps of insertion it keeps well over a nanosecond of margin.
 - The capture flops feed the rising-edge retime flops half a period later. Those are on the tree without the line,
   so the path gets 1,667 ps less the line's delay and the 100 ps of uncertainty, which is still most of the half
   period.
+
+The lane clock's skew target, 80 ps, is held within each of the two groups of its sinks: the tree's own sinks, and
+the capture flops behind the line. The offset between the two groups is planned and is reported beside the skews
+(113.9 ps in run R4). The project's flat timing check measures both groups and the offset.
 
 The partition keeps 1,650 ps of the lane budget, counted from its own ``lane_rclk`` pin. Since the lane clock runs
 through the top as well, what the partition sees of the top is the data's delay less the clock's, and the top's share
@@ -618,7 +625,7 @@ The grade's other targets are release 1.x's, with new power goals and a new SRAM
 Item                            Target
 =============================== =======================================================================
 Gray pointer bits               under 800 ps to the first synchronizer flop, spread within 150 ps
-``lane_rclk`` insertion, skew   at most 350 ps from the partition pin, 80 ps for each lane clock
+``lane_rclk`` insertion, skew   at most 350 ps from the partition pin, 80 ps for each lane clock and group
 ``core_clk`` insertion, skew    at most 600 ps, 100 ps across the top and the partitions
 SLVT share                      under 32% of cells, with the LVT share recorded beside it
 hold                            met at FF at both levels and flat
