@@ -320,11 +320,34 @@ Views and build targets
 ``make hos_lane_1g2`` and ``make hos_top_1g2`` build the grade in ``build/1g2/hos_lane`` and ``build/1g2/hos_top``,
 apart from release 1.1's folders. Each level's final views are in its ``final`` folder: DEF, GDS, LEF, netlist, SPEF,
 and Liberty views at SS, TT and FF (``hos_top_SS.lib`` and so on). The Liberty views are written in the same way as
-release 1.1's, but from the grade's functional constraints, so they hold the grade's clocks and are not interchangeable
-with release 1.1's. The grade's constraints are ``constraints/hos_top_1g2.func.sdc`` and ``hos_top_1g2.shift.sdc``
-(``hos_lane_1g2.*`` for the partition). They select the grade and source the constraints that it shares with release
-1.1, which is where the clocks, budgets and bounds above are set. Unlike the constraints of the hand-off set, they
-source other files and are read where they stand in the repository.
+release 1.1's, one corner a session and without the port drivers, but from the grade's functional constraints, so
+they hold the grade's clocks and are not interchangeable with release 1.1's. The grade's constraints in the
+repository are ``constraints/hos_top_1g2.func.sdc`` and ``hos_top_1g2.shift.sdc`` (``hos_lane_1g2.*`` for the
+partition). They select the grade and source the constraints that it shares with release 1.1, which is where the
+clocks, budgets and bounds above are set.
+
+``make handoff-1g2`` writes the grade's hand-off set into ``build/1g2/handoff``. It holds the files of release 1.1's
+set (see "Hand-off set") from the grade's layouts, with standalone constraint files written and read back as for
+release 1.1 and the lane stress runs at the benches' period of 0.832 ns. Two reports are its own:
+
+- ``lef_check.txt`` compares the grade's ``hos_top.lef`` with release 1.1's, which is release 1.0's file: the same
+  size, the same pins on the same layers at the same places, and the same obstructions by layer. It ends in PASS or
+  FAIL, and the target fails on FAIL.
+- ``clock_tree.txt`` gives the insertion delay and skew of ``core_clk`` across the top and the partitions and of each
+  lane clock from the partition pin, the lane clocks' skew within the tree and within the capture flops behind the
+  delay line, and the planned offset between the two, each against the grade's targets.
+
+The set has no metal-change log and no release 1.0 sums, since the grade lays both levels out again.
+
+Power and cell flavours
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's sign-off power at TT, over the benches' workload window, is 5.66 mW a partition and 88.4 mW for the top
+with the partitions and the SRAMs, each SRAM counted at an assumed 3.0 mW (run R4). Synthesis maps to RVT and LVT
+cells, and timing repair takes SLVT cells only where a path needs them: 6.4% of all cells are SLVT (6.9% in a
+partition, 5.5% in the top's own logic) and 14.8% are LVT (run R4). Of the top's power, about 1.05 mW is leakage at
+TT; leakage at the slow and hot corners was not reported. The static IR drop is 0.18% in a partition and 1.23% at the
+top, with the SRAMs at 3.0 mW each.
 
 A chip that holds release 1.1 takes the grade by replacing the GDS, LEF, netlists, SPEF, Liberty views and
 constraints of both levels. The top's LEF keeps release 1.0's size and pins, so the chip's floorplan and its
@@ -362,6 +385,13 @@ them. Where a port budget counted from a reference register is involved, a tenth
 allowed on top, because for an output's setup the check's timer takes the register's early arrival and sign-off
 its late one, with 5% derates each way. The ``make signoff`` target runs the project checks ahead of the sign-off
 command, so its list leaves the comparison out, and ``make check-timing`` is run once sign-off has finished.
+
+The hand-off SPEF is the flow's extraction. Sign-off extracts the same layout with its own tool, and reads less
+wire capacitance: on the 1.2 GHz grade's layouts the hand-off SPEF holds 10.4% more in the top and 10.7% more in the
+partition, and a median net 15 to 18% more (``flow/spef_compare.py``, run R4). Timing on the hand-off set is
+therefore a little pessimistic against sign-off. In the grade this exceeds the comparison's 10 ps in one group: the
+crossing bound from the register port's front end into the register file, 12.9 ps apart at SS on a path with over
+500 ps of slack. The grade's release run records it as a miss.
 
 Hand-off set
 ------------
