@@ -40,8 +40,27 @@ S13     2bdd15b  hos_lane  sign-off, PASS      +48.5    0      +9.6     -       
 S14     dbdc818  hos_top   sign-off, PASS      +45.6    0      +12.1    -         0     3,851        ``signoff.csv``
 R2      bc43d21  both      release 1.1, PASS*  +45.6    0      +9.6     -         0     -            ``release_1.1.rst``
 R3      af26c27  both      release 1.1, PASS   +45.6    0      +9.6     -         0     -            ``release_1.1.rst``
+F1      6172a4c  both      1.1 at 1.2 GHz      -125.9   -      met      -         -     -            ``grade_1g2.rst``
+P1      d1fad6f  both      route, ECO (1.2)    -31.1    -      met      0         0     -            ``grade_1g2.rst``
+P2      45a2f3d  hos_lane  route, ECO (1.2)    +28.2    0      +10.1    0         0     -            ``grade_1g2.rst``
+S15     29dfceb  hos_lane  sign-off, PASS      -        0      -        -         0     -            ``grade_1g2.rst``
+P3      8654ac6  both      route, ECO (1.2)    +24.2    0      +10.1    0         0     3,954 (top)  ``grade_1g2.rst``
+S16     b08ed54  hos_lane  sign-off, PASS      +23.7    0      +9.8     -         0     2,257        ``signoff/hos_lane_1g2.txt``
+P4      222a7af  hos_top   route, ECO (1.2)    +24.2    0      +12.4    0         0     3,920        ``grade_1g2.rst``
+S17     222a7af  hos_top   sign-off, PASS      +23.9    0      +12.1    -         0     3,865        ``signoff/hos_top_1g2.txt``
+R4      1c7491c  both      release 2.0, PASS*  +23.7    0      +9.8     -         0     -            ``grade_1g2.rst``
+R5      1c7491c  both      release 1.1, PASS   +45.6    0      +9.6     -         0     -            ``release_1.1.rst``
 ======= ======== ========= =================== ======== ====== ======== ========= ===== ============ ===========================
 
 R2 gave SIGNOFF PASS at both levels and passed every project check, but stopped at its last step, the flat timing
 held against the top's sign-off report, on a fault of that check's own (it looked for the top's inputs under their
 old build folder). R3 is the same target from a fresh clone of the commit with the fix.
+
+F1 to R5 are runs of the 1.2 GHz grade, timed at its clocks. Their WNS is the worst at any corner, since the lane
+capture paths are worst at FF: F1's is the complex multiplier at SS, P1's the lane capture at FF. F1 and P1 give no
+TNS, since their classes are counted by endpoint in the record. S15's slacks were not copied into the record before
+its layout was replaced.
+
+R4 gave SIGNOFF PASS at both levels of the grade and passed the twelve project checks, but its last step, the flat
+timing held against the top's sign-off report, failed in one group: the crossing bound at SS, 12.9 ps apart where
+10 ps is allowed (``grade_1g2.rst``, "Release runs", and ``release_2.0.txt``).

@@ -2,8 +2,8 @@
 ===========================
 
 The 1.2 GHz grade is release 1.1's RTL laid out again for a 833 ps core clock and a 3,333 ps lane clock, inside
-release 1.0's outlines and with release 1.0's pins. We first timed release 1.1's layouts, unchanged, at the grade's
-clocks, and then made three attempts, each answering what the run before it showed. Runs were on the 15-core machine
+release 1.0's outlines and with release 1.0's pins. Release 1.1's layouts were first timed, unchanged, at the grade's
+clocks, and then four attempts followed, each answering what the run before it showed. Runs were on the 15-core machine
 with the flow pinned at 8 threads. Slacks from the flow are those of its own reports after placement (ideal clocks),
 after global routing and after the post-route ECO. Slacks by path class come from ``make first-timing-1g2`` and
 ``make classes-1g2`` (``flow/path_classes.tcl``), which time each final layout with its extracted parasitics in one
@@ -127,8 +127,8 @@ P4: hold cells
 
 Cause: the top pads its short paths for hold at FF with about 1,600 cells, and hold repair can only take BUFx2
 (0.073 um2), because the platform's don't-use list bars the narrow ``*xp*`` cells. Of the chains that P4 added,
-347 end on scan inputs, 273 on flop data pins and the rest on gates in front of flops. Change: at the top, hold repair may also take the HB1 delay cell (0.058 um2), which has about a BUFx2's delay
-at every corner. The cell is freed for hold repair alone (``cts_hold_cells``), so setup repair never takes a delay
+347 end on scan inputs, 273 on flop data pins and the rest on gates in front of flops. Change: at the top, hold
+repair may also take the HB1 delay cell (0.058 um2), which has about a BUFx2's delay at every corner. The cell is freed for hold repair alone (``cts_hold_cells``), so setup repair never takes a delay
 cell for a buffer. The partition keeps its settings and its build is unchanged byte for byte.
 
 ================================ =========== ============= =========
@@ -140,3 +140,84 @@ hold, FF                         -2.6 ps     +9.7 ps       +12.4 ps
 ================================ =========== ============= =========
 
 The final top holds 1,578 HB1 cells, its cell area fell from 3,954 to 3,920 um2, and its utilization to 51.7%.
+
+Sign-off
+--------
+
+=====  =========  ==================================================================================================
+Run    Level      Result
+=====  =========  ==================================================================================================
+S15    partition  P2's layout: SIGNOFF PASS, 5.75 mW against 6.07 mW
+S16    partition  P3's layout: SIGNOFF PASS; setup +56.4 ps at SS and +23.7 ps at worst (lane capture at FF), hold
+                  +9.8 ps, 5.66 mW, IR drop 0.18%, utilization 57.8%, every mutant caught, coverage 100%
+S17    top        P4's layout on S16's partition: SIGNOFF PASS with ``frozen``, ``levels`` and the power goal; setup
+                  +23.9 ps at SS (``dmd_symcount`` into the handover), +65.8 ps at FF, hold +12.1 ps, 88.4 mW
+                  against 96.6 mW, IR drop 1.23%, utilization 51.7%, 29 of 30 and 18 of 20 mutants caught,
+                  coverage 99.6% and 98.6%, no DRC marker
+=====  =========  ==================================================================================================
+
+Release runs
+------------
+
+R4: ``make release-1g2`` in a clone of commit 1c7491c with an empty build folder, the flow at 8 threads
+(``runs/release_2.0.txt``, excerpts of its log). It rebuilt release 1.0 for the ``frozen`` check, with all 16 files
+matching release 1.0's record, then built both levels of the grade, which came out the same as P4's layouts: every
+figure of the two sign-off reports equals S16's and S17's.
+
+====================================================== ==========================================================
+Step                                                   Result
+====================================================== ==========================================================
+hand-off set: constraints read back, one corner each   every file within 0.1 ps of the flow's timing
+hand-off set: top abstract against release 1.1's       PASS: 206.064 x 151.2 um, 396 pins, none moved or changed
+hand-off set: clock trees                              PASS (the figures below)
+project checks on the grade's layouts                  12 of 12 passed
+sign-off ``hos_lane_1g2 --release``                    SIGNOFF PASS, 29 passed, 481 s
+sign-off ``hos_top_1g2 --release``                     SIGNOFF PASS, 32 passed (``frozen``, ``levels`` and
+                                                       ``goals`` among them), 1,203 s
+flat timing against the top's sign-off, func           FAIL: one group of 26 off by more than its allowance
+flat timing against the top's sign-off, shift          FAIL: the same group (run after R4 with the same make line)
+====================================================== ==========================================================
+
+The target ended with that last failure after 2,891 s. Over the top and its partitions, from the project checks:
+flat setup +23.9 ps at SS and hold +10.1 ps at FF in func, both modes met at SS and FF; ``core_clk`` insertion
+352.7 ps and skew 60.2 ps; lane clock insertion 271.1 ps from the partition pin, skew 32.1 ps within the tree and
+36.4 ps within the capture flops, which are clocked 113.9 ps later (mean to mean); Gray pointer bits 188.2 ps at
+worst with 72.1 ps of spread; SLVT 6.4% and LVT 14.8% of cells; the lane stress runs at 0.832 ns ran 40,831 to
+40,840 cycles bit-exact.
+
+The lane input paths of the grade's layouts, from ``make classes-1g2`` on R4's layouts (``runs/classes_1g2.txt``,
+the flow's timer on the final parasitics) and from the flat timing check (slacks in ps):
+
+======================================================= ========= ========= ========= =========
+Paths                                                   Setup SS  Setup FF  Hold SS   Hold FF
+======================================================= ========= ========= ========= =========
+partition: ``lane_data`` pins to the capture flops      +133.5    +24.2     +42.8     +15.8
+partition: capture flops to the rising-edge retime      +1,177.1  +1,390.6  +50.5     +12.8
+top: lane pins to the partition pins                    +168.4    +65.7     +136.4    +49.6
+flat: every ``lane_rclk`` path, top and partitions      +167.9    +65.3     +42.8     +11.5
+======================================================= ========= ========= ========= =========
+
+The group that failed the comparison is the crossing bound (``path delay``), at SS in both modes: sign-off gives its
+worst path +529.5 ps and the flat check +516.6 ps, a gap of 12.9 ps against the 10 ps allowed. At FF the gap is
+5.6 ps, and every clock group is within its allowance. Both report the same path, a ``reg_clk`` register of the
+register port's front end to a ``core_clk`` register of the register file (``u_reg_front.req_wdata[6]`` to
+``u_regfile.acc_wdata[6]``, bounded to 833 ps), with 270 and 283 ps of data delay. The cells and wires are the
+same; the capacitances are not. The flat check reads the hand-off set's SPEF, which the flow extracts, and sign-off
+extracts the same layout again with its own tool. ``flow/spef_compare.py`` on the two files of the top gives the
+hand-off SPEF 10.4% more wire capacitance in all (30.07 against 27.25 pF over 26,695 nets, a median of 17.7% a net),
+and 10.7% more in the partition. On the failing path's inverter output it is 6.94 against 6.17 fF. The flow's extraction
+of the final top, run once more by hand in the flow's tool with the via resistances and process corner that sign-off
+sets, and once from the final DEF, gave the flow's 6.94 fF both times, so the difference is not in those settings but
+in sign-off's own reading and extraction of the layout. The hand-off parasitics are the
+pessimistic ones, and the path meets its bound by over 500 ps with either. The comparison's 10 ps allowance was set
+for release 1.x, where it passed; it is left as it is, and the miss stands as an open item of the grade.
+
+R5: release 1.1 from a clone of the same commit with an empty build folder, since the grade's flow changes share
+files with release 1.1's (``runs/release_1.1_R5.txt``). Its prerequisites (``make handoff hos_top-synth
+check-lane-1.0``) were built in a first make run beside R4's builds, and ``make release`` then ran the project checks
+and both sign-off runs after R4's had finished. Release 1.0 was rebuilt with its 16 files matching the record, the
+partition matched release 1.0's 8 files, the metal-only change routed its 10 nets again and the top's LEF matched
+release 1.0's. The twelve project checks passed, both levels gave SIGNOFF PASS at ``--release`` (28 and 32 passed,
+408 and 1,254 s), and every figure of both reports equals run R3's. The flat timing against the top's report passed in
+both modes, with the crossing bound 4.9 ps apart at SS. The target ended with status 0. In release 1.1 too the
+hand-off SPEF of the top holds 10.2% more wire capacitance than sign-off's extraction (``flow/spef_compare.py``).

@@ -28,6 +28,17 @@ sign-off ``hos_top --release``                  1,626 s          SIGNOFF PASS, 3
 flat timing against the top's report            under 1 min      func and shift pass, every gap within its allowance
 =============================================== ================ ================================================
 
+Run R5, after the 1.2 GHz grade
+-------------------------------
+
+The grade's flow changes share files with release 1.1's flow (the level rules of the Makefile, ``flow/common.tcl``,
+``flow/cts.tcl``, ``flow/floorplan.tcl``, ``flow/place.tcl`` and the constraints that both grades source), so
+release 1.1 was built again from a clean clone of commit 1c7491c, in two make runs: its prerequisites first (``make
+handoff hos_top-synth check-lane-1.0``, 1,093 s, beside the grade's release run), then ``make release`` (2,492 s).
+Release 1.0's 16 files and the partition's 8 matched release 1.0's record, the twelve project checks passed, both
+levels gave SIGNOFF PASS at ``--release`` with every figure equal to R3's, and the flat timing against the top's
+report passed in both modes. The target ended with status 0 (``runs/release_1.1_R5.txt``).
+
 The change
 ----------
 

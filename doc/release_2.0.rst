@@ -1,0 +1,91 @@
+Release 2.0
+===========
+
+Release 2.0 of Gordes-HOS is the 1.2 GHz grade of the block. The next terminal's array samples at 600 Msample/s a
+lane, so its PHYs send on a 300 MHz lane clock and the modem's core runs at 1.2 GHz. Release 2.0 closes the block at
+those clocks as a drop-in for release 1.1: the top has release 1.1's outline, ports, pins and pin order, and the RTL is
+release 1.1's, so the block does the same cycle for cycle. Release 1.1 stays the 1.0 GHz grade and is still built and
+signed off by its own targets.
+
+Release 2.0 is commit 1c7491c. From a clone of it with an empty build folder, ``make release-1g2`` rebuilt release
+1.0's views for the ``frozen`` check, built both levels of the grade, the grade's hand-off set and the project checks
+on its layouts, and ran the sign-off command with its release bars: SIGNOFF PASS for ``hos_lane_1g2`` and
+``hos_top_1g2`` in both modes, the top with ``frozen``, ``levels`` and its power goal passing, and the twelve project
+checks passed, flat timing included (run R4). The target's last step, which holds the flat timing against the top's
+sign-off report, failed in one group (see "Known limits"), so the target ends with an error. From a clone of the same
+commit, ``make release`` still gives release 1.1 with SIGNOFF PASS at both levels (run R5).
+
+.. image:: hos_top_1g2.png
+   :alt: routed top of the 1.2 GHz grade: four lane partitions along the north edge, SRAMs and top logic in the
+         south band, PLL keep-out in the south-west corner
+
+The routed top and partition of the grade (``hos_top_1g2.png``, ``hos_lane_1g2.png``) are written by ``make
+hos_top_1g2-picture`` with ``PICTURE_WIDTH=520`` and ``make hos_lane_1g2-picture`` with ``PICTURE_WIDTH=300``, from
+run R4's layouts.
+
+What changed
+------------
+
+- Clocks and budgets: ``core_clk`` 833 ps, ``lane_rclk0`` to 3 3,333 ps, ``reg_clk`` timed at 8.33 ns, with 3% setup
+  uncertainty. The port budgets stay in ns, and crossings are bounded to one core period, 833 ps. The grade's
+  constraints (``constraints/hos_*_1g2.*.sdc``) select the grade in the constraints that both grades share. The
+  specification's section "1.2 GHz grade" derives each figure, and the design review adds cases G1 to G5.
+- Synthesis and layout: both levels are synthesized against the grade's clock, in release 1.0's outlines, with release
+  1.0's pins read from the base build's DEF. Partitions, SRAMs, halos and the keep-out stand where release 1.0 has
+  them.
+- Lane capture: the 41 falling-edge capture flops of each lane are clocked about 114 ps after the rest of the lane
+  clock tree by a BUFx4 and an HB4 delay cell after the tree, since at 300 MHz the falling edge comes only 67 ps after
+  the PHY's data. The RTL is unchanged.
+- Hold repair at the top may take the HB1 delay cell, which keeps the top under its utilization ceiling.
+- Build: ``make hos_lane_1g2``, ``hos_top_1g2``, ``handoff-1g2``, ``checks-1g2``, ``signoff-1g2`` and
+  ``release-1g2`` work in ``build/1g2``. ``make first-timing-1g2`` and ``classes-1g2`` time layouts by path class.
+  The model self-test and the grade's bench runs have make targets and CI steps.
+
+Figures
+-------
+
+From run R4. Slacks are the worst over both modes; setup at SS with OCV, hold at FF.
+
+======================================= ======================== ========================
+Item                                    Partition                Top
+======================================= ======================== ========================
+setup at SS / worst corner              +56.4 ps / +23.7 ps      +23.9 ps / +23.9 ps
+hold at FF                              +9.8 ps                  +12.1 ps
+power at TT (goal)                      5.66 mW (6.07)           88.4 mW (96.6)
+static IR drop (limit)                  0.18% (1%)               1.23% (2%)
+utilization (ceiling)                   57.8% (58%)              51.7% (52%)
+SLVT / LVT share of cells               6.9% / 16.8%             5.5% / 10.3% (own logic)
+======================================= ======================== ========================
+
+Over the top and its partitions together (the project's flat timing and clock checks):
+
+- flat timing: setup +23.9 ps at SS, hold +10.1 ps at FF
+- ``core_clk``: insertion 352.7 ps, skew 60.2 ps across the top and the partitions
+- lane clocks from the partition pin: insertion 271.1 ps at most, skew 36.4 ps within the capture flops and 32.1 ps
+  within the tree, planned offset of the capture flops 113.9 ps
+- Gray pointer bits: 188.2 ps to the first synchronizer at worst, spread 72.1 ps
+- SLVT share 6.4% and LVT share 14.8% of all cells
+
+The partition's worst setup at any corner is a lane capture path at FF, and the top's is the path from
+``dmd_symcount`` at SS, which has 258 ps inside the block.
+
+Known limits
+------------
+
+The known limits in the release notes of releases 1.0 and 1.1 hold, the SRAMs' typical-only
+views and assumed power among them. Beside them:
+
+- The project's flat timing of the grade, held against the top's sign-off report, differs by 12.9 ps in the crossing
+  bound group at SS, in both modes, where it allows 10 ps: the path from the register port's ``reg_clk`` front end to
+  the register file, which meets its 833 ps bound by 517 ps in the flat check and 530 ps in sign-off. The hand-off
+  SPEF holds about 10% more wire capacitance than sign-off's own extraction of the same layout, so timing on the
+  hand-off set is a little pessimistic against sign-off. ``make release-1g2`` ends with this failure, after both
+  SIGNOFF PASS verdicts.
+- The grade's benches run at 0.832 ns, a picosecond under the constraints' period, because the benches derive every
+  clock from one period on a 1 ps grid. Sign-off allows the 0.12% (design review, G2).
+- The lane clock's skew target is held within the tree and within the capture group. The capture group's offset of
+  about 114 ps is planned, and the insertion delay of every lane clock sink, the group included, stays under 350 ps.
+- Utilization is close to the ceilings at both levels (57.8% of 58% and 51.7% of 52%), since the outlines are release
+  1.0's and the grade's synthesis and repair need more cells than release 1.1's.
+- The flat timing of release 1.1's layouts at the grade's clocks was not run. The first timing (run F1) was taken at
+  each level, where every failing class showed.
