@@ -291,9 +291,11 @@ HANDOFF_CORNERS := SS TT FF
 STA ?= sta
 STRESS_SEEDS := 1 2 3
 
-# The values of one set: $(call handoff_set,TARGET,VIEWS,GRADE,OUT,PERIOD) gives TARGET the final views in VIEWS
-# with the settings and constraints of GRADE (none for release 1.1), the output folder OUT, and lane stress runs at
-# a core_clk period of PERIOD ns. A grade's settings, constraints and reports carry its name, its views the design's.
+# The values of one set: $(call handoff_set,TARGET,VIEWS,GRADE,OUT,PERIOD,SPEF) gives TARGET the final views in
+# VIEWS with the settings and constraints of GRADE (none for release 1.1), the output folder OUT, lane stress runs at
+# a core_clk period of PERIOD ns, and its SPEF files copied from the flow (SPEF=copy) or extracted again from the
+# routed DEF by OpenROAD, the sign-off command's extractor (SPEF=extract). Release 1.1 copies, since its set holds
+# release 1.0's partition files. A grade's settings, constraints and reports carry its name, its views the design's.
 define handoff_set
 $(1): handoff_views := $(2)
 $(1): handoff_suffix := $(if $(3),_$(3))
@@ -303,21 +305,31 @@ $(1): handoff_py := python3 flow/handoff.py$(if $(3), --grade $(3))
 $(1): handoff_checks := $(if $(3),$(call grade_checks,$(3)),CHECKS_VIEWS=$(2))
 $(1): handoff_checks_out := $(call grade_checks_out,$(3))
 $(1): handoff_period := $(5)
+$(1): handoff_spef := $(6)
 endef
 
 handoff_env = LEVEL=$(handoff_level) MODE=$$mode HANDOFF=$(handoff_out) WORK=$(handoff_out)_work \
   FINAL=$(handoff_views)/$$level/final PLATFORM_DIR=$(PLATFORM_DIR)
 
 .PHONY: handoff-views handoff-views-1g2
-$(eval $(call handoff_set,handoff-views,$(METAL),,$(HANDOFF),1))
-$(eval $(call handoff_set,handoff-views-1g2,$(BUILD)/1g2,1g2,$(BUILD)/1g2/handoff,0.832))
+$(eval $(call handoff_set,handoff-views,$(METAL),,$(HANDOFF),1,copy))
+$(eval $(call handoff_set,handoff-views-1g2,$(BUILD)/1g2,1g2,$(BUILD)/1g2/handoff,0.832,extract))
 
 # What every set holds
 handoff-views handoff-views-1g2:
 	rm -rf $(handoff_out) $(handoff_out)_work
 	mkdir -p $(handoff_out) $(handoff_out)_work
 	for level in $(LEVELS); do \
-	  cp $(handoff_views)/$$level/final/$$level.{gds,lef,v,spef} $(handoff_views)/$$level/final/$${level}_{SS,TT,FF}.lib $(handoff_out)/; \
+	  cp $(handoff_views)/$$level/final/$$level.{gds,lef,v} $(handoff_views)/$$level/final/$${level}_{SS,TT,FF}.lib $(handoff_out)/; \
+	done
+	for level in $(LEVELS); do \
+	  if [ "$(handoff_spef)" = copy ]; then cp $(handoff_views)/$$level/final/$$level.spef $(handoff_out)/; \
+	  elif [ "$(handoff_spef)" = extract ]; then \
+	    LEVEL=$(handoff_level) HANDOFF=$(handoff_out) FINAL=$(handoff_views)/$$level/final PLATFORM_DIR=$(PLATFORM_DIR) \
+	      $(OPENROAD) -exit -no_splash -no_init -threads 4 flow/handoff_spef.tcl > $(handoff_out)_work/$$level.spef.log 2>&1 \
+	      || { tail -20 $(handoff_out)_work/$$level.spef.log; exit 1; }; \
+	    tail -1 $(handoff_out)_work/$$level.spef.log; \
+	  else echo "handoff: no SPEF source '$(handoff_spef)'"; exit 1; fi; \
 	done
 	@echo "== handoff: constraints, written on the routed layout and read back one corner a session"
 	@status=0; \
@@ -380,6 +392,17 @@ handoff-1g2: base handoff-views-1g2
 	@failed=0; for report in lef_check clock_tree; do \
 	  tail -1 $(HANDOFF_1g2)/$$report.txt; tail -1 $(HANDOFF_1g2)/$$report.txt | grep -q ': PASS' || failed=1; \
 	done; test $$failed -eq 0
+
+# Bad input of the hand-off SPEF step: the grade's partition with a flow SPEF cut after its first 100 nets, so
+# that the extracted SPEF holds more nets than the flow's
+.PHONY: case-handoff-spef
+case-handoff-spef: CASE_DIR = $(CHECKS_OUT)/cases/handoff_spef
+case-handoff-spef: hos_lane_1g2
+	rm -rf $(CASE_DIR) && mkdir -p $(CASE_DIR)/final $(CASE_DIR)/set
+	ln -s $(abspath $(dir_hos_lane_1g2))/final/hos_lane.def $(CASE_DIR)/final/hos_lane.def
+	awk '/^\*D_NET /{n++} n<=100' $(dir_hos_lane_1g2)/final/hos_lane.spef > $(CASE_DIR)/final/hos_lane.spef
+	$(call expect_fail,handoff_spef-short,LEVEL=hos_lane_1g2 HANDOFF=$(CASE_DIR)/set FINAL=$(CASE_DIR)/final \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_splash -no_init -threads 4 flow/handoff_spef.tcl)
 
 # Bad input of the abstract comparison: release 1.1's top abstract with core_clk moved up by four M4 tracks
 case-handoff-lef:

@@ -51,7 +51,7 @@ CHECKS := check-floorplan-hos_lane check-gray-hos_lane check-slvt-hos_lane check
 CHECK_CASES := case-floorplan-pins case-floorplan-chain case-floorplan-keepout case-floorplan-sram case-floorplan-sparse \
                case-gray \
                case-slvt case-timing case-scan-netlist case-scan-report case-xprop \
-               case-metal-spare case-metal-diff case-metal-sums case-handoff-lef
+               case-metal-spare case-metal-diff case-metal-sums case-handoff-lef case-handoff-spef
 
 .PHONY: checks checks-1g2 check-cases sim-tools $(CHECKS) $(CHECK_CASES) check-timing check-timing-signoff-func \
   check-timing-signoff-shift case-timing-func case-timing-clocks case-timing-manifest case-timing-signoff \

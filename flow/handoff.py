@@ -324,6 +324,11 @@ grade's constraints, inside release 1.0's outlines, so every file here is new, t
 ``lef_check.txt`` holds ``hos_top.lef`` to release 1.1's abstract, which is release 1.0's file: the same size and
 the same pins, each with the same shapes on the same layers.
 
+The SPEF files of this set are extracted again from each level's routed DEF by OpenROAD, the extractor of the
+sign-off tools, with the kit's extraction rules, so their wire capacitance is what sign-off reads of the same layout.
+The flow's own extraction, from which the timing views were written, holds about 10% more; the views are therefore a
+little pessimistic against this SPEF. The constraints' budgets were placed on this set's SPEF.
+
 """
 
 COMMON = """\

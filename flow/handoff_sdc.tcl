@@ -78,12 +78,13 @@ if {$role eq "write"} {
   foreach lef $block_lefs { read_lef $lef }
   read_def $final.def
 
-  # The budgets are placed from the routed clock arrivals, so the parasitics go in first. They are read again
-  # after the SDC, because a load set after an arrival was asked for is not seen until then.
-  foreach corner $corners { read_spef -corner $corner $final.spef }
+  # The budgets are placed from the routed clock arrivals, so the parasitics go in first: the set's own SPEF, which
+  # is the flow's or extracted again from the same DEF. They are read again after the SDC, because a load set after
+  # an arrival was asked for is not seen until then.
+  foreach corner $corners { read_spef -corner $corner $handoff/$design_top.spef }
   set ::clock_tree_built 1
   read_sdc constraints/$level.$mode.sdc
-  foreach corner $corners { read_spef -corner $corner $final.spef }
+  foreach corner $corners { read_spef -corner $corner $handoff/$design_top.spef }
   set written [held_constraints $work/$design_top.$mode.written.sdc]
   set stream [open $flow_facts w]
   foreach command $written { puts $stream "sdc\t$command" }
