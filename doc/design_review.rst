@@ -221,7 +221,7 @@ severity, what the design does about it, and the test or run that covers it. Ben
        and the retime flops keep most of half a period. The top's data path to the partition pin less its lane clock
        path to the partition's clock pin stays under 50 ps.
      - the lane input paths at SS and FF at both levels and flat: sign-off ``slack`` of the grade at each level, and
-       the flat timing check on the grade's layouts (run R4)
+       the flat timing check on the grade's layouts (run R6)
    * - G4
      - The grade's open items stand on the pending list that sign-off reads for every configuration. A row keyed to
        ``hos_lane`` or ``hos_top``, or to a pattern such as ``hos_*``, would also cover release 1.1's levels, whose

@@ -328,7 +328,10 @@ clocks, budgets and bounds above are set.
 
 ``make handoff-1g2`` writes the grade's hand-off set into ``build/1g2/handoff``. It holds the files of release 1.1's
 set (see "Hand-off set") from the grade's layouts, with standalone constraint files written and read back as for
-release 1.1 and the lane stress runs at the benches' period of 0.832 ns. Two reports are its own:
+release 1.1 and the lane stress runs at the benches' period of 0.832 ns. Its SPEF files are extracted again from the
+routed DEFs by OpenROAD, the sign-off tools' extractor, so they hold the wire capacitance that sign-off reads, about
+10% less than the flow's extraction from which the Liberty views were written (see "Estimates and what was not
+checked"). Two reports are its own:
 
 - ``lef_check.txt`` compares the grade's ``hos_top.lef`` with release 1.1's, which is release 1.0's file: the same
   size, the same pins on the same layers at the same places, and the same obstructions by layer. It ends in PASS or
@@ -386,12 +389,13 @@ allowed on top, because for an output's setup the check's timer takes the regist
 its late one, with 5% derates each way. The ``make signoff`` target runs the project checks ahead of the sign-off
 command, so its list leaves the comparison out, and ``make check-timing`` is run once sign-off has finished.
 
-The hand-off SPEF is the flow's extraction. Sign-off extracts the same layout with its own tool, and reads less
-wire capacitance: on the 1.2 GHz grade's layouts the hand-off SPEF holds 10.4% more in the top and 10.7% more in the
-partition, and a median net 15 to 18% more (``flow/spef_compare.py``, run R4). Timing on the hand-off set is
-therefore a little pessimistic against sign-off. In the grade this exceeds the comparison's 10 ps in one group: the
-crossing bound from the register port's front end into the register file, 12.9 ps apart at SS on a path with over
-500 ps of slack. The grade's release run records it as a miss.
+Release 1.1's hand-off SPEF is the flow's extraction, in laypnr. Sign-off extracts the same layout in OpenROAD with
+the same rules, and reads less wire capacitance: 10.2% less over release 1.1's top (``flow/spef_compare.py``, run
+R5), and 10.4% and 10.7% less over the 1.2 GHz grade's top and partition, a median net 15 to 18% less (run R4).
+Timing on release 1.1's set is therefore a little pessimistic against sign-off, within the comparison's 10 ps. The
+grade's set extracts its SPEF again in OpenROAD from the routed DEF (``flow/handoff_spef.tcl``), which gives
+sign-off's capacitance on every net, and its constraints are written on that SPEF. On the grade's flow SPEF the
+comparison had missed its 10 ps by 2.9 ps in the crossing bound group (run R4).
 
 Hand-off set
 ------------

@@ -7,13 +7,13 @@ those clocks as a drop-in for release 1.1: the top has release 1.1's outline, po
 release 1.1's, so the block does the same cycle for cycle. Release 1.1 stays the 1.0 GHz grade and is still built and
 signed off by its own targets.
 
-Release 2.0 is commit 1c7491c. From a clone of it with an empty build folder, ``make release-1g2`` rebuilt release
+Release 2.0 is commit 43dbde2. From a clone of it with an empty build folder, ``make release-1g2`` rebuilt release
 1.0's views for the ``frozen`` check, built both levels of the grade, the grade's hand-off set and the project checks
 on its layouts, and ran the sign-off command with its release bars: SIGNOFF PASS for ``hos_lane_1g2`` and
-``hos_top_1g2`` in both modes, the top with ``frozen``, ``levels`` and its power goal passing, and the twelve project
-checks passed, flat timing included (run R4). The target's last step, which holds the flat timing against the top's
-sign-off report, failed in one group (see "Known limits"), so the target ends with an error. From a clone of the same
-commit, ``make release`` still gives release 1.1 with SIGNOFF PASS at both levels (run R5).
+``hos_top_1g2`` in both modes, the top with ``frozen``, ``levels`` and its power goal passing, and every project
+check passed, flat timing included, with the flat timing agreeing with the top's sign-off report in every group
+(run R6). From a clone of commit 1c7491c, which differs from it in the grade's hand-off set and in documents,
+``make release`` still gives release 1.1 with SIGNOFF PASS at both levels (run R5).
 
 .. image:: hos_top_1g2.png
    :alt: routed top of the 1.2 GHz grade: four lane partitions along the north edge, SRAMs and top logic in the
@@ -21,7 +21,7 @@ commit, ``make release`` still gives release 1.1 with SIGNOFF PASS at both level
 
 The routed top and partition of the grade (``hos_top_1g2.png``, ``hos_lane_1g2.png``) are written by ``make
 hos_top_1g2-picture`` with ``PICTURE_WIDTH=520`` and ``make hos_lane_1g2-picture`` with ``PICTURE_WIDTH=300``, from
-run R4's layouts.
+run R4's layouts, which run R6 rebuilt the same.
 
 What changed
 ------------
@@ -37,6 +37,9 @@ What changed
   clock tree by a BUFx4 and an HB4 delay cell after the tree, since at 300 MHz the falling edge comes only 67 ps after
   the PHY's data. The RTL is unchanged.
 - Hold repair at the top may take the HB1 delay cell, which keeps the top under its utilization ceiling.
+- Hand-off set: the SPEF of each level is extracted again from its routed DEF by OpenROAD, the extractor that the
+  sign-off tools use, so it holds sign-off's wire capacitance. The timing views come from the flow's extraction,
+  which reads about 10% more, and are a little pessimistic against it.
 - Build: ``make hos_lane_1g2``, ``hos_top_1g2``, ``handoff-1g2``, ``checks-1g2``, ``signoff-1g2`` and
   ``release-1g2`` work in ``build/1g2``. ``make first-timing-1g2`` and ``classes-1g2`` time layouts by path class.
   The model self-test and the grade's bench runs have make targets and CI steps.
@@ -44,7 +47,7 @@ What changed
 Figures
 -------
 
-From run R4. Slacks are the worst over both modes; setup at SS with OCV, hold at FF.
+From run R6. Slacks are the worst over both modes; setup at SS with OCV, hold at FF.
 
 ======================================= ======================== ========================
 Item                                    Partition                Top
@@ -59,10 +62,11 @@ SLVT / LVT share of cells               6.9% / 16.8%             5.5% / 10.3% (o
 
 Over the top and its partitions together (the project's flat timing and clock checks):
 
-- flat timing: setup +23.9 ps at SS, hold +10.1 ps at FF
-- ``core_clk``: insertion 352.7 ps, skew 60.2 ps across the top and the partitions
-- lane clocks from the partition pin: insertion 271.1 ps at most, skew 36.4 ps within the capture flops and 32.1 ps
-  within the tree, planned offset of the capture flops 113.9 ps
+- flat timing: setup +25.5 ps at SS, hold +9.9 ps at FF (inside a partition; +12.3 ps on the top's own paths),
+  within 5.6 ps of the top's sign-off report in every group
+- ``core_clk``: insertion 349.1 ps, skew 58.2 ps across the top and the partitions
+- lane clocks from the partition pin: insertion 266.9 ps at most, skew 34.4 ps within the capture flops and 29.7 ps
+  within the tree, planned offset of the capture flops 113.8 ps
 - Gray pointer bits: 188.2 ps to the first synchronizer at worst, spread 72.1 ps
 - SLVT share 6.4% and LVT share 14.8% of all cells
 
@@ -75,12 +79,6 @@ Known limits
 The known limits in the release notes of releases 1.0 and 1.1 hold, the SRAMs' typical-only
 views and assumed power among them. Beside them:
 
-- The project's flat timing of the grade, held against the top's sign-off report, differs by 12.9 ps in the crossing
-  bound group at SS, in both modes, where it allows 10 ps: the path from the register port's ``reg_clk`` front end to
-  the register file, which meets its 833 ps bound by 517 ps in the flat check and 530 ps in sign-off. The hand-off
-  SPEF holds about 10% more wire capacitance than sign-off's own extraction of the same layout, so timing on the
-  hand-off set is a little pessimistic against sign-off. ``make release-1g2`` ends with this failure, after both
-  SIGNOFF PASS verdicts.
 - The grade's benches run at 0.832 ns, a picosecond under the constraints' period, because the benches derive every
   clock from one period on a 1 ps grid. Sign-off allows the 0.12% (design review, G2).
 - The lane clock's skew target is held within the tree and within the capture group. The capture group's offset of

@@ -590,7 +590,7 @@ The grade therefore delays the clock of the 41 falling-edge capture flops of eac
 ``lane_data`` and ``lane_valid``, in ``hos_lane_input``) with a delay line inserted between the clock tree and those
 flops: a BUFx4 and an HB4 delay cell after each leaf net that reaches them. The RTL is unchanged. The capture moves
 later into the data window, by about 114 ps at SS and 63 ps at FF, and the insertion delay of these flops, tree and
-line together, stays within the 350 ps target from the partition pin (271 ps at most in the grade's layout, run R4).
+line together, stays within the 350 ps target from the partition pin (267 ps at most in the grade's layout, run R6).
 Capture on the rising edge with delay cells on the inputs was the other choice; it would change the RTL, and the
 line closes the path without it. Two other paths of these flops see the line:
 
@@ -602,7 +602,7 @@ line closes the path without it. Two other paths of these flops see the line:
 
 The lane clock's skew target, 80 ps, is held within each of the two groups of its sinks: the tree's own sinks, and
 the capture flops behind the line. The offset between the two groups is planned and is reported beside the skews
-(113.9 ps in run R4). The project's flat timing check measures both groups and the offset.
+(113.8 ps in run R6). The project's flat timing check measures both groups and the offset.
 
 The partition keeps 1,650 ps of the lane budget, counted from its own ``lane_rclk`` pin. Since the lane clock runs
 through the top as well, what the partition sees of the top is the data's delay less the clock's, and the top's share

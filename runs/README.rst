@@ -50,17 +50,20 @@ P4      222a7af  hos_top   route, ECO (1.2)    +24.2    0      +12.4    0       
 S17     222a7af  hos_top   sign-off, PASS      +23.9    0      +12.1    -         0     3,865        ``signoff/hos_top_1g2.txt``
 R4      1c7491c  both      release 2.0, PASS*  +23.7    0      +9.8     -         0     -            ``grade_1g2.rst``
 R5      1c7491c  both      release 1.1, PASS   +45.6    0      +9.6     -         0     -            ``release_1.1.rst``
+H1      43dbde2  both      hand-off, checks    +25.5    0      +9.9     -         -     -            ``grade_1g2.rst``
+R6      43dbde2  both      release 2.0, PASS   +23.7    0      +9.8     -         0     -            ``grade_1g2.rst``
 ======= ======== ========= =================== ======== ====== ======== ========= ===== ============ ===========================
 
 R2 gave SIGNOFF PASS at both levels and passed every project check, but stopped at its last step, the flat timing
 held against the top's sign-off report, on a fault of that check's own (it looked for the top's inputs under their
 old build folder). R3 is the same target from a fresh clone of the commit with the fix.
 
-F1 to R5 are runs of the 1.2 GHz grade, timed at its clocks. Their WNS is the worst at any corner, since the lane
-capture paths are worst at FF: F1's is the complex multiplier at SS, P1's the lane capture at FF. F1 and P1 give no
-TNS, since their classes are counted by endpoint in the record. S15's slacks were not copied into the record before
-its layout was replaced.
+F1 to R6, but for R5, are runs of the 1.2 GHz grade, timed at its clocks. Their WNS is the worst at any corner,
+since the lane capture paths are worst at FF: F1's is the complex multiplier at SS, P1's the lane capture at FF. F1
+and P1 give no TNS, since their classes are counted by endpoint in the record. S15's slacks were not copied into the
+record before its layout was replaced. H1 gives the flat timing of R4's layouts on the grade's new hand-off set.
 
 R4 gave SIGNOFF PASS at both levels of the grade and passed the twelve project checks, but its last step, the flat
 timing held against the top's sign-off report, failed in one group: the crossing bound at SS, 12.9 ps apart where
-10 ps is allowed (``grade_1g2.rst``, "Release runs", and ``release_2.0.txt``).
+10 ps is allowed (``grade_1g2.rst``, "Release runs", and ``release_2.0.txt``). H1 answers the cause, and R6 is
+the same target from a fresh clone of the commit with it.

@@ -209,8 +209,56 @@ and 10.7% more in the partition. On the failing path's inverter output it is 6.9
 of the final top, run once more by hand in the flow's tool with the via resistances and process corner that sign-off
 sets, and once from the final DEF, gave the flow's 6.94 fF both times, so the difference is not in those settings but
 in sign-off's own reading and extraction of the layout. The hand-off parasitics are the
-pessimistic ones, and the path meets its bound by over 500 ps with either. The comparison's 10 ps allowance was set
-for release 1.x, where it passed; it is left as it is, and the miss stands as an open item of the grade.
+pessimistic ones, and the path meets its bound by over 500 ps with either. The machine's OpenROAD, the tool that
+sign-off extracts with, gave sign-off's figures exactly from the same final DEF and rules: 27.25 pF in all and
+6.17 fF on that net, a ratio of 1.000 on every one of the 26,695 nets. The comparison and its 10 ps allowance are
+left as they are; H1 below answers the cause.
+
+H1: the grade's hand-off SPEF from sign-off's extractor
+--------------------------------------------------------
+
+Cause: the hand-off set's parasitics came from the flow's extractor, which reads about 10% more wire capacitance
+than the extractor that sign-off uses, so the set did not hold the parasitics that the block was signed off with.
+Change: the grade's hand-off set extracts each level's SPEF again from its routed DEF in OpenROAD with the kit's
+extraction rules (``flow/handoff_spef.tcl``), and writes its constraints on that SPEF. The layouts, the timing views
+and every sign-off input are unchanged; release 1.1's set still copies the flow's files, since it holds release 1.0's
+partition files by their sums. The step fails if the set's SPEF does not hold as many nets as the flow's, and
+``make case-handoff-spef`` shows it failing on a flow SPEF cut short.
+
+On R4's layouts and sign-off reports, ``make handoff-1g2`` and the flat timing checks then passed, and the flat
+timing agreed with the top's sign-off report in every group: the crossing bound within 1.4 ps at SS and 1.7 ps at
+FF, and no group more than 5.6 ps apart (the lane clocks' hold at SS). The constraints read back within 0.1 ps, and
+the top's abstract and the clock trees passed as before. With the lighter wires the flat figures moved a little:
+setup +25.5 ps at SS, hold +9.9 ps at FF (inside a partition; +12.3 ps on the top's own paths), ``core_clk``
+insertion 349.1 ps and skew 58.2 ps, lane clock insertion 266.9 ps with 29.7 ps of skew in the tree and 34.4 ps in the
+capture group, offset 113.8 ps. The Gray pointer report reads the flow's views and does not change.
+
+R6: ``make release-1g2`` in a clone of commit 43dbde2 with an empty build folder, the flow at 8 threads
+(``runs/release_2.0_R6.txt``). The layouts came out the same as R4's, and every figure of both sign-off reports
+equals S16's and S17's.
+
+====================================================== ==========================================================
+Step                                                   Result
+====================================================== ==========================================================
+release 1.0 rebuilt for ``frozen``                     16 of 16 files match the record
+hand-off set: SPEF of both levels from OpenROAD        as many nets as the flow's SPEF (14,547 and 26,695)
+hand-off set: constraints read back, one corner each   12 of 12 within 0.1 ps
+hand-off set: top abstract against release 1.1's       PASS
+hand-off set: clock trees, Gray pointer buses          PASS, PASS
+project checks on the grade's layouts                  12 of 12 passed
+sign-off ``hos_lane_1g2 --release``                    SIGNOFF PASS, 29 passed, 556 s
+sign-off ``hos_top_1g2 --release``                     SIGNOFF PASS, 32 passed (``frozen``, ``levels`` and
+                                                       ``goals`` among them), 1,420 s
+flat timing against the top's sign-off, func and shift PASS: every group within its allowance, the widest gap
+                                                       5.6 ps (lane clock hold at SS)
+====================================================== ==========================================================
+
+The target ended with status 0 after 3,516 s. Over the top and its partitions: flat setup +25.5 ps at SS and hold
++9.9 ps at FF; ``core_clk`` insertion 349.1 ps and skew 58.2 ps; lane clock insertion 266.9 ps from the partition
+pin, skew 29.7 ps within the tree and 34.4 ps within the capture flops, which are clocked 113.8 ps later; Gray
+pointer bits 188.2 ps at worst with 72.1 ps of spread; SLVT 6.4% and LVT 14.8% of cells; the lane stress runs at
+0.832 ns ran 40,831 to 40,840 cycles bit-exact. CI (``.ci/run``) from a clone of the same commit passed 11 of 11
+steps in 1,520 s with ``CI_THREADS=4``.
 
 R5: release 1.1 from a clone of the same commit with an empty build folder, since the grade's flow changes share
 files with release 1.1's (``runs/release_1.1_R5.txt``). Its prerequisites (``make handoff hos_top-synth

@@ -39,6 +39,10 @@ Release 1.0's 16 files and the partition's 8 matched release 1.0's record, the t
 levels gave SIGNOFF PASS at ``--release`` with every figure equal to R3's, and the flat timing against the top's
 report passed in both modes. The target ended with status 0 (``runs/release_1.1_R5.txt``).
 
+Commit 43dbde2 then changed the recipe that writes both hand-off sets, so that the grade's set extracts its own
+SPEF. In R5's clone, moved to that commit, ``make handoff`` wrote release 1.1's set again (857 s): every file's
+SHA-256 in its manifest equals R5's, except the README, whose first paragraph names the commit.
+
 The change
 ----------
 
