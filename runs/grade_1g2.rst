@@ -205,13 +205,11 @@ register port's front end to a ``core_clk`` register of the register file (``u_r
 same; the capacitances are not. The flat check reads the hand-off set's SPEF, which the flow extracts, and sign-off
 extracts the same layout again with its own tool. ``flow/spef_compare.py`` on the two files of the top gives the
 hand-off SPEF 10.4% more wire capacitance in all (30.07 against 27.25 pF over 26,695 nets, a median of 17.7% a net),
-and 10.7% more in the partition. On the failing path's inverter output it is 6.94 against 6.17 fF. The flow's extraction
-of the final top, run once more by hand in the flow's tool with the via resistances and process corner that sign-off
-sets, and once from the final DEF, gave the flow's 6.94 fF both times, so the difference is not in those settings but
-in sign-off's own reading and extraction of the layout. The hand-off parasitics are the
-pessimistic ones, and the path meets its bound by over 500 ps with either. The machine's OpenROAD, the tool that
-sign-off extracts with, gave sign-off's figures exactly from the same final DEF and rules: 27.25 pF in all and
-6.17 fF on that net, a ratio of 1.000 on every one of the 26,695 nets. The comparison and its 10 ps allowance are
+and 10.7% more in the partition. On the failing path's inverter output it is 6.94 against 6.17 fF. The hand-off parasitics are the
+pessimistic ones, and the path meets its bound by over 500 ps with either. OpenROAD, the tool that sign-off extracts
+with, gave sign-off's figures exactly from the same final DEF and rules (``flow/handoff_spef.tcl``, then
+``flow/spef_compare.py`` against sign-off's SPEF): 27.25 pF in all and 6.17 fF on that net, a ratio of 1.000 on every
+one of the 26,695 nets. Where in the flow's extraction the difference arises was not traced further. The comparison and its 10 ps allowance are
 left as they are; H1 below answers the cause.
 
 H1: the grade's hand-off SPEF from sign-off's extractor
