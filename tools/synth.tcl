@@ -33,6 +33,13 @@ read_rtl -top $design_top -include rtl {*}$boxes {*}$rtl_files
 read_sdc -read_dir /opt/signoff $::env(SDC)
 foreach gate $synth_kept_clock_gates { set_dont_touch [get_cells $gate] }
 
+# Clock gates on register banks whose whole next-state condition is an enable, reset and clears included. The
+# gate's test enable is tied low here and driven from scan_en once scan is inserted.
+if {$synth_clock_gate_cell ne ""} {
+  set_clock_gating -cells $synth_clock_gate_cell -min_bits $synth_clock_gate_min_bits \
+    -max_bits $synth_clock_gate_max_bits -not_behind_gates -except $synth_clock_gate_except
+}
+
 synthesize -stages $synth/stages
 
 report_results > $synth/reports/synth_results.rpt
