@@ -3,6 +3,7 @@
 include tools/tools.mk
 include checks/checks.mk
 include tb/bench.mk
+include tests/sram_gate/sram_gate.mk
 .DEFAULT_GOAL := all
 
 SHELL := /bin/bash
@@ -109,7 +110,8 @@ $(dir_$(1))/7_eco.sum: $(dir_$(1))/6_route.odb FORCE
 	$$(call stamp,$$< $$(SDC_FILES) flow/eco.tcl flow/gds.py flow/common.tcl,\
 	  $$(call settings,$(1),route) $$(call settings,$(1),eco) $$(THREADS))
 $(dir_$(1))/8_views.sum: $(dir_$(1))/7_eco.odb FORCE
-	$$(call stamp,$$< $$(SDC_FILES) flow/views.tcl flow/common.tcl,$$(call settings,$(1),views))
+	$$(call stamp,$$< $$(SDC_FILES) flow/views.tcl flow/common.tcl $(if $(filter $(1),$(GRADE_LEVELS)),flow/handoff_spef.tcl),\
+	  $$(call settings,$(1),views))
 
 $(dir_$(1))/2_floorplan.odb: $(dir_$(1))/2_floorplan.sum
 	$$(call run_stage,2_floorplan,$$(STAGE_ENV) $$(PNR_RUN) $$(OUT)/logs/2_floorplan.log flow/floorplan.tcl)
@@ -124,11 +126,18 @@ $(dir_$(1))/6_route.odb: $(dir_$(1))/6_route.sum
 $(dir_$(1))/7_eco.odb: $(dir_$(1))/7_eco.sum
 	$$(call run_stage,7_eco,$$(STAGE_ENV) KLAYOUT=$(KLAYOUT) $$(PNR_RUN) $$(OUT)/logs/7_eco.log flow/eco.tcl)
 
-# Each corner's views in a session of its own
+# Each corner's views in a session of its own. A grade's views read the routed layout extracted by OpenROAD, the
+# sign-off command's extractor, as its hand-off set does; the 1.0 GHz levels read the flow's own extraction.
+$(dir_$(1))/8_views.done: VIEWS_ENV = $(if $(filter $(1),$(GRADE_LEVELS)),VIEWS_SPEF=$(dir_$(1))/views_spef/$(design_$(1)).spef)
 $(dir_$(1))/8_views.done: $(dir_$(1))/8_views.sum
-	$$(call run_stage,8_views_SS,$$(STAGE_ENV) CORNER=SS $$(PNR_RUN) $$(OUT)/logs/8_views_SS.log flow/views.tcl)
-	$$(call run_stage,8_views_TT,$$(STAGE_ENV) CORNER=TT $$(PNR_RUN) $$(OUT)/logs/8_views_TT.log flow/views.tcl)
-	$$(call run_stage,8_views_FF,$$(STAGE_ENV) CORNER=FF $$(PNR_RUN) $$(OUT)/logs/8_views_FF.log flow/views.tcl)
+	$(if $(filter $(1),$(GRADE_LEVELS)),$$(call run_stage,8_views_spef,rm -rf $$(OUT)/views_spef && \
+	  mkdir -p $$(OUT)/views_spef && $(foreach block,$(call setting,$(1),block_names),\
+	  cp $(dir_$(block)_$(GRADE))/final/$(block).lef $$(OUT)/views_spef/ &&) \
+	  LEVEL=$(1) HANDOFF=$$(OUT)/views_spef FINAL=$$(OUT)/final PLATFORM_DIR=$$(PLATFORM_DIR) \
+	  $$(OPENROAD) -exit -no_splash -no_init -threads 4 flow/handoff_spef.tcl))
+	$$(call run_stage,8_views_SS,$$(STAGE_ENV) $$(VIEWS_ENV) CORNER=SS $$(PNR_RUN) $$(OUT)/logs/8_views_SS.log flow/views.tcl)
+	$$(call run_stage,8_views_TT,$$(STAGE_ENV) $$(VIEWS_ENV) CORNER=TT $$(PNR_RUN) $$(OUT)/logs/8_views_TT.log flow/views.tcl)
+	$$(call run_stage,8_views_FF,$$(STAGE_ENV) $$(VIEWS_ENV) CORNER=FF $$(PNR_RUN) $$(OUT)/logs/8_views_FF.log flow/views.tcl)
 	touch $$@
 endef
 

@@ -127,6 +127,16 @@ foreach iterm $register_pins {
 }
 set trunk_nets [lsearch -all -inline -exact -not $trunk_nets $tap]
 set tree_nets [list [$tap getName]]
+
+# Nets behind the clock gates on the tap, which get trees of their own
+set gated_nets {}
+foreach iterm $register_pins {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated ne "NULL"} { lappend gated_nets [$gated getName] }
+}
+puts "Clock trunk: [llength $gated_nets] gated nets below the tap"
 puts "Clock trunk: [expr {$stages - 1}] trunk buffers, root at [format %.1f [expr {double($centre_x) / $dbu}]]\
       [format %.1f [expr {double($tree_y) / $dbu}]] um, tap [$tap getName]"
 global_connect

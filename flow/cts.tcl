@@ -7,11 +7,19 @@ if {$cts_trunk_port ne ""} {
   # Planned trunk and H-tree first; the tree builder then works below the tap alone
   source flow/clock_trunk.tcl
   detailed_placement
+
+  # The trees behind the clock gates come first, so that the tap's tree is balanced against their delay. Built in
+  # one call, the tap's tree took no account of them, and the gated registers came up to 80 ps late.
+  if {[llength $gated_nets]} {
+    clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew \
+      -clk_nets $gated_nets
+  }
   clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew \
     -clk_nets [concat $tree_nets $cts_other_nets]
   hang_macro_clocks
 } else {
-  clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+  clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew \
+    {*}[expr {$cts_cluster_size ? [list -sink_clustering_size $cts_cluster_size] : {}}]
 }
 run_hook cts_tree
 
@@ -49,8 +57,28 @@ estimate_parasitics -placement
 report_clock_skew -setup > $out/reports/cts_skew.rpt
 report_clock_latency > $out/reports/cts_latency.rpt
 
-repair_timing -setup -repair_tns 100
+# Every LVT and SLVT cell off the clock nets goes to RVT first, and setup repair takes back those that it needs
+if {$cts_rvt_first} {
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> base]} continue
+    set on_clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set on_clock 1 }
+    }
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+    if {$on_clock || $twin eq "NULL"} continue
+    $inst swapMaster $twin
+    incr swapped
+  }
+  puts "Clock tree: $swapped cells to RVT ahead of repair"
+  estimate_parasitics -placement
+}
+
+repair_timing -setup -repair_tns 100 {*}[expr {$cts_setup_margin ? [list -setup_margin $cts_setup_margin] : {}}]
 repair_hold $cts_hold_margin
+
 detailed_placement
 check_placement
 run_hook cts_repair

@@ -17,6 +17,11 @@ set block_libs_tt {}
 # Synthesis
 set synth_inputs {}
 set synth_kept_clock_gates {}
+# Inferred clock gates: none unless a grade names the cell
+set synth_clock_gate_cell {}
+set synth_clock_gate_min_bits 0
+set synth_clock_gate_max_bits 0
+set synth_clock_gate_except {}
 
 # Floorplan: the specification's utilization. Four partitions and their channels span the top, so their aspect
 # (height over width) sets the top's: 1.7 gives the top about 1.3:1 and leaves its south band about 200 um for the
@@ -64,6 +69,11 @@ set cts_buffers {BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_max_skew 25
 set cts_hold_margin 10
+# Sinks per leaf cluster (0: the tree builder's choice), RVT for every cell ahead of repair (0: no), and the setup
+# margin of the repair in ps
+set cts_cluster_size 0
+set cts_rvt_first 0
+set cts_setup_margin 0
 # Cells that hold repair may add beside the buffers, in this and the later stages
 set cts_hold_cells {}
 # Registers clocked late on purpose: {pattern driver {delay cells}}, or none

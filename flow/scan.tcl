@@ -31,8 +31,29 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# Inferred clock gates take scan_en on their test enable, so that shift clocks every flop behind them. The gates of
+# the RTL's own hos_clock_gate instances (u_icg) keep the test enable that the RTL gives them.
+set gates_on_scan 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match *u_icg [$inst getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set tie [$test_enable getNet]
+  if {$tie eq $scan_enable} continue
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr gates_on_scan
+  if {$tie ne "NULL" && [llength [$tie getITerms]] == 1} {
+    set driver [[lindex [$tie getITerms] 0] getInst]
+    if {[string match TIELO* [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $tie
+    }
+  }
+}
+
 set report [open $out/reports/scan_swap.rpt w]
 puts $report "Scan flops: $swapped swapped, [llength $kept] left out by name"
+puts $report "Clock gates: $gates_on_scan inferred gates with scan_en on their test enable"
 foreach name $kept { puts $report "  left out: $name" }
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
