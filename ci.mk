@@ -15,7 +15,8 @@ CI_PLACED := $(BUILD)/hos_lane/4_place.odb
 CI_FUNCTION := lock,design,bench,mutants,coverage
 
 CI_STEPS := ci-tools ci-function-hos_lane ci-function-hos_top ci-place-hos_lane ci-equiv-hos_lane \
-            ci-early-hos_lane ci-early-hos_top ci-checks-hos_lane ci-metal-cases ci-model-selftest ci-bench-1g2
+            ci-early-hos_lane ci-early-hos_top ci-checks-hos_lane ci-metal-cases ci-model-selftest ci-bench-1g2 \
+            ci-sram-gate
 
 .PHONY: ci $(CI_STEPS) ci-place-rules-func ci-place-rules-shift ci-place-cases ci-floorplan-hos_lane ci-scan-hos_lane
 
@@ -132,3 +133,9 @@ ci-metal-cases: hos_lane
 ci-model-selftest: model-selftest case-model-selftest
 
 ci-bench-1g2: bench-1g2-short case-bench-1g2
+
+# 9. SRAM wrappers' clock gate against release 2.0's wrappers, and its bad input
+
+.PHONY: ci-sram-gate
+ci-sram-gate:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-gate case-sram-gate

@@ -19,8 +19,8 @@
     "rtl/hos_reg_front.sv",
     "rtl/hos_regfile.sv",
     "rtl/hos_sample_writer.sv",
-    "rtl/hos_sram_256x64.sv",
-    "rtl/hos_sram_128x64.sv",
+    "rtl/release_1.1/hos_sram_256x64.sv",
+    "rtl/release_1.1/hos_sram_128x64.sv",
     "rtl/hos_corr_feed.sv",
     "rtl/hos_pilot.sv",
     "rtl/hos_correlator.sv",

@@ -1,10 +1,11 @@
 # Top settings: the lane partition is a hardened block, the trackers' SRAMs are the platform's fakerams
 
 set design_top hos_top
+# Release 1.1 keeps its SRAM wrappers, whose macros run on the free clock
 set rtl_files {
   rtl/hos_clock_gate.sv rtl/hos_sync.sv rtl/hos_reset_sync.sv rtl/hos_combiner.sv rtl/hos_deskew_ctrl.sv
-  rtl/hos_handover.sv rtl/hos_reg_front.sv rtl/hos_regfile.sv rtl/hos_sample_writer.sv rtl/hos_sram_256x64.sv
-  rtl/hos_sram_128x64.sv rtl/hos_corr_feed.sv rtl/hos_pilot.sv rtl/hos_correlator.sv rtl/hos_loop_engine.sv
+  rtl/hos_handover.sv rtl/hos_reg_front.sv rtl/hos_regfile.sv rtl/hos_sample_writer.sv
+  rtl/release_1.1/hos_sram_256x64.sv rtl/release_1.1/hos_sram_128x64.sv rtl/hos_corr_feed.sv rtl/hos_pilot.sv rtl/hos_correlator.sv rtl/hos_loop_engine.sv
   rtl/hos_tracker_regs.sv rtl/hos_tracker.sv rtl/hos_top.sv
 }
 set macro_names {fakeram_256x64 fakeram7_128x64}
@@ -18,6 +19,11 @@ set block_gds {build/hos_lane/final/hos_lane.gds}
 # Synthesis
 set synth_inputs $block_libs_ss
 set synth_kept_clock_gates {}
+# Inferred clock gates: none unless a grade names the cell
+set synth_clock_gate_cell {}
+set synth_clock_gate_min_bits 0
+set synth_clock_gate_max_bits 0
+set synth_clock_gate_except {}
 
 # Floorplan: the specification's utilization over the area left free by partitions, SRAMs with halos and the
 # keep-out; 2.16 um channels keep the partitions on the 0.432 um grid
@@ -89,6 +95,11 @@ set cts_buffers {BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_max_skew 25
 set cts_hold_margin 10
+# Sinks per leaf cluster (0: the tree builder's choice), RVT for every cell ahead of repair (0: no), and the setup
+# margin of the repair in ps
+set cts_cluster_size 0
+set cts_rvt_first 0
+set cts_setup_margin 0
 # Cells that hold repair may add beside the buffers, in this and the later stages
 set cts_hold_cells {}
 # Registers clocked late on purpose: {pattern driver {delay cells}}, or none

@@ -11,16 +11,26 @@ module hos_sram_256x64 (
 
   // The macro is not in a scan chain, so it is kept idle while the chains shift.
   logic        macro_ce;
+  logic        macro_clk;
   logic [63:0] macro_rdata;
 
   assign macro_ce = ce & ~scan_en;
+
+  // Macro clock, only in the cycles that access it
+  // Test enable low: the macro is in no scan chain and idle in shift, so its clock need not run
+  hos_clock_gate u_clock_gate (
+    .clk     (clk),
+    .en      (macro_ce),
+    .test_en (1'b0),
+    .gclk    (macro_clk)
+  );
 
   fakeram_256x64 u_macro (
     .rd_out  (macro_rdata),
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce)
   );
 
