@@ -7,7 +7,7 @@ design = "designs/hos_lane_1g2.json"
 layout = "build/1g2"
 
 [files]
-synth = "build/1g2/hos_lane/synth/1_synth.v"
+synth = "$layout/hos_lane/synth/1_synth.v"
 def = "$layout/hos_lane/final/hos_lane.def"
 gds = "$layout/hos_lane/final/hos_lane.gds"
 
@@ -42,6 +42,12 @@ input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Release 2.1's power target for the partition, beside the grade's own goal
+[[goal]]
+figure = "partition_power_mw"
+value = "power_mw"
+max = 5.1
 
 # Power over the workload's steady window, which the bench marks
 [power]

@@ -7,7 +7,7 @@ design = "designs/hos_top_1g2.json"
 layout = "build/1g2"
 
 [files]
-synth = "build/1g2/hos_top/synth/1_synth.v"
+synth = "$layout/hos_top/synth/1_synth.v"
 def = "$layout/hos_top/final/hos_top.def"
 gds = "$layout/hos_top/final/hos_top.gds"
 
@@ -68,6 +68,13 @@ output_ns = [0.0, 4.5]
 name = ["scan_in", "scan_out"]
 input_pct = [20, 20]
 output_pct = [20, 20]
+
+# Release 2.1's power target for the top's own logic: the partitions and the SRAMs, with the power that the limits
+# add to them, are macros and count toward it not at all
+[[goal]]
+figure = "own_logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 12.0
 
 # Power over the workload's steady window, which the bench marks
 [power]
