@@ -4,6 +4,7 @@ include tools/tools.mk
 include checks/checks.mk
 include tb/bench.mk
 include tests/sram_gate/sram_gate.mk
+include tests/bench_extra.mk
 .DEFAULT_GOAL := all
 
 SHELL := /bin/bash

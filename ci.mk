@@ -16,7 +16,7 @@ CI_FUNCTION := lock,design,bench,mutants,coverage
 
 CI_STEPS := ci-tools ci-function-hos_lane ci-function-hos_top ci-place-hos_lane ci-equiv-hos_lane \
             ci-early-hos_lane ci-early-hos_top ci-checks-hos_lane ci-metal-cases ci-model-selftest ci-bench-1g2 \
-            ci-sram-gate
+            ci-sram-gate ci-bench-extra
 
 .PHONY: ci $(CI_STEPS) ci-place-rules-func ci-place-rules-shift ci-place-cases ci-floorplan-hos_lane ci-scan-hos_lane
 
@@ -139,3 +139,10 @@ ci-bench-1g2: bench-1g2-short case-bench-1g2
 .PHONY: ci-sram-gate
 ci-sram-gate:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-gate case-sram-gate
+
+# 10. The marker bench against the late centring step, and the handover cancel's eight changes, with their bad inputs
+
+.PHONY: ci-bench-extra
+ci-bench-extra:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) markers-bench markers-fault cancel-mutations \
+	  case-cancel-mutations

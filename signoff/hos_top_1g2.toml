@@ -69,6 +69,13 @@ name = ["scan_in", "scan_out"]
 input_pct = [20, 20]
 output_pct = [20, 20]
 
+# A centring that lands on a marker word, then four missing markers: every lane must unlock at the fourth
+[[extra_bench]]
+top = "hos_markers_tb"
+files = ["tb/hos_model_pkg.sv", "tests/markers/hos_markers_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=centring"]
+
 # Release 2.1's power target for the top's own logic: the partitions and the SRAMs, with the power that the limits
 # add to them, are macros and count toward it not at all
 [[goal]]
