@@ -177,12 +177,14 @@ if {$mode eq "clocks"} {
   }
   set slow [lindex $corners 0]
 
-  # Every sink of a clock: register clock pins and the SRAMs' clock pins
+  # Every sink of a clock: register clock pins and the SRAMs' clock pins, each once
   proc sinks {clock} {
     set pins [all_registers -clock $clock -clock_pins]
+    set names [lmap pin $pins { get_full_name $pin }]
     foreach macro [get_cells -quiet -hierarchical -filter "ref_name=~fakeram*"] {
       set pin [get_pins -quiet [get_full_name $macro]/clk]
-      if {[llength $pin] && $clock in [lmap c [get_property $pin clocks] { get_name $c }]} { lappend pins $pin }
+      if {[llength $pin] && [get_full_name $pin] ni $names &&
+          $clock in [lmap c [get_property $pin clocks] { get_name $c }]} { lappend pins $pin }
     }
     return $pins
   }
@@ -220,6 +222,28 @@ if {$mode eq "clocks"} {
   set skew [expr {$insertion - [tcl::mathfunc::min {*}$early_arrivals] - $common}]
   puts [format "\n  core_clk: %d sinks at %s, trunk common up to %s (%.1f ps of OCV taken back)" [llength $core_sinks] \
           $slow [expr {$branch eq "" ? "the port" : [get_full_name $branch]}] $common]
+
+  # Sinks behind clock gates, found down the buffers of each gate's tree, which must be among the sinks above
+  set gated {}
+  foreach gate [get_cells -quiet -hierarchical -filter "ref_name=~ICG*"] {
+    set clocks [lmap c [get_property [get_pins [get_full_name $gate]/CLK] clocks] { get_name $c }]
+    if {"core_clk" ni $clocks} continue
+    set nets [list [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^(BUF|CKINV|INV|HB)} [get_property $cell ref_name]]} {
+          lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+        } else {
+          dict set gated [get_full_name $pin] 1
+        }
+      }
+    }
+  }
+  set counted 0
+  foreach pin $core_sinks { if {[dict exists $gated [get_full_name $pin]]} { incr counted } }
+  puts [format "  %-46s %12s" "core_clk sinks behind clock gates" "$counted of [dict size $gated]"]
   judge "core_clk insertion delay" [format "%.1f ps" $insertion] "<= 600 ps" [expr {$insertion <= 600}]
   judge "core_clk skew with OCV" [format "%.1f ps" $skew] "<= 100 ps" [expr {$skew <= 100}]
   puts [format "  %-46s %12s" "core_clk latency spread, late only" [format "%.1f ps" $spread]]

@@ -317,7 +317,8 @@ GRADE = """\
 {grade} grade
 {underline}
 
-This set is the {grade} grade of Gordes-HOS, a drop-in for release 1.1. Its clocks are ``core_clk`` at 833 ps,
+This set is release 2.1, the {grade} grade of Gordes-HOS at lower power, a drop-in for releases 1.1 and 2.0. Its
+clocks are ``core_clk`` at 833 ps,
 ``lane_rclk0`` to ``lane_rclk3`` at 3,333 ps and ``reg_clk`` at 8,330 ps. It has release 1.1's ports, pins and
 outline, and the same function cycle for cycle. Both levels were laid out again from the current sources with the
 grade's constraints, inside release 1.0's outlines, so every file here is new, the constraints included.
@@ -326,8 +327,10 @@ the same pins, each with the same shapes on the same layers.
 
 The SPEF files of this set are extracted again from each level's routed DEF by OpenROAD, the extractor of the
 sign-off tools, with the kit's extraction rules, so their wire capacitance is what sign-off reads of the same layout.
-The flow's own extraction, from which the timing views were written, holds about 10% more; the views are therefore a
-little pessimistic against this SPEF. The constraints' budgets were placed on this set's SPEF.
+The timing views were written from the same extraction. The constraints' budgets were placed on this set's SPEF.
+
+Register banks of both levels are clock gated by ICGx1 cells with ``scan_en`` on their test enable, and each SRAM's
+clock is gated by its access enable. The gates are inside the block and change nothing at its pins.
 
 """
 
