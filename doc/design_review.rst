@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before any design work, by workin
 and pin counts against the floorplan, timing budgets across the boundaries and corners, the clock and power plans and
 the design's own hazards. A second reading of the plan added cases D1 to D3, and a reading of the first signed-off
 layouts against the requirements added D4 to D8. C1 to C5 are the cases of the handover cancel of release 1.1, and
-G1 to G5 those of the 1.2 GHz grade (specification, "1.2 GHz grade"). Each row gives the failing case, its
+G1 to G5 those of the 1.2 GHz grade (specification, "1.2 GHz grade"), and P1 to P5 those of release 2.1's power
+recovery (specification, "Power recovery"). Each row gives the failing case, its
 severity, what the design does about it, and the test or run that covers it. Bench runs are named by their plusargs
 (``+test=NAME``) in the top-level testbench unless the partition bench is named.
 
@@ -239,3 +240,43 @@ severity, what the design does about it, and the test or run that covers it. Ben
        ``dmd_symcount``, ``dmd_data`` and ``dmd_valid`` sit at the east edge with nothing but the port buffers
        between them and their pins.
      - the top's sign-off ``sdc`` and ``slack`` items of the grade
+   * - P1
+     - Clock gates enabled only on a bank's load (a sample valid, a steering write, an accepted arm) lose the
+       synchronous reset and the handover's clears. After a core reset in mid-traffic, ``steer``, ``dop`` and
+       ``armed_frame`` would keep their old values, and a handover in mid-refresh would no longer clear the feed and
+       the pending loop write-back (case R5 again). The top bench does not notice a lost reset term in the deskew
+       gates (survivor 17).
+     - serious
+     - Synthesis infers each gate from the RTL's whole next-state condition of the bank, reset and clears included,
+       and the RTL stays release 2.0's but for the SRAM wrappers.
+     - sign-off ``rtl`` at both levels, which proves the gated netlist against the RTL with the gates as enables, and
+       ``gatesim``, which runs the bench's resets and handover runs on the gated netlists (run R8)
+   * - P2
+     - The drop-in claim rested on the locked benches alone, which leave survivors of exactly the kind that gating
+       rewrites (17, 110).
+     - serious
+     - Sign-off's ``rtl`` check proves each gated netlist against the unchanged RTL, register by register. The SRAM
+       wrappers' one RTL change has a bench of its own that holds each wrapper against release 2.0's, cycle by cycle
+       and clock edge by clock edge.
+     - ``rtl`` and ``equiv`` at both levels (run R8); ``make sram-gate`` and its bad inputs ``make case-sram-gate``,
+       both in CI (``tests/sram_gate/README.rst``)
+   * - P3
+     - A 5.0 mW target for the partition left no margin. Its datapath works every cycle, and by its flops at most
+       about 0.65 mW of register power and part of the clock network can be gated.
+     - serious
+     - The target is 5.1 mW, from the bank-by-bank estimate.
+     - the partition's goal ``partition_power_mw``; missed at 5.41 mW after three attempts and on the pending list
+       (``runs/power_2.1.rst``)
+   * - P4
+     - Only flops keep their hierarchical names in the power report, so no unit's logic power, and no saving by
+       operand isolation, can be shown from it.
+     - serious
+     - No operand isolation. Each means is judged by the level's totals and by the flops' power by unit.
+     - the attempts of ``runs/power_2.1.rst``, by ``flow/power_parts.py``
+   * - P5
+     - Without goals of their own, a release that missed the targets would still pass against the grade's goals of
+       6.07 and 96.6 mW, and the first new run would empty release 2.0's reports, the baseline.
+     - serious
+     - The grade's configurations carry the release's targets as goals, and release 2.0's power by part was
+       committed before the first rebuild.
+     - the ``goals`` item at both levels (run R8); ``runs/power_2.0_baseline.txt`` (run B1)

@@ -173,7 +173,8 @@ The rail budget is 3% of the supply (21 mV at 0.7 V) from the chip's bumps to an
 chip's grid up to the straps. Sign-off holds the top's grid to 2% and each partition's grid to 1% separately, so it
 is their sum at a partition's cells that the block's share must cover. In sign-off run R1 the top's grid
 dropped 1.03% and a partition's 0.16%, 1.19% together. Both were computed statically at the typical corner with the
-workload's activity and 2.5 mW for each SRAM.
+workload's activity, with each SRAM at its Liberty view's power plus the 2.5 mW that the limits add (see "Estimates
+and what was not checked").
 
 Keep-out
 --------
@@ -330,8 +331,9 @@ clocks, budgets and bounds above are set.
 set (see "Hand-off set") from the grade's layouts, with standalone constraint files written and read back as for
 release 1.1 and the lane stress runs at the benches' period of 0.832 ns. Its SPEF files are extracted again from the
 routed DEFs by OpenROAD, the sign-off tools' extractor, so they hold the wire capacitance that sign-off reads, about
-10% less than the flow's extraction from which the Liberty views were written (see "Estimates and what was not
-checked"). Two reports are its own:
+10% less than the flow's own extraction. From release 2.1 on, both levels' Liberty views are written from that same
+OpenROAD extraction, so the views and the set's SPEF agree; release 2.0's views came from the flow's extraction
+(see "Estimates and what was not checked"). Two reports are its own:
 
 - ``lef_check.txt`` compares the grade's ``hos_top.lef`` with release 1.1's, which is release 1.0's file: the same
   size, the same pins on the same layers at the same places, and the same obstructions by layer. It ends in PASS or
@@ -346,23 +348,48 @@ Power and cell flavours
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade's sign-off power at TT, over the benches' workload window, is 5.66 mW a partition and 88.4 mW for the top
-with the partitions and the SRAMs, each SRAM counted at an assumed 3.0 mW (run R4). Synthesis maps to RVT and LVT
+with the partitions and the SRAMs (run R4). Each SRAM counts its Liberty view's 3.37 mW plus the 3.0 mW that the
+limits add, 50.9 mW over the eight (run B1). Synthesis maps to RVT and LVT
 cells, and timing repair takes SLVT cells only where a path needs them: 6.4% of all cells are SLVT (6.9% in a
 partition, 5.5% in the top's own logic) and 14.8% are LVT (run R4). Of the top's power, about 1.05 mW is leakage at
 TT; leakage at the slow and hot corners was not reported. The static IR drop is 0.18% in a partition and 1.23% at the
-top, with the SRAMs at 3.0 mW each.
+top, at that power.
 
 A chip that holds release 1.1 takes the grade by replacing the GDS, LEF, netlists, SPEF, Liberty views and
 constraints of both levels. The top's LEF keeps release 1.0's size and pins, so the chip's floorplan and its
 connections to the block stay as they are. The targets ``hos_lane``, ``hos_top``, ``handoff`` and the rest of
 release 1.1 keep building the 1.0 GHz block, and ``make handoff`` still writes release 1.1's set.
 
+Release 2.1 power
+~~~~~~~~~~~~~~~~~
+
+Release 2.1 is release 2.0 at lower power, and drops into a chip made for release 2.0 or 1.1 in the same way: the
+same ports, pins, pin order and outline at both levels, the same clocks and budgets, and the same function cycle for
+cycle, so the register map and the software sequence do not change. The chip replaces the same files as for the
+grade. What the chip sees is lower power on the block's supplies and timing views of the new layouts.
+
+Synthesis puts the kit's ICGx1 clock gates in front of the register banks whose next-state condition is an enable,
+at 8 to 32 flops a gate, 115 at the top and 2 in each partition. The synchronizers, the Gray write pointer and the
+lane capture flops are not gated. Each new gate's test enable is ``scan_en``, so scan shift clocks every flop as
+before, and the chains, their lengths and the scan ports are unchanged in function. The trees behind the gates are
+balanced with the rest of ``core_clk`` within the grade's insertion and skew targets.
+
+Each SRAM wrapper gates its macro's clock with its ``ce_in``, so a macro sees a clock edge only in the cycles that
+access it. What the SRAMs save is clock energy of the kit's placeholder models, whose Liberty views charge every
+edge. A real memory's clock power, and whether it pays to stop its clock, are the memory's own, so this part of the
+saving is reported apart and is not claimed for the chip. The chip's memory compiler views must also accept a clock
+pin that stops between accesses.
+
 Estimates and what was not checked
 ----------------------------------
 
 The SRAMs are the kit's ``fakeram_256x64`` and ``fakeram7_128x64``. Their timing is typical only and is used at every
-corner with a derate of 10% instead of 5%, their power is an assumed 2.5 mW each, and they have no layout, so
+corner with a derate of 10% instead of 5%, and they have no layout, so
 ``hos_top.gds`` holds them as empty cells. Their views stand in for the real memories, which the chip must supply.
+Sign-off counts each SRAM at the power of its Liberty view plus a figure that the limits add: 2.5 mW at 1.0 GHz and
+3.0 mW at 1.2 GHz. The Liberty view charges its clock energy on every clock edge, accessed or not, so on a free
+clock each SRAM counts about 2.8 + 2.5 = 5.3 mW at 1.0 GHz and 3.37 + 3.0 = 6.4 mW at 1.2 GHz. Every power figure of
+the top is an estimate for that reason.
 
 The timing views of both levels were written from the routed layouts, one corner at a time, from the functional
 constraints without the port drivers and with ``scan_en`` left free, so they hold the functional and the scan paths
@@ -389,7 +416,7 @@ allowed on top, because for an output's setup the check's timer takes the regist
 its late one, with 5% derates each way. The ``make signoff`` target runs the project checks ahead of the sign-off
 command, so its list leaves the comparison out, and ``make check-timing`` is run once sign-off has finished.
 
-Release 1.1's hand-off SPEF is the flow's extraction, in laypnr. Sign-off extracts the same layout in OpenROAD with
+Release 1.1's hand-off SPEF is the flow's own extraction. Sign-off extracts the same layout in OpenROAD with
 the same rules, and reads less wire capacitance: 10.2% less over release 1.1's top (``flow/spef_compare.py``, run
 R5), and 10.4% and 10.7% less over the 1.2 GHz grade's top and partition, a median net 15 to 18% less (run R4).
 Timing on release 1.1's set is therefore a little pessimistic against sign-off, within the comparison's 10 ps. The

@@ -56,8 +56,10 @@ Known limits
 ------------
 
 - The SRAMs are the kit's ``fakeram_256x64`` and ``fakeram7_128x64``. Their timing is typical only (used at every
-  corner with a 10% derate), their power is an assumed 2.5 mW each, and they have no layout. Paths through them,
-  the top's power and its IR drop are estimates, and the real memories must be put in their place.
+  corner with a 10% derate), and they have no layout. Sign-off counts each at its Liberty view's power, clock
+  energy on every edge whether it is accessed or not (about 2.8 mW), plus the 2.5 mW that the limits add, so about
+  5.3 mW a SRAM. Paths through them, the top's power and its IR drop are estimates, and the real memories must be
+  put in their place.
 - The block has about 65,000 cells against the plan's 103,000, because the lane partition came out at about half of
   its planned size. Nothing was added to reach a size.
 - Hold margin at the fast corner is about 10 ps at both levels, which the ECO stage sets on purpose.

@@ -76,8 +76,9 @@ The partition's worst setup at any corner is a lane capture path at FF, and the 
 Known limits
 ------------
 
-The known limits in the release notes of releases 1.0 and 1.1 hold, the SRAMs' typical-only
-views and assumed power among them. Beside them:
+The known limits in the release notes of releases 1.0 and 1.1 hold, the SRAMs' typical-only views among them. At
+1.2 GHz sign-off counts each SRAM at its Liberty view's 3.37 mW, clock energy on every edge whether it is accessed
+or not, plus the 3.0 mW that the limits add: about 6.4 mW a SRAM, 50.9 of the top's 88.4 mW (run B1). Beside them:
 
 - The grade's benches run at 0.832 ns, a picosecond under the constraints' period, because the benches derive every
   clock from one period on a 1 ps grid. Sign-off allows the 0.12% (design review, G2).

@@ -630,10 +630,43 @@ Gray pointer bits               under 800 ps to the first synchronizer flop, spr
 SLVT share                      under 32% of cells, with the LVT share recorded beside it
 hold                            met at FF at both levels and flat
 flat timing                     met in both modes
-static IR drop                  1% for a partition, 2% for the top, with 3.0 mW for each SRAM
+static IR drop                  1% for a partition, 2% for the top, at the power that sign-off counts
 power                           at most 6.07 mW for a partition and 96.6 mW for the top
 die                             release 1.0's outline at both levels
 =============================== =======================================================================
 
 The power goals are release 1.0's figures (4.602 mW for a partition and 73.15 mW for the top, run R1) scaled by 1.2,
-with 10% added. Each SRAM counts 3.0 mW, the assumed 2.5 mW scaled with the clock in the same way.
+with 10% added. Sign-off counts each SRAM at the power of its Liberty view plus a figure that the limits add: 2.5 mW
+at 1.0 GHz and 3.0 mW at 1.2 GHz. The Liberty view charges clock energy on every clock edge, whether or not the
+macro is accessed, so with a free-running clock each SRAM counts about 2.8 + 2.5 = 5.3 mW at 1.0 GHz and
+3.37 + 3.0 = 6.4 mW at 1.2 GHz. In release 2.0 the eight SRAMs are 50.9 of the top's 88.4 mW (run B1).
+
+Power recovery
+~~~~~~~~~~~~~~
+
+Release 2.1 is release 2.0 at lower power, with the same clocks, outline, pins and function cycle for cycle. Its
+targets are sign-off goals of the grade's configurations, beside the grade's own:
+
+=================================================== ============= ===========
+Item                                                Release 2.0   Target
+=================================================== ============= ===========
+partition, ``power_mw`` of ``hos_lane_1g2``         5.66 mW       5.1 mW
+top's own logic, ``power_mw - macro_power_mw``      14.84 mW      12.0 mW
+=================================================== ============= ===========
+
+The SRAMs' Liberty power, and the figure that the limits add to each SRAM, are in ``macro_power_mw`` and count
+toward neither target.
+
+Register banks are clock gated where synthesis finds their whole next-state condition to be an enable, with the
+synchronous reset and the handover's clears inside it, so the RTL does not change for them. The gates are the kit's
+ICGx1 cell, a gate drives 8 to 32 flops, and its test enable is ``scan_en``, so that shift clocks every flop. No
+gate goes on a synchronizer, a reset synchronizer, a Gray pointer register or the lane capture flops. A bank of
+fewer than 8 bits stays on the free clock, since a gate's clock pin draws about what one or two flops' pins do.
+
+Each SRAM wrapper clocks its macro through an ``hos_clock_gate`` enabled by the macro's ``ce_in`` (``ce`` and not
+``scan_en``), and keeps its read data register on the free clock. The macro therefore sees a rising edge in exactly
+the cycles that access it, and its read data comes two edges after the address as before. The gate's test enable is
+low, since the macro is in no scan chain and is idle in shift.
+
+The gated branches are balanced against the rest of the tree, within the ``core_clk`` targets above. A gate's enable
+is timed to the gate's clock pin, which is earlier than its flops' by the gated branch's insertion.

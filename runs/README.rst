@@ -52,6 +52,12 @@ R4      1c7491c  both      release 2.0, PASS*  +23.7    0      +9.8     -       
 R5      1c7491c  both      release 1.1, PASS   +45.6    0      +9.6     -         0     -            ``release_1.1.rst``
 H1      43dbde2  both      hand-off, checks    +25.5    0      +9.9     -         -     -            ``grade_1g2.rst``
 R6      43dbde2  both      release 2.0, PASS   +23.7    0      +9.8     -         0     -            ``grade_1g2.rst``
+B1      c99c396  both      release 2.0, PASS   +23.7    0      +9.8     -         0     -            ``power_2.0_baseline.txt``
+W1      -        hos_lane  power, gates        -        -      -        -         -     -            ``power_2.1.rst``
+W2      -        hos_lane  power, slack        +21.9    0      +9.0     -         -     -            ``power_2.1.rst``
+W3      -        hos_lane  power, slack        +18.5    0      +9.6     -         -     -            ``power_2.1.rst``
+W4      -        hos_lane  power, slack        +30.4    0      +10.3    -         -     -            ``power_2.1.rst``
+W5      -        hos_top   route, ECO, power   +19.1    0      +10.2    0         0     -            ``power_2.1.rst``
 ======= ======== ========= =================== ======== ====== ======== ========= ===== ============ ===========================
 
 R2 gave SIGNOFF PASS at both levels and passed every project check, but stopped at its last step, the flat timing
@@ -67,3 +73,10 @@ R4 gave SIGNOFF PASS at both levels of the grade and passed the twelve project c
 timing held against the top's sign-off report, failed in one group: the crossing bound at SS, 12.9 ps apart where
 10 ps is allowed (``grade_1g2.rst``, "Release runs", and ``release_2.0.txt``). H1 answers the cause, and R6 is
 the same target from a fresh clone of the commit with it.
+
+B1 is release 2.0 built again at the head of its documents (``make release-1g2`` at c99c396), whose sign-off reports
+are release 2.1's baseline. W1 to W5 are release 2.1's attempts, run in scratch build folders on settings that were
+not yet committed, and judged by sign-off's power and slack items alone (``power_2.1.rst`` gives each one's
+settings): W1 the partition's clock gates, W2 with the BUFx6f tree, W3 with RVT first (the release's settings), W4
+with RVT tree cells (dropped), and W5 the top's clock gates, gated SRAM clocks and two-step tree on release 2.0's
+partition views. Their WNS is the worst at any corner.
