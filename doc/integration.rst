@@ -176,6 +176,20 @@ dropped 1.03% and a partition's 0.16%, 1.19% together. Both were computed static
 workload's activity, with each SRAM at its Liberty view's power plus the 2.5 mW that the limits add (see "Estimates
 and what was not checked").
 
+Sign-off's power of the block by part, at TT over the workload's window, in mW (``flow/power_parts.py`` on each
+run's sign-off reports, ``runs/power_1.1_R9.txt`` and ``runs/power_2.0_baseline.txt``):
+
+=================================== ============== ============== ==============
+Part                                Release 1.1    Release 2.0    Release 2.1
+                                    (run R9)       (run B1)       (run R7)
+=================================== ============== ============== ==============
+top's own logic                     12.16          14.84          10.45
+four partitions                     18.41          22.63          21.66
+eight SRAMs, Liberty views          22.58          26.93          4.43
+eight SRAMs, figure of the limits   20.00          24.00          24.00
+block                               73.15          88.40          60.54
+=================================== ============== ============== ==============
+
 Keep-out
 --------
 
@@ -367,6 +381,11 @@ Release 2.1 is release 2.0 at lower power, and drops into a chip made for releas
 same ports, pins, pin order and outline at both levels, the same clocks and budgets, and the same function cycle for
 cycle, so the register map and the software sequence do not change. The chip replaces the same files as for the
 grade. What the chip sees is lower power on the block's supplies and timing views of the new layouts.
+
+At TT over the workload, sign-off counts 5.41 mW a partition and 60.54 mW for the top with its partitions and SRAMs
+(run R7), against release 2.0's 5.66 and 88.40 mW. Of the top's figure, 10.45 mW is its own logic, 21.66 mW the four
+partitions, 4.43 mW the SRAMs' Liberty views and 24.0 mW the 3.0 mW a SRAM that the limits add. The static IR drop
+is 0.17% in a partition and 0.65% at the top, and leakage is 1.06 mW at TT, most of it in the SRAMs' views.
 
 Synthesis puts the kit's ICGx1 clock gates in front of the register banks whose next-state condition is an enable,
 at 8 to 32 flops a gate, 115 at the top and 2 in each partition. The synchronizers, the Gray write pointer and the

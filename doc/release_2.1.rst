@@ -6,7 +6,16 @@ same clocks, limits, outlines, ports, pins and pin order at both levels, and the
 power targets are sign-off goals of the grade's configurations, beside the grade's own: at most 5.1 mW for a
 partition and 12.0 mW for the top's own logic (``power_mw - macro_power_mw``).
 
-@@STATUS@@
+Release 2.1 is commit 1496526. From a clone of it with an empty build folder, ``make release-1g2`` rebuilt release
+1.0's views for the ``frozen`` check, built both levels, the hand-off set and the project checks, and ran the
+sign-off command with its release bars on both levels (run R8). Every item of both levels passed but two: the
+partition's power goal, which is missed at 5.41 mW and stands on the pending list, and the top's ``levels`` item,
+which needs a partition that passed. The release bars take nothing open, so both levels gave SIGNOFF FAIL there, the
+partition with 28 items passed and the top with 31, ``frozen``, ``rtl``, ``record`` and its power goals among them,
+and the target ended with status 2. In ordinary runs both give SIGNOFF OPEN (run R7). The top's own logic meets its
+target with 10.45 mW. The hand-off set is complete, with the top's abstract held to release 1.1's, every project
+check passed on the release's layouts, flat timing included, and the flat timing agreed with the top's sign-off
+report within 5.7 ps in every group. From a clone of the same commit, ``make release`` still gives release 1.1 with SIGNOFF PASS at both levels (run R9).
 
 .. image:: hos_top_2.1.png
    :alt: routed top of release 2.1: four lane partitions along the north edge, SRAMs and top logic in the south
@@ -41,7 +50,35 @@ What changed
 Figures
 -------
 
-@@FIGURES@@
+From run R7, which R8 repeated figure for figure. Slacks are the worst over both modes; setup at SS with OCV, hold at FF. Power is at TT over the
+workload's window.
+
+======================================= ======================== ========================
+Item                                    Partition                Top
+======================================= ======================== ========================
+setup at SS / worst corner              +29.5 ps / +18.5 ps      +22.1 ps / +22.1 ps
+hold at FF                              +9.6 ps                  +12.0 ps
+power at TT (release 2.1 target)        5.41 mW (5.1), open      own logic 10.45 mW (12.0)
+power at TT, whole level (goal)         5.41 mW (6.07)           60.54 mW (96.6)
+static IR drop (limit)                  0.17% (1%)               0.65% (2%)
+utilization (ceiling)                   57.1% (58%)              50.8% (52%)
+SLVT / LVT share of cells               3.1% / 12.0%             5.1% / 9.0% (own logic)
+======================================= ======================== ========================
+
+The top's 60.54 mW are its own logic (10.45 mW), four partitions at 5.41 mW, the SRAMs' Liberty views (4.43 mW,
+26.93 mW in release 2.0) and the 3.0 mW that the limits add to each SRAM. ``runs/power_2.1.rst`` gives the flops'
+power by unit.
+
+Over the top and its partitions together (the project's flat timing and clock checks):
+
+- flat timing: setup +17.7 ps at SS, hold +10.2 ps at FF (both inside a partition; +22.9 ps and +12.4 ps on the
+  top's own paths), within 5.7 ps of the top's sign-off report in every group
+- ``core_clk``: insertion 350.9 ps, skew 66.9 ps across the top and the partitions, over 14,187 sinks, of which 8,218
+  are behind clock gates
+- lane clocks from the partition pin: insertion 270.8 ps at most, skew 34.8 ps within the capture flops and 24.7 ps
+  within the tree, planned offset of the capture flops 114.2 ps
+- Gray pointer bits: 136.4 ps to the first synchronizer at worst, spread 23.6 ps
+- clock gate enables at SS: +104.2 ps at the top and +88.3 ps in a partition at worst
 
 Known limits
 ------------
@@ -49,10 +86,10 @@ Known limits
 The known limits of releases 1.0 to 2.0 hold. Beside them:
 
 - The partition misses its 5.1 mW target. Its best figure after three attempts (clock gates, the leaf clusters and
-  RVT first) is @@LANE@@ mW, since its NCO and complex multiplier load every cycle, and synthesis finds no enable
+  RVT first) is 5.41 mW, since its NCO and complex multiplier load every cycle, and synthesis finds no enable
   for the partition's other banks (``runs/power_2.1.rst``). The target is on the pending list, so neither level
   passes sign-off at the release bars.
-- The SRAMs' saving, from 26.93 to @@SRAM@@ mW, is clock energy of the kit's placeholder models. It counts toward
+- The SRAMs' saving, from 26.93 to 4.43 mW, is clock energy of the kit's placeholder models. It counts toward
   neither target, and a real memory's clock power must be checked with its own views.
 - The flops behind a gate are clocked later than the gate, and a gate's enable is timed to the gate's clock pin,
   so enable paths lose the gated branch's insertion.

@@ -58,6 +58,9 @@ W2      -        hos_lane  power, slack        +21.9    0      +9.0     -       
 W3      -        hos_lane  power, slack        +18.5    0      +9.6     -         -     -            ``power_2.1.rst``
 W4      -        hos_lane  power, slack        +30.4    0      +10.3    -         -     -            ``power_2.1.rst``
 W5      -        hos_top   route, ECO, power   +19.1    0      +10.2    0         0     -            ``power_2.1.rst``
+R7      01493da  both      release 2.1, OPEN   +18.5    0      +9.6     -         0     -            ``release_2.1_R7.txt``
+R8      1496526  both      release 2.1, FAIL*  +18.5    0      +9.6     -         0     -            ``release_2.1_R8.txt``
+R9      1496526  both      release 1.1, PASS   +45.6    0      +9.6     -         0     -            ``release_1.1_R9.txt``
 ======= ======== ========= =================== ======== ====== ======== ========= ===== ============ ===========================
 
 R2 gave SIGNOFF PASS at both levels and passed every project check, but stopped at its last step, the flat timing
@@ -80,3 +83,8 @@ not yet committed, and judged by sign-off's power and slack items alone (``power
 settings): W1 the partition's clock gates, W2 with the BUFx6f tree, W3 with RVT first (the release's settings), W4
 with RVT tree cells (dropped), and W5 the top's clock gates, gated SRAM clocks and two-step tree on release 2.0's
 partition views. Their WNS is the worst at any corner.
+
+R7 and R8 are release 2.1. R7 ran ordinary sign-off runs with ``--record``, and gave SIGNOFF OPEN at both levels: the
+partition's power goal is on the pending list and the top's ``levels`` waits on it. R8 is ``make release-1g2`` from a
+clone of the release's commit with the release bars, which take nothing open, so both levels gave SIGNOFF FAIL on
+those two items alone.
