@@ -85,7 +85,13 @@ set wptr_gray [get_cells u_buffer.wptr_gray*]
 set wptr_meta [get_cells u_buffer.u_wptr_sync.meta*]
 set stop_flag [get_cells u_buffer.stop*]
 set stop_meta [get_cells u_buffer.u_stop_sync.meta*]
-set core_run [get_cells srst_n*]
+# The core-run crossing starts at the srst_n flop in the 1.0 GHz grade, and at its own core_run flop in the 1.2 GHz
+# grade, so that there no exception starts at srst_n, which the core-side banks read in their load conditions
+if {$hos_grade eq "1g2"} {
+    set core_run [get_cells {core_run$_DFF_P_}]
+} else {
+    set core_run [get_cells srst_n*]
+}
 set core_run_meta [get_cells u_buffer.u_core_run_sync.meta*]
 set entries [get_cells u_buffer.g_entry*.stored*]
 set read_word [get_cells u_buffer.rd_word*]

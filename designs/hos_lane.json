@@ -5,14 +5,14 @@
     "rtl/hos_sync.sv",
     "rtl/hos_reset_sync.sv",
     "rtl/hos_lane_input.sv",
-    "rtl/hos_elastic_buffer.sv",
+    "rtl/release_1.1/hos_elastic_buffer.sv",
     "rtl/hos_lane_lock.sv",
     "rtl/hos_deskew_line.sv",
     "rtl/hos_nco_table.sv",
     "rtl/hos_nco.sv",
     "rtl/hos_cmul.sv",
     "rtl/hos_lane_regs.sv",
-    "rtl/hos_lane.sv"
+    "rtl/release_1.1/hos_lane.sv"
   ],
   "inc": [
     "rtl"

@@ -1,10 +1,11 @@
 # Lane partition settings
 
 set design_top hos_lane
+# Release 1.1 keeps its partition RTL; the 1.2 GHz grade reads the head's
 set rtl_files {
-  rtl/hos_clock_gate.sv rtl/hos_sync.sv rtl/hos_reset_sync.sv rtl/hos_lane_input.sv rtl/hos_elastic_buffer.sv
+  rtl/hos_clock_gate.sv rtl/hos_sync.sv rtl/hos_reset_sync.sv rtl/hos_lane_input.sv rtl/release_1.1/hos_elastic_buffer.sv
   rtl/hos_lane_lock.sv rtl/hos_deskew_line.sv rtl/hos_nco_table.sv rtl/hos_nco.sv rtl/hos_cmul.sv
-  rtl/hos_lane_regs.sv rtl/hos_lane.sv
+  rtl/hos_lane_regs.sv rtl/release_1.1/hos_lane.sv
 }
 set macro_names {}
 set block_names {}
@@ -67,6 +68,17 @@ set place_density 0.65
 # Clock tree: a BUFx12 tree on M5 wires, skew bounded so that it is not spent on data paths
 set cts_buffers {BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
+# Inner and leaf cells of the tree (none: the tree builder's choice), and the cells of the trees behind clock gates
+# (none: those of the tap's tree)
+set cts_tree_buffer {}
+set cts_leaf_buffer {}
+set cts_gated_buffers {}
+set cts_gated_tree_buffer {}
+set cts_gated_leaf_buffer {}
+set cts_gated_options {}
+# Cells kept out of the trees alone
+set cts_tree_dont_use {}
+set cts_gated_dont_use {}
 set cts_max_skew 25
 set cts_hold_margin 10
 # Sinks per leaf cluster (0: the tree builder's choice), RVT for every cell ahead of repair (0: no), and the setup

@@ -2,6 +2,10 @@
 
 source flow/hos_lane.cfg.tcl
 
+# The grade's partition RTL: the core-run crossing starts at its own flop, and the operand registers load with
+# their qualifiers
+set rtl_files [string map {rtl/release_1.1/ rtl/} $rtl_files]
+
 # Synthesis: clock gates inferred from each bank's load condition. A gate's clock pin draws about what one or two
 # flops' pins do, and every gate is one more branch for the tree to balance, so banks of under 8 bits stay on the
 # free clock. No gate goes on the synchronizers, the lane reset synchronizer, the Gray write pointer or the lane

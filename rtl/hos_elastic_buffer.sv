@@ -1,7 +1,8 @@
 // Elastic buffer from lane_rclk to core_clk. The lane side writes every valid word into one of 16 clock-gated
 // entries and sends its write pointer across in Gray code, together with a stop flag that is set while either side
 // is in reset. The core side waits for 8 new words, centres its read pointer 8 behind the write pointer and then
-// reads one word per word slot, falling back to FILL on an occupancy error.
+// reads one word per word slot, falling back to FILL on an occupancy error. core_run, a copy of srst_n in its own
+// flop, is what crosses to the lane side.
 module hos_elastic_buffer (
   input  logic        lane_rclk,
   input  logic        lane_srst_n,
@@ -10,6 +11,7 @@ module hos_elastic_buffer (
 
   input  logic        core_clk,
   input  logic        srst_n,
+  input  logic        core_run,
   input  logic        scan_en,
   input  logic        read_slot,
   input  logic        centre,
@@ -52,7 +54,7 @@ module hos_elastic_buffer (
 
   hos_sync #(.WIDTH(1)) u_core_run_sync (
     .clk (lane_rclk),
-    .d   (srst_n),
+    .d   (core_run),
     .q   (core_run_lane)
   );
 

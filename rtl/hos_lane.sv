@@ -61,14 +61,30 @@ module hos_lane (
   logic [7:0]  reg_addr;
   logic [31:0] reg_wdata;
 
+  // core_run is loaded like srst_n and is the source of the core-run crossing into the lane clock, so the
+  // crossing's constraints start at it alone and the banks with srst_n in their next-state condition can take
+  // clock gates. The operand registers load only with their qualifier, since each is read only in the cycle after
+  // it: go_delay with go, the Doppler words with load, the register port's command with reg_sel.
+  logic        core_run;
+
   always_ff @(posedge core_clk) begin
-    srst_n     <= core_srst_n;
-    go_delay   <= dsk_delay;
-    dop_srv_in <= nco_dop_srv;
-    dop_tgt_in <= nco_dop_tgt;
-    reg_we     <= cfg_we;
-    reg_addr   <= cfg_addr;
-    reg_wdata  <= cfg_wdata;
+    srst_n   <= core_srst_n;
+    core_run <= core_srst_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (dsk_go) begin
+      go_delay <= dsk_delay;
+    end
+    if (nco_load) begin
+      dop_srv_in <= nco_dop_srv;
+      dop_tgt_in <= nco_dop_tgt;
+    end
+    if (cfg_sel) begin
+      reg_we    <= cfg_we;
+      reg_addr  <= cfg_addr;
+      reg_wdata <= cfg_wdata;
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -139,6 +155,7 @@ module hos_lane (
     .in_valid    (in_valid),
     .core_clk    (core_clk),
     .srst_n      (srst_n),
+    .core_run    (core_run),
     .scan_en     (scan_en),
     .read_slot   (slot == 2'd0),
     .centre      (centre),

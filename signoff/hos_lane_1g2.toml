@@ -74,8 +74,8 @@ reason = "lane-side stop flag, a level that is held while either side is in rese
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["srst_n"]
-reason = "core reset state, a level, so the lane side stops accepting words while the core is in reset"
+from = ["core_run"]
+reason = "core reset state, a level, so the lane side stops accepting words while the core is in reset; the grade's RTL takes it from its own core_run flop, loaded like srst_n, so that no exception starts at srst_n"
 
 [[crossing]]
 scheme = "qualified"
