@@ -3,6 +3,10 @@
 source flow/common.tcl
 load_stage 4_place
 
+# The tree builder sizes its cells from every library read, whatever -buf_list names, and took SLVT BUFx12f cells
+# for the trees behind the top's clock gates. Cells barred here stay out of the trees, and repair may still use them.
+if {[llength $cts_tree_dont_use]} { set_dont_use $cts_tree_dont_use }
+
 if {$cts_trunk_port ne ""} {
   # Planned trunk and H-tree first; the tree builder then works below the tap alone
   source flow/clock_trunk.tcl
@@ -10,16 +14,44 @@ if {$cts_trunk_port ne ""} {
 
   # The trees behind the clock gates come first, so that the tap's tree is balanced against their delay. Built in
   # one call, the tap's tree took no account of them, and the gated registers came up to 80 ps late.
+  set gated_cells {}
   if {[llength $gated_nets]} {
-    clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew \
-      -clk_nets $gated_nets
+    set gated_buffers $cts_buffers
+    set gated_root $cts_root_buffer
+    if {[llength $cts_gated_buffers]} {
+      set gated_buffers $cts_gated_buffers
+      set gated_root [lindex $cts_gated_buffers end]
+    }
+    set cells_before [lmap inst [[ord::get_db_block] getInsts] { $inst getName }]
+    if {[llength $cts_gated_dont_use]} { set_dont_use $cts_gated_dont_use }
+    clock_tree_synthesis -buf_list $gated_buffers -root_buf $gated_root -max_skew $cts_max_skew \
+      -clk_nets $gated_nets {*}$cts_gated_options
+    if {[llength $cts_gated_dont_use]} {
+      unset_dont_use $cts_gated_dont_use
+      set_dont_use [concat $dont_use_cells $cts_tree_dont_use]
+    }
+    # The tap's tree sizes every tree cell again by its own choice of cells, so the gated trees are held
+    if {[llength $cts_gated_dont_use]} {
+      set old [dict create]
+      foreach name $cells_before { dict set old $name 1 }
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $old [$inst getName]]} { lappend gated_cells [$inst getName] }
+      }
+      set_dont_touch [get_cells $gated_cells]
+      puts "Clock tree: [llength $gated_cells] cells behind the clock gates held while the tap's tree is built"
+    }
   }
   clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew \
     -clk_nets [concat $tree_nets $cts_other_nets]
+  if {[llength $gated_cells]} { unset_dont_touch [get_cells $gated_cells] }
   hang_macro_clocks
 } else {
   clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew \
     {*}[expr {$cts_cluster_size ? [list -sink_clustering_size $cts_cluster_size] : {}}]
+}
+if {[llength $cts_tree_dont_use]} {
+  unset_dont_use $cts_tree_dont_use
+  set_dont_use $dont_use_cells
 }
 run_hook cts_tree
 

@@ -68,17 +68,12 @@ set place_density 0.65
 # Clock tree: a BUFx12 tree on M5 wires, skew bounded so that it is not spent on data paths
 set cts_buffers {BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
-# Inner and leaf cells of the tree (none: the tree builder's choice), and the cells of the trees behind clock gates
-# (none: those of the tap's tree)
-set cts_tree_buffer {}
-set cts_leaf_buffer {}
-set cts_gated_buffers {}
-set cts_gated_tree_buffer {}
-set cts_gated_leaf_buffer {}
-set cts_gated_options {}
-# Cells kept out of the trees alone
+# Cells kept out of every tree, and the cells, bars and options of the trees behind the clock gates (none: those of
+# the tap's tree)
 set cts_tree_dont_use {}
+set cts_gated_buffers {}
 set cts_gated_dont_use {}
+set cts_gated_options {}
 set cts_max_skew 25
 set cts_hold_margin 10
 # Sinks per leaf cluster (0: the tree builder's choice), RVT for every cell ahead of repair (0: no), and the setup

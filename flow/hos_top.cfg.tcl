@@ -93,6 +93,12 @@ set place_density 0.62
 # the tree builder, BUFx12 trees on M5 wires
 set cts_buffers {BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
+# Cells kept out of every tree, and the cells, bars and options of the trees behind the clock gates (none: those of
+# the tap's tree)
+set cts_tree_dont_use {}
+set cts_gated_buffers {}
+set cts_gated_dont_use {}
+set cts_gated_options {}
 set cts_max_skew 25
 set cts_hold_margin 10
 # Sinks per leaf cluster (0: the tree builder's choice), RVT for every cell ahead of repair (0: no), and the setup

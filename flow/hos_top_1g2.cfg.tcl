@@ -28,3 +28,11 @@ set floorplan_inputs [concat $block_lefs $floorplan_pins_def]
 # delay in 80% of its area, which keeps the top under its utilization ceiling. RVT wherever setup allows.
 set cts_hold_cells {HB1xp67_ASAP7_75t_R}
 set cts_rvt_first 1
+
+# Clock tree cells. The tree builder sizes every tree cell from all the libraries read unless barred, and took SLVT
+# BUFx12f cells for the trees behind the clock gates. The gated trees are built from BUFx6f cells towards a 60 ps
+# slew, and held while the tap's tree is built, because that call sizes them again.
+set cts_tree_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
+set cts_gated_buffers {BUFx6f_ASAP7_75t_L}
+set cts_gated_dont_use {BUFx8* BUFx10* BUFx12* BUFx16* BUFx24* INV*}
+set cts_gated_options {-max_slew 60}
