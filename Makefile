@@ -111,7 +111,8 @@ $(dir_$(1))/7_eco.sum: $(dir_$(1))/6_route.odb FORCE
 	$$(call stamp,$$< $$(SDC_FILES) flow/eco.tcl flow/gds.py flow/common.tcl,\
 	  $$(call settings,$(1),route) $$(call settings,$(1),eco) $$(THREADS))
 $(dir_$(1))/8_views.sum: $(dir_$(1))/7_eco.odb FORCE
-	$$(call stamp,$$< $$(SDC_FILES) flow/views.tcl flow/common.tcl $(if $(filter $(1),$(GRADE_LEVELS)),flow/handoff_spef.tcl),\
+	$$(call stamp,$$< $$(SDC_FILES) flow/views.tcl flow/common.tcl $(if $(filter $(1),$(GRADE_LEVELS)),flow/handoff_spef.tcl) \
+	  $(if $(filter hos_top%,$(1)),flow/abstract_cutout.py),\
 	  $$(call settings,$(1),views))
 
 $(dir_$(1))/2_floorplan.odb: $(dir_$(1))/2_floorplan.sum
@@ -392,6 +393,7 @@ handoff-views-1g2: hos_lane_1g2 hos_top_1g2
 handoff-1g2: base handoff-views-1g2
 	python3 flow/handoff.py --grade 1g2 lef $(RELEASE_TOP_LEF) $(HANDOFF_1g2)/hos_top.lef \
 	  > $(HANDOFF_1g2)/lef_check.txt || cat $(HANDOFF_1g2)/lef_check.txt
+	$(MAKE) --no-print-directory abstract-read-1g2
 	python3 flow/handoff.py --grade 1g2 manifest $(HANDOFF_1g2) > $(HANDOFF_1g2)/manifest.txt
 	$(checks_make) $(call grade_checks,1g2) check-timing-clocks || true
 	python3 flow/handoff.py --grade 1g2 clocks $(call grade_checks_out,1g2)/timing-hos_top-clocks.log \
@@ -420,6 +422,42 @@ case-handoff-lef:
 	python3 tests/cases/handoff/move_pin.py $(RELEASE_TOP_LEF) core_clk $(CHECKS_OUT)/cases/hos_top_moved_pin.lef
 	$(call expect_fail,lef_check-moved-pin,python3 flow/handoff.py lef $(RELEASE_TOP_LEF) \
 	  $(CHECKS_OUT)/cases/hos_top_moved_pin.lef)
+
+# The grade's corner on a small generated layout and abstracts, so that no build is needed. The views stage's cut
+# must pass the clean layout and refuse the one with a cell and a wire in the corner, leaving the abstract whole.
+# The abstract check must pass the cut abstract, and fail it with an M3 shape in the corner, with a footprint over
+# the whole die, and uncut.
+.PHONY: case-handoff-lef-corner
+case-handoff-lef-corner: CASE_DIR = $(CHECKS_OUT)/cases/handoff_lef_corner
+case-handoff-lef-corner: CASE_CORNER = $(call setting,hos_top_$(GRADE),views_lef_cutout)
+case-handoff-lef-corner:
+	rm -rf $(CASE_DIR) && mkdir -p $(CASE_DIR)
+	python3 tests/cases/handoff/corner_lef.py $(CASE_DIR) $(GRADE)
+	cp $(CASE_DIR)/reference.lef $(CASE_DIR)/cut.lef
+	python3 flow/abstract_cutout.py --def $(CASE_DIR)/clean.def --tech-lef $(CASE_DIR)/tech.lef \
+	  --lefs $(CASE_DIR)/cells.lef --cutout $(CASE_CORNER) $(CASE_DIR)/cut.lef
+	python3 flow/handoff.py --grade $(GRADE) lef $(CASE_DIR)/reference.lef $(CASE_DIR)/cut.lef
+	cp $(CASE_DIR)/reference.lef $(CASE_DIR)/bad_cut.lef
+	$(call expect_fail,abstract_cutout-corner-cell,python3 flow/abstract_cutout.py --def $(CASE_DIR)/bad.def \
+	  --tech-lef $(CASE_DIR)/tech.lef --lefs $(CASE_DIR)/cells.lef --cutout $(CASE_CORNER) $(CASE_DIR)/bad_cut.lef)
+	cmp $(CASE_DIR)/reference.lef $(CASE_DIR)/bad_cut.lef
+	$(call expect_fail,lef_check-corner-m3,python3 flow/handoff.py --grade $(GRADE) lef $(CASE_DIR)/reference.lef \
+	  $(CASE_DIR)/corner_m3.lef)
+	$(call expect_fail,lef_check-corner-footprint,python3 flow/handoff.py --grade $(GRADE) lef \
+	  $(CASE_DIR)/reference.lef $(CASE_DIR)/corner_footprint.lef)
+	$(call expect_fail,lef_check-corner-uncut,python3 flow/handoff.py --grade $(GRADE) lef \
+	  $(CASE_DIR)/reference.lef $(CASE_DIR)/reference.lef)
+
+# The grade's abstract read back in OpenROAD: with the technology LEF alone, as a placer reads it, then with an
+# OVERLAP layer made ahead of it to show the footprint
+.PHONY: abstract-read-1g2
+abstract-read-1g2:
+	( for overlap in 0 1; do \
+	    ABSTRACT=$(HANDOFF_1g2)/hos_top.lef CUTOUT="$(call setting,hos_top_1g2,views_lef_cutout)" \
+	      OVERLAP_LAYER=$$overlap PLATFORM_DIR=$(PLATFORM_DIR) \
+	      $(OPENROAD) -exit -no_splash -no_init -threads 1 flow/abstract_read.tcl || exit 1; \
+	  done ) > $(HANDOFF_1g2)/abstract_read.txt 2>&1 || { cat $(HANDOFF_1g2)/abstract_read.txt; exit 1; }
+	tail -1 $(HANDOFF_1g2)/abstract_read.txt
 
 # Sign-off of release 1.1: the partition from its sources, the top from release 1.0's with the metal-only change,
 # the project checks on those layouts, then the sign-off command on the partition and on the top, whose levels

@@ -117,11 +117,11 @@ def number(word):
 
 
 def read_lef(path):
-    """Size, origin and pins of the one macro in a LEF file: each pin's direction and its shapes as
-    (layer, kind, values), with numbers as decimals so that 36.768 equals 36.7680."""
+    """Size, origin, pins and obstructions of the one macro in a LEF file: each pin's direction and its shapes, and
+    the obstructions, as (layer, kind, values), with numbers as decimals so that 36.768 equals 36.7680."""
     with open(path) as stream:
         tokens = re.sub(r"#[^\n]*", "", stream.read()).replace(";", " ; ").split()
-    macro = {"name": None, "SIZE": None, "ORIGIN": None, "pins": {}}
+    macro = {"name": None, "SIZE": None, "ORIGIN": None, "pins": {}, "obs": []}
     pin = layer = None
     in_port = in_obs = False
     index = 0
@@ -161,6 +161,11 @@ def read_lef(path):
         else:
             words, index = statement(index)
             if in_obs:
+                if words[0] == "LAYER":
+                    layer = words[1]
+                elif words[0] not in ("WIDTH", "DESIGNRULEWIDTH", "SPACING", "EXCEPTPGNET"):
+                    values = words[3:] if len(words) > 2 and words[1] == "MASK" else words[1:]
+                    macro["obs"].append((layer, words[0], tuple(map(number, values))))
                 continue
             if in_port and words[0] == "LAYER":
                 layer = words[1]
@@ -177,6 +182,93 @@ def read_lef(path):
     return macro
 
 
+def grade_setting(grade, name):
+    """A setting of the grade's top, as the flow reads it."""
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    script = (f"if {{[catch {{source flow/platform.tcl; source flow/hos_top_{grade}.cfg.tcl; puts [set {name}]}} "
+              "message]} {puts stderr $message; exit 1}\n")
+    environment = dict(os.environ)
+    environment.setdefault("PLATFORM_DIR", "")
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, cwd=root, env=environment)
+    if result.returncode:
+        raise ValueError(f"no setting {name} for hos_top_{grade}: {result.stderr.strip()}")
+    return result.stdout.split()
+
+
+def inside_polygon(points, x, y):
+    inside = False
+    for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]):
+        if (y0 > y) != (y1 > y) and x < x0 + (y - y0) * (x1 - x0) / (y1 - y0):
+            inside = not inside
+    return inside
+
+
+def covers(shape, x, y):
+    """Whether a RECT or POLYGON holds the point, or None for another kind of shape."""
+    _, kind, values = shape
+    if values[:1] == ("MASK",):
+        values = values[2:]
+    if not all(isinstance(value, Decimal) for value in values):
+        return None
+    if kind == "RECT" and len(values) == 4:
+        x0, y0, x1, y1 = values
+        return min(x0, x1) < x < max(x0, x1) and min(y0, y1) < y < max(y0, y1)
+    if kind == "POLYGON" and len(values) >= 6 and len(values) % 2 == 0:
+        return inside_polygon(list(zip(values[0::2], values[1::2])), x, y)
+    return None
+
+
+def grid(shapes, *boxes):
+    """Centres of the cells of the grid that every edge of the shapes and boxes draws, so that each cell is either
+    wholly inside or wholly outside each of them."""
+    xs, ys = set(), set()
+    for box in boxes:
+        xs.update(box[0::2])
+        ys.update(box[1::2])
+    for _, _, values in shapes:
+        xs.update(value for value in values[0::2] if isinstance(value, Decimal))
+        ys.update(value for value in values[1::2] if isinstance(value, Decimal))
+    xs, ys = sorted(xs), sorted(ys)
+    return [((left + right) / 2, (low + high) / 2)
+            for left, right in zip(xs, xs[1:]) for low, high in zip(ys, ys[1:])]
+
+
+def in_box(box, x, y):
+    return box[0] < x < box[2] and box[1] < y < box[3]
+
+
+def in_corner(shape, box):
+    """Whether a shape reaches into the open box; a shape that cannot be judged counts as in it."""
+    for x, y in grid([shape], box):
+        if in_box(box, x, y) and covers(shape, x, y) is not False:
+            return True
+    return False
+
+
+def footprint(macro, die, box):
+    """The macro's OVERLAP shapes against the die less the box."""
+    shapes = [shape for shape in macro["obs"] if shape[0] == "OVERLAP"]
+    if not shapes:
+        return "none"
+    if any(covers(shape, die[0], die[1]) is None for shape in shapes):
+        return "unreadable"
+    faults = set()
+    # OpenROAD drops every obstruction after a layer that the technology LEF lacks, and ASAP7's has no OVERLAP
+    first = next(index for index, shape in enumerate(macro["obs"]) if shape[0] == "OVERLAP")
+    if any(shape[0] != "OVERLAP" for shape in macro["obs"][first:]):
+        faults.add("not last in OBS")
+    for x, y in grid(shapes, die, box):
+        held = any(covers(shape, x, y) for shape in shapes)
+        wanted = in_box(die, x, y) and not in_box(box, x, y)
+        if held and in_box(box, x, y):
+            faults.add("over the corner")
+        elif held and not wanted:
+            faults.add("past the die")
+        elif wanted and not held:
+            faults.add("short of the die")
+    return ", ".join(sorted(faults)) or "die less the corner"
+
+
 def shape_text(shape):
     layer, kind, numbers = shape
     return f"{layer} {kind} {' '.join(str(number) for number in numbers)}"
@@ -184,13 +276,18 @@ def shape_text(shape):
 
 def lef(args):
     """The top's abstract against release 1.1's: the same size and origin, and the same pins with the same
-    directions and shapes. Obstructions are not compared."""
+    directions and shapes. Obstructions are not compared. A grade's abstract leaves the chip's corner free
+    (views_lef_cutout of the grade's top): its OVERLAP footprint is the die less that box, and no obstruction or pin
+    shape reaches into it."""
     name = "?"
     try:
         reference = read_lef(args.reference)
         name = reference["name"]
         candidate = read_lef(args.lef)
-    except (OSError, ValueError, IndexError) as error:
+        corner = tuple(map(Decimal, grade_setting(args.grade, "views_lef_cutout"))) if args.grade else ()
+        if corner and len(corner) != 4:
+            raise ValueError(f"views_lef_cutout is not a box: {' '.join(map(str, corner))}")
+    except (OSError, ValueError, IndexError, InvalidOperation) as error:
         print(f"lef_check {name}: FAIL (cannot read: {error})")
         return 1
 
@@ -234,6 +331,29 @@ def lef(args):
         print(f"    and {len(moved) - 5} more")
     shapes = sum(len(item["shapes"]) for item in old_pins.values())
     print(f"  {len(common)} pins compared, {shapes} shapes in release 1.1")
+
+    if corner:
+        print(f"  corner left to the chip (views_lef_cutout): {' '.join(map(str, corner))} um")
+        views = []
+        for macro in (reference, candidate):
+            origin = macro["ORIGIN"] or (Decimal(0), Decimal(0))
+            width, height = macro["SIZE"] or (Decimal(0), Decimal(0))
+            die = (-origin[0], -origin[1], width - origin[0], height - origin[1])
+            box = tuple(value - origin[index % 2] for index, value in enumerate(corner))
+            obstructions = [shape for shape in macro["obs"] if shape[0] != "OVERLAP" and in_corner(shape, box)]
+            pins = [(pin, shape) for pin, item in macro["pins"].items() for shape in item["shapes"]
+                    if in_corner(shape, box)]
+            views.append((footprint(macro, die, box), obstructions, pins))
+        (old_footprint, old_obs, old_pin), (new_footprint, new_obs, new_pin) = views
+        judge("footprint (OVERLAP)", old_footprint, new_footprint, new_footprint == "die less the corner")
+        judge("obstructions in the corner", str(len(old_obs)), str(len(new_obs)), not new_obs)
+        for shape in new_obs[:5]:
+            print(f"    {shape_text(shape)}")
+        if len(new_obs) > 5:
+            print(f"    and {len(new_obs) - 5} more")
+        judge("pin shapes in the corner", str(len(old_pin)), str(len(new_pin)), not new_pin)
+        for pin, shape in new_pin[:5]:
+            print(f"    {pin}: {shape_text(shape)}")
 
     if failures:
         print(f"lef_check {name}: FAIL ({failures})")
@@ -292,7 +412,9 @@ GRADE_FILES = """\
                                  over 40,000 cycles
 ``clock_tree.txt``               insertion delay and skew of ``core_clk`` and the lane clocks over the top and its
                                  partitions at SS
-``lef_check.txt``                ``hos_top.lef`` against release 1.1's abstract: size, pin names and pin shapes
+``lef_check.txt``                ``hos_top.lef`` against release 1.1's abstract: size, pin names and pin shapes, and
+                                 the corner left to the chip
+``abstract_read.txt``            ``hos_top.lef`` as OpenROAD reads it: size, footprint and obstructions by layer
 """
 
 FILES_END = """\
@@ -332,7 +454,7 @@ The timing views were written from the same extraction. The constraints' budgets
 Register banks of both levels are clock gated by ICGx1 cells with ``scan_en`` on their test enable, and each SRAM's
 clock is gated by its access enable. The gates are inside the block and change nothing at its pins.
 
-"""
+{corner}"""
 
 COMMON = """\
 Parasitics
@@ -367,13 +489,27 @@ every corner, so the constraints derate their cell delays by 10% instead of 5%, 
 """
 
 
+CORNER = """\
+The chip places its PLL over the south-west corner of ``hos_top``, the square from ({x0}, {y0}) to ({x1}, {y1}) um, and
+the routed layout has no cell, pin, wire or via there. The abstract leaves that square free. Its obstructions cover
+the die less the square, and an ``OVERLAP`` layer in its ``OBS`` gives the same outline as the block's footprint.
+``lef_check.txt`` checks both. The ASAP7 technology LEF defines no ``OVERLAP`` layer, so OpenROAD drops the footprint
+with a warning (ODB-0176) and keeps the obstructions, and a placer that reads the abstract that way takes the whole
+``SIZE`` rectangle as the block's. ``abstract_read.txt`` shows the abstract read both ways. The footprint is the last
+layer of the ``OBS`` because OpenROAD also drops every obstruction that follows an unknown layer.
+
+"""
+
+
 def readme(args):
     title = TITLE if not args.grade else f"{TITLE}, {GRADES[args.grade]} grade"
     text = f"{title}\n{'=' * len(title)}\n\n" + INTRO.format(target=target(args), commit=commit()) + FILES
     if args.grade:
         grade = GRADES[args.grade]
         text += GRADE_FILES.format(period=args.period) + FILES_END
-        text += GRADE.format(grade=grade, underline="-" * len(f"{grade} grade"))
+        box = grade_setting(args.grade, "views_lef_cutout")
+        corner = CORNER.format(x0=box[0], y0=box[1], x1=box[2], y1=box[3]) if box else ""
+        text += GRADE.format(grade=grade, underline="-" * len(f"{grade} grade"), corner=corner)
     else:
         text += RELEASE_FILES + FILES_END + RELEASE
     print(text + COMMON, end="")

@@ -148,5 +148,8 @@ set report_classes {
 set eco_setup_margin 0
 set eco_hold_margin 10
 
+# Views: a box that the abstract leaves to the chip (x0 y0 x1 y1 in um), or none for the whole die
+set views_lef_cutout {}
+
 # Metal-only changes route on the lowest layers that reach the spares
 set metal_eco_layers M2-M3

@@ -29,6 +29,10 @@ set floorplan_inputs [concat $block_lefs $floorplan_pins_def]
 set cts_hold_cells {HB1xp67_ASAP7_75t_R}
 set cts_rvt_first 1
 
+# Views: the chip places its core PLL in the keep-out, a square of a sixth of the die width at the south-west
+# corner, so the abstract leaves that square free
+set views_lef_cutout {0 0 34.344 34.344}
+
 # Clock tree cells. The tree builder sizes every tree cell from all the libraries read unless barred, and took SLVT
 # BUFx12f cells for the trees behind the clock gates. The gated trees are built from BUFx6f cells towards a 60 ps
 # slew, and held while the tap's tree is built, because that call sizes them again.

@@ -17,4 +17,11 @@ if {[info exists ::env(VIEWS_SPEF)]} {
 write_timing_model -library_name ${design_top}_$corner -cell_name $design_top ${final}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $final.lef
+
+  # A box left to the chip is cut from the abstract, once the routed DEF shows nothing of the block in it
+  if {[info exists views_lef_cutout] && [llength $views_lef_cutout]} {
+    set layout_lefs [concat [cell_lefs {RVT LVT SLVT}] [lmap name $macro_names { macro_lef $name }] $block_lefs]
+    exec python3 flow/abstract_cutout.py --def $final.def --tech-lef $tech_lef --lefs {*}$layout_lefs \
+      --cutout {*}$views_lef_cutout $final.lef >@ stdout 2>@ stderr
+  }
 }
