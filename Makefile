@@ -5,6 +5,7 @@ include checks/checks.mk
 include tb/bench.mk
 include tests/sram_gate/sram_gate.mk
 include tests/bench_extra.mk
+include tests/lane_equiv/lane_equiv.mk
 .DEFAULT_GOAL := all
 
 SHELL := /bin/bash

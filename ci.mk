@@ -16,7 +16,7 @@ CI_FUNCTION := lock,design,bench,mutants,coverage
 
 CI_STEPS := ci-tools ci-function-hos_lane ci-function-hos_top ci-place-hos_lane ci-equiv-hos_lane \
             ci-early-hos_lane ci-early-hos_top ci-checks-hos_lane ci-metal-cases ci-model-selftest ci-bench-1g2 \
-            ci-sram-gate ci-bench-extra
+            ci-sram-gate ci-bench-extra ci-lane-equiv ci-handoff-lef-corner
 
 .PHONY: ci $(CI_STEPS) ci-place-rules-func ci-place-rules-shift ci-place-cases ci-floorplan-hos_lane ci-scan-hos_lane
 
@@ -146,3 +146,14 @@ ci-sram-gate:
 ci-bench-extra:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) markers-bench markers-fault cancel-mutations \
 	  case-cancel-mutations
+
+# 11. The grade's partition against release 2.1's, side by side at the ports, with its broken copies
+
+.PHONY: ci-lane-equiv
+ci-lane-equiv:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-rtl-equiv case-lane-rtl-equiv
+
+# 12. The grade's abstract check and corner cut on generated abstracts and layouts, with their bad inputs
+
+.PHONY: ci-handoff-lef-corner
+ci-handoff-lef-corner: case-handoff-lef-corner
