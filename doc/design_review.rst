@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before any design work, by workin
 and pin counts against the floorplan, timing budgets across the boundaries and corners, the clock and power plans and
 the design's own hazards. A second reading of the plan added cases D1 to D3, and a reading of the first signed-off
 layouts against the requirements added D4 to D8. C1 to C5 are the cases of the handover cancel of release 1.1, and
-G1 to G5 those of the 1.2 GHz grade (specification, "1.2 GHz grade"), and P1 to P5 those of release 2.1's power
-recovery (specification, "Power recovery"). Each row gives the failing case, its
+G1 to G5 those of the 1.2 GHz grade (specification, "1.2 GHz grade"), P1 to P5 those of release 2.1's power
+recovery (specification, "Power recovery"), and Q1 to Q5 those of release 2.2 (specification, "Release 2.2"). Each row gives the failing case, its
 severity, what the design does about it, and the test or run that covers it. Bench runs are named by their plusargs
 (``+test=NAME``) in the top-level testbench unless the partition bench is named.
 
@@ -280,3 +280,44 @@ severity, what the design does about it, and the test or run that covers it. Ben
      - The grade's configurations carry the release's targets as goals, and release 2.0's power by part was
        committed before the first rebuild.
      - the ``goals`` item at both levels (run R8); ``runs/power_2.0_baseline.txt`` (run B1)
+   * - Q1
+     - The new source flop of the core-run crossing edits the partition's RTL and the common constraints, which the
+       1.0 GHz partition is also built from. Its netlist and views would then miss release 1.0's sums, the base check
+       would fail, and release 1.1 would no longer rebuild; with the old RTL an exception naming the new flop matches
+       nothing.
+     - serious
+     - The RTL change is the grade's alone. Release 1.1 builds from its own copies of ``hos_lane.sv`` and
+       ``hos_elastic_buffer.sv`` (``rtl/release_1.1``), and the constraints take the crossing's source by grade.
+     - ``make check-lane-1.0`` (8 of 8 sums, run N1); ``make release`` from a fresh clone (run N5)
+   * - Q2
+     - The sign-off configuration listed the crossing from ``srst_n``, so the new flop's path would be an unlisted
+       crossing, and ``get_cells srst_n*`` matches a name such as ``srst_n_run``, which keeps the exception on
+       ``srst_n`` and the gates out.
+     - serious
+     - The flop is ``core_run``, which no ``srst_n*`` pattern matches. The grade's constraints name its cell exactly,
+       and the crossing entry changed in the same commit.
+     - ``crossings`` of ``hos_lane_1g2`` (run N3); the synthesis messages of runs K1 and N1 (``runs/power_2.2.rst``)
+   * - Q3
+     - The target had no shown margin: the NCO's words and phases about 0.14 mW, the lane register banks about
+       0.14 mW and the accumulators about 0.03 mW net, 0.27 to 0.31 mW against a 0.315 mW gap.
+     - serious
+     - The operand registers (110 bits) load on their qualifiers, about 0.13 to 0.15 mW more, and the estimate is
+       stated bank by bank beside the banks' measured power. The new partition RTL is held to release 2.1's at the
+       partition's ports (specification, "Release 2.2").
+     - the partition's goal ``partition_power_mw``, 4.79 mW (runs N1 and N3); the side-by-side bench
+       ``make lane-rtl-equiv`` and its broken copies, in CI (``tests/lane_equiv/README.rst``)
+   * - Q4
+     - Opening M1 to M7 over the keep-out does not free the corner: a placer judges overlap by the macro's footprint,
+       and the chip's router could then run any net there, which the requirements forbid. Release 1.1's abstract is
+       held to release 1.0's sums.
+     - serious
+     - The grade's abstract gets an ``OVERLAP`` footprint of the die less the corner and no obstruction in the
+       corner, once the routed layout shows nothing of the block there. The integration notes keep every net but the
+       PLL's off M1 to M7 in the corner. Release 1.1's abstract is unchanged.
+     - the hand-off LEF check and ``make case-handoff-lef-corner`` (in CI); ``make abstract-read-1g2`` (run N4)
+   * - Q5
+     - Committing each attempt's settings side by side would not rebuild release 2.1's attempts, which ran on release
+       2.0's RTL and views, and parallel sets of settings are a comparison study.
+     - serious
+     - One set of settings stays in the tree. Each attempt is a commit of its own.
+     - ``runs/power_2.2.rst`` (attempts N1 at 7678199 and N2 at 8555037)

@@ -198,9 +198,19 @@ PLL. The block has no rows, no cells and no wires or straps on M1 to M7 there. T
 over it on M8 and above. The ``core_clk`` and ``core_rst_n`` pins lie on the west edge just north of it, so that the
 PLL's output has a short way in.
 
-Note that ``hos_top.lef`` obstructs M1 to M7 over the whole die, the keep-out included. A placer or router that
-reads it as it stands sees the corner as taken, so the obstruction has to be cut back to the keep-out's edge before
-the PLL is placed there. The hand-off set does not do this.
+The chip places the PLL in the corner and keeps every other net off M1 to M7 there, since the block's own
+obstructions no longer cover it.
+
+In releases 1.1, 2.0 and 2.1, ``hos_top.lef`` obstructs M1 to M7 over the whole die, the keep-out included, and its
+footprint is the whole rectangle. A placer or router that reads it as it stands sees the corner as taken, so the
+obstruction has to be cut back to the keep-out's edge before the PLL is placed there. From release 2.2 the grade's
+abstract does this itself. Its obstructions cover the die less the corner, and an ``OVERLAP`` shape in its ``OBS``
+gives the block's footprint as the die less the corner, written after every other layer. The ASAP7 technology LEF
+has no ``OVERLAP`` layer, so OpenROAD drops the footprint with a warning (ODB-0176) and a placer that reads it so
+takes the whole ``SIZE`` rectangle as the block's. It also drops every obstruction that follows an unknown layer,
+which is why the footprint comes last. The views stage cuts the abstract only once the routed DEF shows no cell, pin,
+wire or via of the block in the corner, and the hand-off set's ``abstract_read.txt`` shows the abstract read back
+with and without an ``OVERLAP`` layer. Release 1.1's abstract is release 1.0's file and is unchanged.
 
 Test
 ----

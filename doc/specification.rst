@@ -670,3 +670,48 @@ low, since the macro is in no scan chain and is idle in shift.
 
 The gated branches are balanced against the rest of the tree, within the ``core_clk`` targets above. A gate's enable
 is timed to the gate's clock pin, which is earlier than its flops' by the gated branch's insertion.
+
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 is release 2.1 with the partition's power target met, and it is a drop-in for release 2.1. Clocks,
+limits, outline, ports, pins, pin order, targets and the function at the ports are unchanged. The changes are the
+1.2 GHz grade's alone: release 1.1 builds its partition from its own copies of ``hos_lane.sv`` and
+``hos_elastic_buffer.sv`` (``rtl/release_1.1``) and rebuilds to release 1.0's sums.
+
+In release 2.1 synthesis gated only the deskew line's read word and marker in the partition. Every other core-side
+bank resets through ``srst_n``, and the ``srst_n`` flop was also the start of the core-run crossing into the lane
+clock, which the constraints bound with a maximum delay and a hold false path. Synthesis keeps the enable multiplexer
+of a bank whose enable lies on a path with a constraint exception, so those banks stayed on the free clock. In
+release 2.2 the crossing starts at a flop of its own, ``core_run``, which is loaded from ``core_srst_n`` in every
+cycle exactly like ``srst_n``. The grade's constraints and the sign-off configuration's crossing entry name
+``core_run`` exactly, and no exception starts at ``srst_n``.
+
+The partition's operand registers now load only with their qualifier, since each is read only in the cycle after it:
+
+================================================ ============ ======================================================
+Registers                                        Load with    Read through
+================================================ ============ ======================================================
+``dop_srv_in``, ``dop_tgt_in`` (64 bits)         ``nco_load`` ``load``, in the NCO's Doppler word write
+``reg_we``, ``reg_addr``, ``reg_wdata`` (41)     ``cfg_sel``  ``reg_sel``, in the register bank's read and write
+``go_delay`` (5)                                 ``dsk_go``   ``go``, in the deskew delay and read index
+================================================ ============ ======================================================
+
+``load``, ``reg_sel`` and ``go`` are cleared by the core reset, so a stale operand is never read. ``go_delay`` is
+below the least bank width and keeps its enable multiplexer. The others are clock gated. The multiplier and the NCO's
+pipeline load in every cycle and stay on the free clock, and there is no operand isolation.
+
+The new partition RTL is held to release 2.1's at the partition's ports by the side-by-side bench in
+``tests/lane_equiv``, which compiles both, drives them from the same random pins with core and lane resets in
+mid-traffic, and compares every output in every core cycle (``make lane-rtl-equiv``, in CI, with three broken copies
+that must fail it). It stands in for a sequential equivalence proof: the equivalence checker, run on the two RTLs
+with free registers after a reset of both, gave no answer within its budget, because the relation between the two
+designs' operand registers holds only while their qualifiers are high and is no pairing of registers. Sign-off's
+``rtl`` check proves each gated netlist against the new RTL, and the locked benches run on it.
+
+The top's trees behind the clock gates are built from LVT BUFx6f cells towards a 60 ps slew, and no clock tree holds
+an SLVT cell. The tree builder sizes tree cells from every library it has read unless they are barred, which is how
+release 2.1's top came to hold 197 SLVT BUFx12f cells.
+
+The grade's hand-off abstract of ``hos_top`` leaves the PLL corner free: its obstructions cover the die less the
+keep-out, and its ``OVERLAP`` footprint is the die less the keep-out (integration notes, "Keep-out").

@@ -439,13 +439,12 @@ GRADE = """\
 {grade} grade
 {underline}
 
-This set is release 2.1, the {grade} grade of Gordes-HOS at lower power, a drop-in for releases 1.1 and 2.0. Its
-clocks are ``core_clk`` at 833 ps,
-``lane_rclk0`` to ``lane_rclk3`` at 3,333 ps and ``reg_clk`` at 8,330 ps. It has release 1.1's ports, pins and
-outline, and the same function cycle for cycle. Both levels were laid out again from the current sources with the
-grade's constraints, inside release 1.0's outlines, so every file here is new, the constraints included.
-``lef_check.txt`` holds ``hos_top.lef`` to release 1.1's abstract, which is release 1.0's file: the same size and
-the same pins, each with the same shapes on the same layers.
+This set is release 2.2, the {grade} grade of Gordes-HOS at lower power, a drop-in for releases 1.1, 2.0 and 2.1.
+Its clocks are ``core_clk`` at 833 ps, ``lane_rclk0`` to ``lane_rclk3`` at 3,333 ps and ``reg_clk`` at 8,330 ps. It
+has release 1.1's ports, pins and outline, and the same function cycle for cycle. Both levels were laid out again
+from the current sources with the grade's constraints, inside release 1.0's outlines, so every file here is new, the
+constraints included. ``lef_check.txt`` holds ``hos_top.lef`` to release 1.1's abstract, which is release 1.0's
+file: the same size and the same pins, each with the same shapes on the same layers.
 
 The SPEF files of this set are extracted again from each level's routed DEF by OpenROAD, the extractor of the
 sign-off tools, with the kit's extraction rules, so their wire capacitance is what sign-off reads of the same layout.
@@ -490,13 +489,14 @@ every corner, so the constraints derate their cell delays by 10% instead of 5%, 
 
 
 CORNER = """\
-The chip places its PLL over the south-west corner of ``hos_top``, the square from ({x0}, {y0}) to ({x1}, {y1}) um, and
-the routed layout has no cell, pin, wire or via there. The abstract leaves that square free. Its obstructions cover
-the die less the square, and an ``OVERLAP`` layer in its ``OBS`` gives the same outline as the block's footprint.
-``lef_check.txt`` checks both. The ASAP7 technology LEF defines no ``OVERLAP`` layer, so OpenROAD drops the footprint
-with a warning (ODB-0176) and keeps the obstructions, and a placer that reads the abstract that way takes the whole
-``SIZE`` rectangle as the block's. ``abstract_read.txt`` shows the abstract read both ways. The footprint is the last
-layer of the ``OBS`` because OpenROAD also drops every obstruction that follows an unknown layer.
+The chip places its PLL over the south-west corner of ``hos_top``, the square from ({x0}, {y0}) to ({x1}, {y1}) um,
+and the routed layout has no cell, pin, wire or via there. The chip must keep every net but the PLL's own off M1 to
+M7 in that square. The abstract leaves the square free. Its obstructions cover the die less the square, and an
+``OVERLAP`` layer in its ``OBS`` gives the same outline as the block's footprint. ``lef_check.txt`` checks both. The
+ASAP7 technology LEF defines no ``OVERLAP`` layer, so OpenROAD drops the footprint with a warning (ODB-0176) and
+keeps the obstructions, and a placer that reads the abstract that way takes the whole ``SIZE`` rectangle as the
+block's. ``abstract_read.txt`` shows the abstract read both ways. The footprint is the last layer of the ``OBS``
+because OpenROAD also drops every obstruction that follows an unknown layer.
 
 """
 

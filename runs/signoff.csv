@@ -23,21 +23,21 @@ hos_lane_1g2,bench_serving_cycles,6000
 hos_lane_1g2,bench_serving_samples,3000
 hos_lane_1g2,bench_window_end_ns,5977
 hos_lane_1g2,bench_window_start_ns,985
-hos_lane_1g2,cell_area_um2,2230.14
+hos_lane_1g2,cell_area_um2,2211.09
 hos_lane_1g2,core_area_um2,3945.23
 hos_lane_1g2,die_area_um2,4068.87
 hos_lane_1g2,excepted_endpoints,196
 hos_lane_1g2,exceptions,11
-hos_lane_1g2,hold_slack_ns,0.009604
+hos_lane_1g2,hold_slack_ns,0.009794
 hos_lane_1g2,max_delays_ns,1.633
-hos_lane_1g2,partition_power_mw,5.41485
+hos_lane_1g2,partition_power_mw,4.79436
 hos_lane_1g2,period_ns,0.833
-hos_lane_1g2,power_mw,5.41485
+hos_lane_1g2,power_mw,4.79436
 hos_lane_1g2,serving_rate,0.5
-hos_lane_1g2,setup_slack_ns,0.018545
-hos_lane_1g2,synth_cells,11429
-hos_lane_1g2,timed_endpoints,12230
-hos_lane_1g2,wire_length_um,73888.4
+hos_lane_1g2,setup_slack_ns,0.018059
+hos_lane_1g2,synth_cells,11179
+hos_lane_1g2,timed_endpoints,12264
+hos_lane_1g2,wire_length_um,72797.1
 hos_top,bench_cycles,16881
 hos_top,bench_doppler_settle_refreshes,14
 hos_top,bench_handover_output_cycles_max,15
@@ -70,18 +70,18 @@ hos_top_1g2,bench_serving_cycles,6000
 hos_top_1g2,bench_serving_samples,3000
 hos_top_1g2,bench_window_end_ns,13712
 hos_top_1g2,bench_window_start_ns,8720
-hos_top_1g2,cell_area_um2,3798.95
+hos_top_1g2,cell_area_um2,3838.71
 hos_top_1g2,core_area_um2,30545.2
 hos_top_1g2,die_area_um2,31156.9
 hos_top_1g2,excepted_endpoints,348
 hos_top_1g2,exceptions,11
-hos_top_1g2,hold_slack_ns,0.012001
+hos_top_1g2,hold_slack_ns,0.009736
 hos_top_1g2,max_delays_ns,0.833
-hos_top_1g2,own_logic_power_mw,10.4514
+hos_top_1g2,own_logic_power_mw,10.2573
 hos_top_1g2,period_ns,0.833
-hos_top_1g2,power_mw,60.5381
+hos_top_1g2,power_mw,57.8618
 hos_top_1g2,serving_rate,0.5
-hos_top_1g2,setup_slack_ns,0.022106
-hos_top_1g2,synth_cells,18182
+hos_top_1g2,setup_slack_ns,0.027411
+hos_top_1g2,synth_cells,17892
 hos_top_1g2,timed_endpoints,22794
-hos_top_1g2,wire_length_um,169420
+hos_top_1g2,wire_length_um,175942
