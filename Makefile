@@ -510,3 +510,10 @@ release-1g2: base handoff-1g2
 	done; \
 	$(checks_make) $(call grade_checks,1g2) check-timing-signoff-func check-timing-signoff-shift || status=1; \
 	exit $$status
+
+# Worst setup slack at the clock gates' enable pins of a level's routed layout, at both corners
+.PHONY: gate-enables-%
+gate-enables-%:
+	@LEVEL=$* OUT=$(dir_$*) SDC=constraints/$*.func.sdc $(PNR_RUN) $(dir_$*)/logs/gate_enables.log \
+	  flow/gate_enables.tcl > /dev/null 2>&1 || { tail -20 $(dir_$*)/logs/gate_enables.log; exit 1; }
+	@grep '^gate_enables' $(dir_$*)/logs/gate_enables.log
