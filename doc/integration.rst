@@ -177,18 +177,18 @@ workload's activity, with each SRAM at its Liberty view's power plus the 2.5 mW 
 and what was not checked").
 
 Sign-off's power of the block by part, at TT over the workload's window, in mW (``flow/power_parts.py`` on each
-run's sign-off reports, ``runs/power_1.1_R9.txt`` and ``runs/power_2.0_baseline.txt``):
+run's sign-off reports, ``runs/power_1.1_R9.txt``, ``runs/power_2.0_baseline.txt`` and ``runs/power_2.2_N3.txt``):
 
-=================================== ============== ============== ==============
-Part                                Release 1.1    Release 2.0    Release 2.1
-                                    (run R9)       (run B1)       (run R7)
-=================================== ============== ============== ==============
-top's own logic                     12.16          14.84          10.45
-four partitions                     18.41          22.63          21.66
-eight SRAMs, Liberty views          22.58          26.93          4.43
-eight SRAMs, figure of the limits   20.00          24.00          24.00
-block                               73.15          88.40          60.54
-=================================== ============== ============== ==============
+=================================== ============== ============== ============== ==============
+Part                                Release 1.1    Release 2.0    Release 2.1    Release 2.2
+                                    (run R9)       (run B1)       (run R7)       (run N3)
+=================================== ============== ============== ============== ==============
+top's own logic                     12.16          14.84          10.45          10.26
+four partitions                     18.41          22.63          21.66          19.18
+eight SRAMs, Liberty views          22.58          26.93          4.43           4.43
+eight SRAMs, figure of the limits   20.00          24.00          24.00          24.00
+block                               73.15          88.40          60.54          57.86
+=================================== ============== ============== ============== ==============
 
 Keep-out
 --------
@@ -408,6 +408,21 @@ access it. What the SRAMs save is clock energy of the kit's placeholder models, 
 edge. A real memory's clock power, and whether it pays to stop its clock, are the memory's own, so this part of the
 saving is reported apart and is not claimed for the chip. The chip's memory compiler views must also accept a clock
 pin that stops between accesses.
+
+Release 2.2 power
+~~~~~~~~~~~~~~~~~
+
+Release 2.2 drops into a chip made for release 2.1, 2.0 or 1.1 in the same way, and the chip replaces the same files.
+Its function at the ports is release 2.1's. Inside the partition, the core-run crossing starts at a flop of its own
+and the operand registers load only with their qualifiers, which the ports cannot see, so each partition now gates
+410 of its register bits behind 17 clock gates. At TT over the workload, sign-off counts 4.79 mW a partition and
+57.86 mW for the top with its partitions and SRAMs (run N3). Of the top's figure, 10.26 mW is its own logic,
+19.18 mW the four partitions, 4.43 mW the SRAMs' Liberty views and 24.0 mW the figure of the limits. The static IR
+drop is 0.15% in a partition and 0.65% at the top.
+
+The top's clock tree holds no SLVT cell, and its trees behind the clock gates are built from LVT BUFx6f cells. The
+clock network draws 2.29 mW at the top (2.65 mW in release 2.1). The grade's abstract leaves the PLL corner free
+(see Keep-out), so the chip's placer and router must keep every net but the PLL's off M1 to M7 there.
 
 Estimates and what was not checked
 ----------------------------------

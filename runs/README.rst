@@ -61,6 +61,13 @@ W5      -        hos_top   route, ECO, power   +19.1    0      +10.2    0       
 R7      01493da  both      release 2.1, OPEN   +18.5    0      +9.6     -         0     -            ``release_2.1_R7.txt``
 R8      1496526  both      release 2.1, FAIL*  +18.5    0      +9.6     -         0     -            ``release_2.1_R8.txt``
 R9      1496526  both      release 1.1, PASS   +45.6    0      +9.6     -         0     -            ``release_1.1_R9.txt``
+K1      41d4b6a  hos_lane  synthesis           -        -      -        -         -     -            ``power_2.2.rst``
+N1      7678199  hos_lane  power, slack        +18.1    0      +9.8     -         -     -            ``power_2.2.rst``
+N1      7678199  hos_top   power, slack        -5.0     -9.9   +12.3    -         -     -            ``power_2.2.rst``
+N2      8555037  hos_top   power, slack        +27.4    0      +9.7     -         -     -            ``power_2.2.rst``
+N3      7b90c62  both      sign-off, PASS      +18.1    0      +9.7     -         0     -            ``power_2.2.rst``
+N4      a8c65fa  both      release 2.2, PASS   +18.1    0      +9.7     -         0     -            ``release_2.2_N4.txt``
+N5_ROW
 ======= ======== ========= =================== ======== ====== ======== ========= ===== ============ ===========================
 
 R2 gave SIGNOFF PASS at both levels and passed every project check, but stopped at its last step, the flat timing
@@ -88,3 +95,11 @@ R7 and R8 are release 2.1. R7 ran ordinary sign-off runs with ``--record``, and 
 partition's power goal is on the pending list and the top's ``levels`` waits on it. R8 is ``make release-1g2`` from a
 clone of the release's commit with the release bars, which take nothing open, so both levels gave SIGNOFF FAIL on
 those two items alone.
+
+K1 to N5 are release 2.2. K1 synthesized release 2.1's partition as released and without the core-run crossing's
+constraint exception, which confirmed the cause of its miss. N1 and N2 are the two attempts, each a commit of its
+own, judged by sign-off's power and slack items: N1 the partition's RTL and constraints, with its top on release
+2.1's tree settings, and N2 the top's clock tree. N1's top missed setup by 5.0 ps at SS on a demodulator input path,
+which N2's tree closed. N3 ran whole sign-off runs with ``--record`` on N2's layouts and gave SIGNOFF PASS at both
+levels. N4_N5_TEXT
+

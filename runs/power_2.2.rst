@@ -37,11 +37,11 @@ Attempts
 --------
 
 Each attempt was built with the flow at 8 threads and judged by ``signoff run ... --only power,slack``. Slacks at
-placement and after routing are the flow's own reports for ``core_clk`` (worst of both corners), setup first and then
-hold. Sign-off power needs routed parasitics (a run on the placed layout stops with "extraction found no routed
-net"), and the timer's own estimate with propagated activity ranked release 2.1 below N1 at placement (15.3 against
-22.1 mW for the partition, against 5.41 and 4.79 at sign-off), so no power is given at placement and the power after
-routing is sign-off's. The top's own logic is ``power_mw - macro_power_mw``.
+placement and after routing are the flow's own reports for ``core_clk``, setup at the slow corner and hold at the
+fast one. Sign-off power needs routed parasitics (a run on the placed partition stops with "extraction found no
+routed net"). The timer's own estimate with propagated activity, tried in a scratch script that was not kept, ranked
+release 2.1 below N1 at placement (15.3 against 22.1 mW for the partition, where sign-off gives 5.41 and 4.79), so no
+power is given at placement and the power after routing is sign-off's. The top's own logic is ``power_mw - macro_power_mw``.
 
 N1: the crossing's own source flop, and operand registers on their qualifiers (commit 7678199)
     Cause: the exception above, and the operand registers at the pins, which loaded in every cycle. Change: a new
@@ -54,15 +54,16 @@ N1: the crossing's own source flop, and operand registers on their qualifiers (c
     RTL (``rtl/release_1.1``) and its constraints' effect, since the crossing's source is chosen by grade.
 
 N2: the top's clock tree (commit 8555037)
-    Cause, traced by counting the tree cells after each step of the clock-tree stage on run R8's placed top: the 197
+    Cause, traced by counting the tree cells after each step of the clock-tree stage on run R8's placed top, in
+    scratch copies of ``flow/cts.tcl`` that printed the counts and were not kept: the 197
     SLVT BUFx12f cells are all in the trees behind the clock gates, and are there right after tree building, before
     any repair. The gated call builds them from LVT BUFx12 and BUFx16f cells, and the second call, for the tap's
     tree, sizes every tree cell again from all the libraries read, whatever ``-buf_list`` names; naming its inner
-    and leaf cells as well changed nothing, and gave 765 SLVT cells. Change: SLVT buffers and inverters are barred
+    and leaf cells as well did not stop that, and gave 765 SLVT cells. Change: SLVT buffers and inverters are barred
     while the trees are built (repair may still use them), the gated trees are built first from BUFx6f cells
-    towards a 60 ps slew at their registers, and they are held while the tap's tree is built. On the placed top of
-    run R8, RVT BUFx4f and BUFx6f cells at the builder's own 36 ps slew took 408 cells, lost 14 ps of setup and
-    raised the timer's clock power estimate, so they were not taken.
+    towards a 60 ps slew at their registers, and they are held while the tap's tree is built. In the same scratch
+    runs on R8's placed top, RVT BUFx4f and BUFx6f cells at the builder's own 36 ps slew took 408 cells, lost 14 ps of
+    setup after the tree's repair and raised the timer's clock power estimate, so they were not taken.
 
 .. list-table::
    :header-rows: 1
@@ -145,8 +146,20 @@ clock power  2.65 mW            2.61 mW                        2.29 mW
 ============ ================== ============================== ==============================
 
 The project's clock check on N2's hand-off set: ``core_clk`` insertion 357.4 ps and skew 71.0 ps over 14,191 sinks
-(release 2.1: 350.9 and 66.9 ps), the 9,694 sinks behind gates all found. The worst gate enable at SS had 73.0 ps
-in hand after the clock-tree stage on R8's placed top with these settings.
+(release 2.1: 350.9 and 66.9 ps), the 9,694 sinks behind gates all found. The clock gates' enables,
+read at SS on the routed layouts with the flow's extraction (``make gate-enables-LEVEL``), have +174.6 ps at the top
+and +96.7 ps in the partition at worst, against release 2.1's +104.2 and +88.3 ps by the same script on run R8's
+layouts.
+
+Release runs
+------------
+
+Run N3 ran whole sign-off runs with ``--record`` on N2's layouts (commit 7b90c62): SIGNOFF PASS for the partition
+(28 items) and the top (31 items), with ``rtl``, ``equiv``, ``crossings``, ``gatesim``, ``levels`` and both power
+goals among them, and new rows in ``signoff.csv``. Run N4 is ``make release-1g2`` from a clone of a8c65fa with an
+empty build folder: SIGNOFF PASS at the release bars for both levels (29 and 32 items, ``record`` included), all 12
+project checks, and the flat timing against the top's report, exit status 0 after 3,161 s, with N3's layouts bit for
+bit (``release_2.2_N4.txt``). N5_POWER CI passed 15 of 15 steps from a clone of a8c65fa in 1,402 s at 4 threads.
 
 What was not done
 -----------------
