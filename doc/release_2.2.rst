@@ -12,7 +12,8 @@ sign-off command with its release bars on both levels (run N4). Both levels gave
 partition with 29 items passed and the top with 32, ``frozen``, ``levels``, ``rtl``, ``record`` and both power
 goals among them, and the target ended with status 0. The hand-off set is complete, with the top's abstract held to
 release 1.1's and cut around the PLL corner. All 12 project checks passed on the release's layouts, flat timing
-included, and the flat timing agreed with the top's sign-off report within each group's allowance. N5_RELEASE
+included, and the flat timing agreed with the top's sign-off report within each group's allowance. From a clone of the same commit, ``make release`` still gives release 1.1,
+rebuilt to release 1.0's sums, with SIGNOFF PASS at both levels (run N5).
 
 .. image:: hos_top_2.2.png
    :alt: routed top of release 2.2: four lane partitions along the north edge, SRAMs and top logic in the south

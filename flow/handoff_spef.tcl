@@ -1,6 +1,6 @@
 # Parasitics of a hand-off set: one level's routed DEF extracted by OpenROAD with the kit's extraction rules.
 # Run in openroad, the tool that the sign-off command extracts with, so that the set's SPEF has the wire
-# capacitance that sign-off reads of the same layout. The flow's own extraction, in laypnr, holds about 10% more
+# capacitance that sign-off reads of the same layout. The flow's own extraction, in the layout tool, holds about 10% more
 # (flow/spef_compare.py on the 1.2 GHz grade's layouts). Via resistance is the technology LEF's, as in the flow.
 # LEVEL names the settings, FINAL the folder of the level's final views, HANDOFF the set, which already holds the
 # partition's LEF that the top reads.

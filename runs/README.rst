@@ -67,7 +67,7 @@ N1      7678199  hos_top   power, slack        -5.0     -9.9   +12.3    -       
 N2      8555037  hos_top   power, slack        +27.4    0      +9.7     -         -     -            ``power_2.2.rst``
 N3      7b90c62  both      sign-off, PASS      +18.1    0      +9.7     -         0     -            ``power_2.2.rst``
 N4      a8c65fa  both      release 2.2, PASS   +18.1    0      +9.7     -         0     -            ``release_2.2_N4.txt``
-N5_ROW
+N5      a8c65fa  both      release 1.1, PASS   +45.6    0      +9.6     -         0     -            ``release_1.1_N5.txt``
 ======= ======== ========= =================== ======== ====== ======== ========= ===== ============ ===========================
 
 R2 gave SIGNOFF PASS at both levels and passed every project check, but stopped at its last step, the flat timing
@@ -101,5 +101,7 @@ constraint exception, which confirmed the cause of its miss. N1 and N2 are the t
 own, judged by sign-off's power and slack items: N1 the partition's RTL and constraints, with its top on release
 2.1's tree settings, and N2 the top's clock tree. N1's top missed setup by 5.0 ps at SS on a demodulator input path,
 which N2's tree closed. N3 ran whole sign-off runs with ``--record`` on N2's layouts and gave SIGNOFF PASS at both
-levels. N4_N5_TEXT
+levels. N4 is ``make release-1g2`` from a clone of a8c65fa, with SIGNOFF PASS at the release bars on both
+levels and N3's layouts bit for bit, and N5 is ``make release`` from the same commit, which rebuilt release 1.1 to
+release 1.0's sums with SIGNOFF PASS at the release bars on both levels.
 

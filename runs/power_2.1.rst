@@ -33,7 +33,7 @@ G: clock gates from synthesis
     32 bits whose next-state condition is an enable, with the synchronous reset and the handover's clears inside it,
     and leaves out the synchronizers, the Gray write pointer and the lane capture flops. The scan stage ties each new
     gate's test enable to ``scan_en``. Synthesis put in 115 gates over 2,670 of the top's bits, but only 2 over 41 of
-    the partition's. Named alone, the partition's NCO and register banks give "no enable can be taken"; the NCO
+    the partition's. Named alone, the partition's NCO and register banks get no enable; the NCO
     synthesized by itself gets 6 gates over 160 bits, so the partition's context holds them back, and that was not
     traced further. The least bank width is 8 because a gate's clock pin draws about what one or two flops' pins do,
     and each gate is one more branch for the tree to balance.

@@ -19,15 +19,8 @@ marker, the one bank that got gates, is the one bank with no ``srst_n`` in its e
 Run K1 tested this before anything changed. It synthesized the grade's partition at commit 41d4b6a (release 2.1's RTL
 and settings) twice with the synthesis script of the flow, once as released and once with only the two constraint
 lines of the core-run crossing taken out of a scratch copy of the constraints. The first netlist was byte for byte
-run R8's. The synthesis messages were:
-
-.. code-block:: text
-
-   as released:     module hos_lane: 2 clock gates for 41 bits, of which 0 keep a multiplexer; no gate for 15 bits
-                    in small sets and 0 with a late or untimed enable
-   no exception:    module hos_lane: 13 clock gates for 305 bits, of which 0 keep a multiplexer; no gate for 53 bits
-                    in small sets and 0 with a late or untimed enable
-
+run R8's. Synthesis reported 2 clock gates for 41 bits as released, and 13 clock gates for 305 bits without the
+exception, none of them keeping a multiplexer (its messages are in ``tools/logs/synth_K1_N1.txt``, with those of N1).
 Without the exception the NCO's accumulators (64 bits), Doppler words (64) and steering phases (32), the lane
 register banks (88), the lock's spacing counter (16) and the deskew read word and marker (41) all got gates, so the
 cause is confirmed. The elastic buffer's read word still gets none, because it is the end of the buffer entries'
@@ -159,7 +152,8 @@ Run N3 ran whole sign-off runs with ``--record`` on N2's layouts (commit 7b90c62
 goals among them, and new rows in ``signoff.csv``. Run N4 is ``make release-1g2`` from a clone of a8c65fa with an
 empty build folder: SIGNOFF PASS at the release bars for both levels (29 and 32 items, ``record`` included), all 12
 project checks, and the flat timing against the top's report, exit status 0 after 3,161 s, with N3's layouts bit for
-bit (``release_2.2_N4.txt``). N5_POWER CI passed 15 of 15 steps from a clone of a8c65fa in 1,402 s at 4 threads.
+bit (``release_2.2_N4.txt``). Run N5 is ``make release`` from the same commit: release 1.1 rebuilt to
+release 1.0's sums, SIGNOFF PASS at the release bars on both levels, exit status 0 (``release_1.1_N5.txt``). CI passed 15 of 15 steps from a clone of a8c65fa in 1,402 s at 4 threads.
 
 What was not done
 -----------------
