@@ -288,7 +288,7 @@ severity, what the design does about it, and the test or run that covers it. Ben
      - serious
      - The RTL change is the grade's alone. Release 1.1 builds from its own copies of ``hos_lane.sv`` and
        ``hos_elastic_buffer.sv`` (``rtl/release_1.1``), and the constraints take the crossing's source by grade.
-     - ``make check-lane-1.0`` (8 of 8 sums, run N1); ``make release`` from a fresh clone (run N5)
+     - ``make check-lane-1.0`` (8 of 8 sums, with attempt N1); ``make release`` from a fresh clone (run N5)
    * - Q2
      - The sign-off configuration listed the crossing from ``srst_n``, so the new flop's path would be an unlisted
        crossing, and ``get_cells srst_n*`` matches a name such as ``srst_n_run``, which keeps the exception on
@@ -296,7 +296,8 @@ severity, what the design does about it, and the test or run that covers it. Ben
      - serious
      - The flop is ``core_run``, which no ``srst_n*`` pattern matches. The grade's constraints name its cell exactly,
        and the crossing entry changed in the same commit.
-     - ``crossings`` of ``hos_lane_1g2`` (run N3); the synthesis messages of runs K1 and N1 (``runs/power_2.2.rst``)
+     - ``crossings`` of ``hos_lane_1g2`` (runs N3 and N4); the synthesis results of runs K1 and N1
+       (``runs/power_2.2.rst``)
    * - Q3
      - The target had no shown margin: the NCO's words and phases about 0.14 mW, the lane register banks about
        0.14 mW and the accumulators about 0.03 mW net, 0.27 to 0.31 mW against a 0.315 mW gap.

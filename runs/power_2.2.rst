@@ -153,7 +153,8 @@ goals among them, and new rows in ``signoff.csv``. Run N4 is ``make release-1g2`
 empty build folder: SIGNOFF PASS at the release bars for both levels (29 and 32 items, ``record`` included), all 12
 project checks, and the flat timing against the top's report, exit status 0 after 3,161 s, with N3's layouts bit for
 bit (``release_2.2_N4.txt``). Run N5 is ``make release`` from the same commit: release 1.1 rebuilt to
-release 1.0's sums, SIGNOFF PASS at the release bars on both levels, exit status 0 (``release_1.1_N5.txt``). CI passed 15 of 15 steps from a clone of a8c65fa in 1,402 s at 4 threads.
+release 1.0's sums, SIGNOFF PASS at the release bars on both levels, exit status 0 (``release_1.1_N5.txt``). CI passed 15 of 15 steps from a clone of a8c65fa in 1,402 s at 4 threads beside N4, and from a clone of d5dc8f2
+in 996 s at 8 threads.
 
 What was not done
 -----------------
