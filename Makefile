@@ -56,13 +56,18 @@ all: hos_lane hos_top
 tool-versions:
 	@$(TOOL_VERSIONS)
 
-# Levels of the 1.2 GHz grade: the same designs, built from their own settings and constraints, which source the
-# 1.0 GHz grade's, in a folder of their own
+# Levels of the grades on the head's RTL, 1.2 GHz (release 2.2) and 1.0 GHz (release 1.2): the same designs, built
+# from their own settings and constraints, which source release 1.1's, each grade in a folder of its own. GRADE is
+# the 1.2 GHz grade, whose first timing and bad-input cases came first.
+GRADES := 1g2 1g0
 GRADE := 1g2
-GRADE_LEVELS := hos_lane_$(GRADE) hos_top_$(GRADE)
+grade_period_1g2 := 0.832
+grade_period_1g0 := 1
+GRADE_LEVELS := $(foreach grade,$(GRADES),hos_lane_$(grade) hos_top_$(grade))
 $(foreach level,$(LEVELS),$(eval dir_$(level) := $(BUILD)/$(level))$(eval design_$(level) := $(level)))
-$(foreach level,$(LEVELS),$(eval dir_$(level)_$(GRADE) := $(BUILD)/$(GRADE)/$(level))\
-  $(eval design_$(level)_$(GRADE) := $(level))$(eval sdc_common_$(level)_$(GRADE) := constraints/$(level).common.sdc))
+$(foreach grade,$(GRADES),$(foreach level,$(LEVELS),$(eval dir_$(level)_$(grade) := $(BUILD)/$(grade)/$(level))\
+  $(eval design_$(level)_$(grade) := $(level))$(eval grade_$(level)_$(grade) := $(grade))\
+  $(eval sdc_common_$(level)_$(grade) := constraints/$(level).common.sdc)))
 
 # The rules of one level; $(1) is the level's settings name, $(2) its stages
 define level_rules
@@ -135,7 +140,7 @@ $(dir_$(1))/8_views.done: VIEWS_ENV = $(if $(filter $(1),$(GRADE_LEVELS)),VIEWS_
 $(dir_$(1))/8_views.done: $(dir_$(1))/8_views.sum
 	$(if $(filter $(1),$(GRADE_LEVELS)),$$(call run_stage,8_views_spef,rm -rf $$(OUT)/views_spef && \
 	  mkdir -p $$(OUT)/views_spef && $(foreach block,$(call setting,$(1),block_names),\
-	  cp $(dir_$(block)_$(GRADE))/final/$(block).lef $$(OUT)/views_spef/ &&) \
+	  cp $(dir_$(block)_$(grade_$(1)))/final/$(block).lef $$(OUT)/views_spef/ &&) \
 	  LEVEL=$(1) HANDOFF=$$(OUT)/views_spef FINAL=$$(OUT)/final PLATFORM_DIR=$$(PLATFORM_DIR) \
 	  $$(OPENROAD) -exit -no_splash -no_init -threads 4 flow/handoff_spef.tcl))
 	$$(call run_stage,8_views_SS,$$(STAGE_ENV) $$(VIEWS_ENV) CORNER=SS $$(PNR_RUN) $$(OUT)/logs/8_views_SS.log flow/views.tcl)
@@ -148,16 +153,17 @@ $(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(call level_rules,$(level),$(S
 
 # The top starts from the partition's routed views
 $(dir_hos_top)/synth/1_synth.sum $(dir_hos_top)/2_floorplan.sum: $(dir_hos_lane)/8_views.done
-$(dir_hos_top_1g2)/synth/1_synth.sum $(dir_hos_top_1g2)/2_floorplan.sum: $(dir_hos_lane_1g2)/8_views.done
+$(foreach grade,$(GRADES),$(eval $(dir_hos_top_$(grade))/synth/1_synth.sum $(dir_hos_top_$(grade))/2_floorplan.sum: \
+  $(dir_hos_lane_$(grade))/8_views.done))
 
-# Setup and hold by path class in each mode and corner, on a level's final layout under the 1.2 GHz grade's
-# constraints: $(call path_classes,SETTINGS,FINAL VIEWS WITHOUT SUFFIX,LEVEL,OUTPUT FOLDER)
+# Setup and hold by path class in each mode and corner, on a level's final layout under a grade's constraints:
+# $(call path_classes,SETTINGS,FINAL VIEWS WITHOUT SUFFIX,LEVEL,OUTPUT FOLDER,GRADE)
 CLASS_CORNERS := SS TT FF
 define path_classes
 @mkdir -p $(4)
 @status=0; pids=(); \
 for mode in func shift; do for corner in $(CLASS_CORNERS); do \
-  LEVEL=$(1) CORNER=$$corner ODB=$(2).odb SPEF=$(2).spef SDC=constraints/$(3)_$(GRADE).$$mode.sdc \
+  LEVEL=$(1) CORNER=$$corner ODB=$(2).odb SPEF=$(2).spef SDC=constraints/$(3)_$(5).$$mode.sdc \
     REPORT=$(4)/$(3).$$mode.$$corner.txt $(PNR) -exit -no_splash -threads 2 flow/path_classes.tcl \
     > $(4)/$(3).$$mode.$$corner.log 2>&1 & pids+=($$!); \
 done; done; \
@@ -165,15 +171,15 @@ for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
 cat $(4)/$(3).*.txt; test $$status -eq 0
 endef
 
-# Release 1.1's layouts, unchanged, at the grade's clocks; the top sees release 1.1's partition views
-.PHONY: first-timing-$(GRADE) classes-$(GRADE)
+# Release 1.1's layouts, unchanged, at the 1.2 GHz grade's clocks; the top sees release 1.1's partition views
+.PHONY: first-timing-$(GRADE) $(addprefix classes-,$(GRADES))
 first-timing-$(GRADE): check-lane-1.0 metal
-	$(call path_classes,hos_lane,$(BUILD)/hos_lane/final/hos_lane,hos_lane,$(BUILD)/$(GRADE)/first_timing)
-	$(call path_classes,hos_top,$(METAL_TOP)/final/hos_top,hos_top,$(BUILD)/$(GRADE)/first_timing)
+	$(call path_classes,hos_lane,$(BUILD)/hos_lane/final/hos_lane,hos_lane,$(BUILD)/$(GRADE)/first_timing,$(GRADE))
+	$(call path_classes,hos_top,$(METAL_TOP)/final/hos_top,hos_top,$(BUILD)/$(GRADE)/first_timing,$(GRADE))
 
-classes-$(GRADE): hos_top_$(GRADE)
-	$(call path_classes,hos_lane_$(GRADE),$(dir_hos_lane_$(GRADE))/final/hos_lane,hos_lane,$(BUILD)/$(GRADE)/classes)
-	$(call path_classes,hos_top_$(GRADE),$(dir_hos_top_$(GRADE))/final/hos_top,hos_top,$(BUILD)/$(GRADE)/classes)
+$(addprefix classes-,$(GRADES)): classes-%: hos_top_%
+	$(call path_classes,hos_lane_$*,$(dir_hos_lane_$*)/final/hos_lane,hos_lane,$(BUILD)/$*/classes,$*)
+	$(call path_classes,hos_top_$*,$(dir_hos_top_$*)/final/hos_top,hos_top,$(BUILD)/$*/classes,$*)
 
 # Release 1.1 is release 1.0's top with the handover cancel made in metal and vias alone. Release 1.0 is rebuilt
 # whole from its commit in a folder of its own, and its layouts must match the sums of its record; the change then
@@ -190,8 +196,8 @@ TECH_LEF = $(shell printf 'source flow/platform.tcl\nputs $$tech_lef\n' | PLATFO
 base: $(BASE)/base.sum
 metal: $(METAL_TOP)/8_views.done
 
-# The grade keeps release 1.0's pins, read from the base's views
-$(dir_hos_lane_1g2)/2_floorplan.sum $(dir_hos_top_1g2)/2_floorplan.sum: $(BASE)/base.sum
+# The grades keep release 1.0's pins, read from the base's views
+$(foreach grade,$(GRADES),$(dir_hos_lane_$(grade))/2_floorplan.sum $(dir_hos_top_$(grade))/2_floorplan.sum): $(BASE)/base.sum
 
 # The base is built again only where its layouts miss the record's sums, by its own make at its own thread count
 $(BASE)/base.sum: FORCE
@@ -294,8 +300,8 @@ case-metal-sums:
 	  --only hos_lane/,DIFFERS   hos_lane/final/hos_lane.def)
 
 # Views for chip integration, rebuilt whole from the final views of both levels, with constraints that stand alone,
-# the Gray-bus and lane stress reports, a README and a manifest: release 1.1's set in build/handoff, the 1.2 GHz
-# grade's in build/1g2/handoff. Each set keeps its work files in a folder beside it.
+# the Gray-bus and lane stress reports, a README and a manifest: release 1.1's set in build/handoff, each grade's in
+# build/GRADE/handoff. Each set keeps its work files in a folder beside it.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)_work
 HANDOFF_MODES := func shift
@@ -323,12 +329,13 @@ endef
 handoff_env = LEVEL=$(handoff_level) MODE=$$mode HANDOFF=$(handoff_out) WORK=$(handoff_out)_work \
   FINAL=$(handoff_views)/$$level/final PLATFORM_DIR=$(PLATFORM_DIR)
 
-.PHONY: handoff-views handoff-views-1g2
+.PHONY: handoff-views $(addprefix handoff-views-,$(GRADES))
 $(eval $(call handoff_set,handoff-views,$(METAL),,$(HANDOFF),1,copy))
-$(eval $(call handoff_set,handoff-views-1g2,$(BUILD)/1g2,1g2,$(BUILD)/1g2/handoff,0.832,extract))
+$(foreach grade,$(GRADES),$(eval $(call handoff_set,handoff-views-$(grade),$(BUILD)/$(grade),$(grade),\
+  $(BUILD)/$(grade)/handoff,$(grade_period_$(grade)),extract)))
 
 # What every set holds
-handoff-views handoff-views-1g2:
+handoff-views $(addprefix handoff-views-,$(GRADES)):
 	rm -rf $(handoff_out) $(handoff_out)_work
 	mkdir -p $(handoff_out) $(handoff_out)_work
 	for level in $(LEVELS); do \
@@ -382,29 +389,31 @@ handoff: handoff-views
 	python3 flow/handoff.py manifest $(HANDOFF) > $(HANDOFF)/manifest.txt
 	cat $(HANDOFF)/manifest.txt
 
-# The 1.2 GHz grade: both levels from build/1g2, the clock trees, and the top's abstract held to release 1.1's,
-# which is release 1.0's file. The set is written whole even where the abstract or the clock trees fail, so that
-# the failures stand in it and the checks can still read it, and the target then fails on their verdicts. The clock
+# A grade's set: both levels from build/GRADE, the clock trees, and the top's abstract held to release 1.1's, which
+# is release 1.0's file. The set is written whole even where the abstract or the clock trees fail, so that the
+# failures stand in it and the checks can still read it, and the target then fails on their verdicts. The clock
 # check reads the set through its manifest, so a first manifest is written ahead of it and the last one at the end.
-HANDOFF_1g2 := $(BUILD)/1g2/handoff
 RELEASE_TOP_LEF := $(BASE)/build/hos_top/final/hos_top.lef
 
-.PHONY: handoff-1g2 case-handoff-lef
-handoff-views-1g2: hos_lane_1g2 hos_top_1g2
-handoff-1g2: base handoff-views-1g2
-	python3 flow/handoff.py --grade 1g2 lef $(RELEASE_TOP_LEF) $(HANDOFF_1g2)/hos_top.lef \
-	  > $(HANDOFF_1g2)/lef_check.txt || cat $(HANDOFF_1g2)/lef_check.txt
-	$(MAKE) --no-print-directory abstract-read-1g2
-	python3 flow/handoff.py --grade 1g2 manifest $(HANDOFF_1g2) > $(HANDOFF_1g2)/manifest.txt
-	$(checks_make) $(call grade_checks,1g2) check-timing-clocks || true
-	python3 flow/handoff.py --grade 1g2 clocks $(call grade_checks_out,1g2)/timing-hos_top-clocks.log \
-	  > $(HANDOFF_1g2)/clock_tree.txt
-	python3 flow/handoff.py --grade 1g2 readme --period 0.832 > $(HANDOFF_1g2)/README.rst
-	python3 flow/handoff.py --grade 1g2 manifest $(HANDOFF_1g2) > $(HANDOFF_1g2)/manifest.txt
-	cat $(HANDOFF_1g2)/manifest.txt
+define grade_handoff
+.PHONY: handoff-$(1)
+handoff-views-$(1): hos_lane_$(1) hos_top_$(1)
+handoff-$(1): base handoff-views-$(1)
+	python3 flow/handoff.py --grade $(1) lef $(RELEASE_TOP_LEF) $(BUILD)/$(1)/handoff/hos_top.lef \
+	  > $(BUILD)/$(1)/handoff/lef_check.txt || cat $(BUILD)/$(1)/handoff/lef_check.txt
+	$$(MAKE) --no-print-directory abstract-read-$(1)
+	python3 flow/handoff.py --grade $(1) manifest $(BUILD)/$(1)/handoff > $(BUILD)/$(1)/handoff/manifest.txt
+	$$(checks_make) $$(call grade_checks,$(1)) check-timing-clocks || true
+	python3 flow/handoff.py --grade $(1) clocks $$(call grade_checks_out,$(1))/timing-hos_top-clocks.log \
+	  > $(BUILD)/$(1)/handoff/clock_tree.txt
+	python3 flow/handoff.py --grade $(1) readme --period $(grade_period_$(1)) > $(BUILD)/$(1)/handoff/README.rst
+	python3 flow/handoff.py --grade $(1) manifest $(BUILD)/$(1)/handoff > $(BUILD)/$(1)/handoff/manifest.txt
+	cat $(BUILD)/$(1)/handoff/manifest.txt
 	@failed=0; for report in lef_check clock_tree; do \
-	  tail -1 $(HANDOFF_1g2)/$$report.txt; tail -1 $(HANDOFF_1g2)/$$report.txt | grep -q ': PASS' || failed=1; \
-	done; test $$failed -eq 0
+	  tail -1 $(BUILD)/$(1)/handoff/$$$$report.txt; tail -1 $(BUILD)/$(1)/handoff/$$$$report.txt | grep -q ': PASS' || failed=1; \
+	done; test $$$$failed -eq 0
+endef
+$(foreach grade,$(GRADES),$(eval $(call grade_handoff,$(grade))))
 
 # Bad input of the hand-off SPEF step: the grade's partition with a flow SPEF cut after its first 100 nets, so
 # that the extracted SPEF holds more nets than the flow's
@@ -449,16 +458,16 @@ case-handoff-lef-corner:
 	$(call expect_fail,lef_check-corner-uncut,python3 flow/handoff.py --grade $(GRADE) lef \
 	  $(CASE_DIR)/reference.lef $(CASE_DIR)/reference.lef)
 
-# The grade's abstract read back in OpenROAD: with the technology LEF alone, as a placer reads it, then with an
+# A grade's abstract read back in OpenROAD: with the technology LEF alone, as a placer reads it, then with an
 # OVERLAP layer made ahead of it to show the footprint
-.PHONY: abstract-read-1g2
-abstract-read-1g2:
+.PHONY: $(addprefix abstract-read-,$(GRADES))
+$(addprefix abstract-read-,$(GRADES)): abstract-read-%:
 	( for overlap in 0 1; do \
-	    ABSTRACT=$(HANDOFF_1g2)/hos_top.lef CUTOUT="$(call setting,hos_top_1g2,views_lef_cutout)" \
+	    ABSTRACT=$(BUILD)/$*/handoff/hos_top.lef CUTOUT="$(call setting,hos_top_$*,views_lef_cutout)" \
 	      OVERLAP_LAYER=$$overlap PLATFORM_DIR=$(PLATFORM_DIR) \
 	      $(OPENROAD) -exit -no_splash -no_init -threads 1 flow/abstract_read.tcl || exit 1; \
-	  done ) > $(HANDOFF_1g2)/abstract_read.txt 2>&1 || { cat $(HANDOFF_1g2)/abstract_read.txt; exit 1; }
-	tail -1 $(HANDOFF_1g2)/abstract_read.txt
+	  done ) > $(BUILD)/$*/handoff/abstract_read.txt 2>&1 || { cat $(BUILD)/$*/handoff/abstract_read.txt; exit 1; }
+	tail -1 $(BUILD)/$*/handoff/abstract_read.txt
 
 # Sign-off of release 1.1: the partition from its sources, the top from release 1.0's with the metal-only change,
 # the project checks on those layouts, then the sign-off command on the partition and on the top, whose levels
@@ -486,29 +495,36 @@ release: handoff hos_top-synth check-lane-1.0
 	$(MAKE) --no-print-directory check-timing-signoff-func check-timing-signoff-shift || status=1; \
 	exit $$status
 
-# Sign-off of the 1.2 GHz grade: its hand-off set, the project checks on its layouts, the sign-off command on the
-# partition and then on the top, whose levels check reads the partition's verdict, and the flat timing held against
-# the top's report. Every step after the hand-off set goes ahead even if one before it fails.
-.PHONY: signoff-1g2 release-1g2
-signoff-1g2: handoff-1g2
+# Release 2.2's layouts must be run N4's, file for file, whatever changed around them since
+.PHONY: check-release-2.2
+check-release-2.2: hos_top_1g2
+	python3 flow/layout_sum.py --check runs/release_2.2.sums --root $(BUILD)
+
+# Sign-off of a grade: its hand-off set, the project checks on its layouts, the sign-off command on the partition and
+# then on the top, whose levels check reads the partition's verdict, and the flat timing held against the top's
+# report. Every step after the hand-off set goes ahead even if one before it fails.
+.PHONY: $(addprefix signoff-,$(GRADES)) $(addprefix release-,$(GRADES))
+$(addprefix signoff-,$(GRADES)): signoff-%: handoff-%
 	status=0; \
-	$(checks_make) checks-1g2 || status=1; \
-	signoff run signoff/hos_lane_1g2.toml || status=1; \
-	signoff run signoff/hos_top_1g2.toml || status=1; \
-	$(checks_make) $(call grade_checks,1g2) check-timing-signoff-func check-timing-signoff-shift || status=1; \
+	$(checks_make) checks-$* || status=1; \
+	signoff run signoff/hos_lane_$*.toml || status=1; \
+	signoff run signoff/hos_top_$*.toml || status=1; \
+	$(checks_make) $(call grade_checks,$*) check-timing-signoff-func check-timing-signoff-shift || status=1; \
 	exit $$status
 
-# Release of the grade: the same with the release bars, each level's wall time in the log. The top's frozen table
-# starts from release 1.0's top, which the base target holds to its record.
-release-1g2: base handoff-1g2
+# Release of a grade: the same with the release bars, each level's wall time in the log. The top's frozen table
+# starts from release 1.0's top, which the base target holds to its record. release-1g2 builds release 2.2, whose
+# layouts must then be run N4's, and release-1g0 release 1.2.
+$(addprefix release-,$(GRADES)): release-%: base handoff-%
 	status=0; \
-	$(checks_make) checks-1g2 || status=1; \
-	for level in hos_lane_1g2 hos_top_1g2; do \
+	$(checks_make) checks-$* || status=1; \
+	for level in hos_lane_$* hos_top_$*; do \
 	  start=$$(date +%s); \
 	  signoff run signoff/$$level.toml --release || status=1; \
-	  echo "release-1g2: $$level sign-off $$(( $$(date +%s) - start )) s"; \
+	  echo "release-$*: $$level sign-off $$(( $$(date +%s) - start )) s"; \
 	done; \
-	$(checks_make) $(call grade_checks,1g2) check-timing-signoff-func check-timing-signoff-shift || status=1; \
+	$(checks_make) $(call grade_checks,$*) check-timing-signoff-func check-timing-signoff-shift || status=1; \
+	$(if $(filter 1g2,$*),$(MAKE) --no-print-directory check-release-2.2 || status=1;) \
 	exit $$status
 
 # Worst setup slack at the clock gates' enable pins of a level's routed layout, at both corners

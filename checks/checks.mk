@@ -53,7 +53,7 @@ CHECK_CASES := case-floorplan-pins case-floorplan-chain case-floorplan-keepout c
                case-slvt case-timing case-scan-netlist case-scan-report case-xprop \
                case-metal-spare case-metal-diff case-metal-sums case-handoff-lef case-handoff-spef
 
-.PHONY: checks checks-1g2 check-cases sim-tools $(CHECKS) $(CHECK_CASES) check-timing check-timing-signoff-func \
+.PHONY: checks checks-1g2 checks-1g0 check-cases sim-tools $(CHECKS) $(CHECK_CASES) check-timing check-timing-signoff-func \
   check-timing-signoff-shift case-timing-func case-timing-clocks case-timing-manifest case-timing-signoff \
   case-timing-handoff
 
@@ -63,8 +63,8 @@ checks:
 	@failed=0; for check in $(CHECKS); do $(checks_make) $$check || failed=$$((failed + 1)); done; \
 	  echo "checks: $$failed of $(words $(CHECKS)) failed"; test $$failed -eq 0
 
-checks-1g2:
-	@$(checks_make) checks $(call grade_checks,1g2)
+checks-1g2 checks-1g0: checks-%:
+	@$(checks_make) checks $(call grade_checks,$*)
 
 check-cases:
 	@failed=0; for case in $(CHECK_CASES); do $(checks_make) $$case || failed=$$((failed + 1)); done; \

@@ -85,12 +85,18 @@ set wptr_gray [get_cells u_buffer.wptr_gray*]
 set wptr_meta [get_cells u_buffer.u_wptr_sync.meta*]
 set stop_flag [get_cells u_buffer.stop*]
 set stop_meta [get_cells u_buffer.u_stop_sync.meta*]
-# The core-run crossing starts at the srst_n flop in the 1.0 GHz grade, and at its own core_run flop in the 1.2 GHz
-# grade, so that there no exception starts at srst_n, which the core-side banks read in their load conditions
-if {$hos_grade eq "1g2"} {
+# The core-run crossing starts where the RTL that the mode's file names has it: at the srst_n flop in release 1.1's
+# RTL, and at its own core_run flop in the head's, so that no exception starts at srst_n, which the core-side banks
+# read in their load conditions
+if {![info exists hos_rtl]} {
+    set hos_rtl release_1.1
+}
+if {$hos_rtl eq "head"} {
     set core_run [get_cells {core_run$_DFF_P_}]
-} else {
+} elseif {$hos_rtl eq "release_1.1"} {
     set core_run [get_cells srst_n*]
+} else {
+    error "hos_lane constraints: no RTL '$hos_rtl'"
 }
 set core_run_meta [get_cells u_buffer.u_core_run_sync.meta*]
 set entries [get_cells u_buffer.g_entry*.stored*]
@@ -104,7 +110,7 @@ set_false_path -hold -from $wptr_gray -to $wptr_meta
 set_max_delay $core_func_period -ignore_clock_latency -from $stop_flag -to $stop_meta
 set_false_path -hold -from $stop_flag -to $stop_meta
 
-# Core reset state to the lane side, from the partition's own core_srst_n flop
+# Core reset state to the lane side, from the flop named above
 set_max_delay $core_func_period -ignore_clock_latency -from $core_run -to $core_run_meta
 set_false_path -hold -from $core_run -to $core_run_meta
 

@@ -15,7 +15,11 @@ STRESS_CYCLES = 40000
 LEVELS = ("hos_lane", "hos_top")
 MODES = ("func", "shift")
 CORNERS = ("SS", "TT", "FF")
-GRADES = {"1g2": "1.2 GHz"}
+GRADES = {
+    "1g2": {"name": "1.2 GHz", "release": "2.2", "replaces": "releases 1.1, 2.0 and 2.1",
+            "clocks": ("833", "3,333", "8,330")},
+    "1g0": {"name": "1.0 GHz", "release": "1.2", "replaces": "release 1.1", "clocks": ("1,000", "4,000", "10,000")},
+}
 
 
 def target(args):
@@ -439,8 +443,8 @@ GRADE = """\
 {grade} grade
 {underline}
 
-This set is release 2.2, the {grade} grade of Gordes-HOS at lower power, a drop-in for releases 1.1, 2.0 and 2.1.
-Its clocks are ``core_clk`` at 833 ps, ``lane_rclk0`` to ``lane_rclk3`` at 3,333 ps and ``reg_clk`` at 8,330 ps. It
+This set is release {release}, the {grade} grade of Gordes-HOS at lower power, a drop-in for {replaces}.
+Its clocks are ``core_clk`` at {core} ps, ``lane_rclk0`` to ``lane_rclk3`` at {lane} ps and ``reg_clk`` at {reg} ps. It
 has release 1.1's ports, pins and outline, and the same function cycle for cycle. Both levels were laid out again
 from the current sources with the grade's constraints, inside release 1.0's outlines, so every file here is new, the
 constraints included. ``lef_check.txt`` holds ``hos_top.lef`` to release 1.1's abstract, which is release 1.0's
@@ -502,14 +506,18 @@ because OpenROAD also drops every obstruction that follows an unknown layer.
 
 
 def readme(args):
-    title = TITLE if not args.grade else f"{TITLE}, {GRADES[args.grade]} grade"
+    title = TITLE if not args.grade else f"{TITLE}, {GRADES[args.grade]['name']} grade"
     text = f"{title}\n{'=' * len(title)}\n\n" + INTRO.format(target=target(args), commit=commit()) + FILES
     if args.grade:
-        grade = GRADES[args.grade]
+        grade = GRADES[args.grade]["name"]
+        release = GRADES[args.grade]["release"]
+        replaces = GRADES[args.grade]["replaces"]
+        core, lane, reg = GRADES[args.grade]["clocks"]
         text += GRADE_FILES.format(period=args.period) + FILES_END
         box = grade_setting(args.grade, "views_lef_cutout")
         corner = CORNER.format(x0=box[0], y0=box[1], x1=box[2], y1=box[3]) if box else ""
-        text += GRADE.format(grade=grade, underline="-" * len(f"{grade} grade"), corner=corner)
+        text += GRADE.format(grade=grade, underline="-" * len(f"{grade} grade"), corner=corner, release=release,
+                             replaces=replaces, core=core, lane=lane, reg=reg)
     else:
         text += RELEASE_FILES + FILES_END + RELEASE
     print(text + COMMON, end="")

@@ -1,0 +1,12 @@
+# Lane partition, 1.0 GHz grade on the head's RTL: release 2.2's power settings with release 1.0's outline
+
+source flow/hos_lane.cfg.tcl
+
+set rtl_files [string map {rtl/release_1.1/ rtl/} $rtl_files]
+
+source flow/hos_lane.power.tcl
+
+# Floorplan: the chip keeps release 1.0's partition outline, and its pins stay where release 1.0 has them
+set floorplan_die {49.248 82.620}
+set floorplan_pins_def build/base_1.0/build/hos_lane/final/hos_lane.def
+set floorplan_inputs [list $floorplan_pins_def]

@@ -1,0 +1,147 @@
+# Top, 1.0 GHz grade on the head's RTL: implementation settings, with the grade's lane partition as a hardened block
+include = "signoff/hos_top.limits.toml"
+design = "designs/hos_top_1g0.json"
+
+# The grade's build folder
+[vars]
+layout = "build/1g0"
+
+[files]
+synth = "$layout/hos_top/synth/1_synth.v"
+def = "$layout/hos_top/final/hos_top.def"
+gds = "$layout/hos_top/final/hos_top.gds"
+
+# The chip sees the same block: release 1.0's ports, pins, pin order and outline
+[frozen]
+start = "build/base_1.0/build/hos_top/final/hos_top.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 is a drop-in for release 1.1, whose outline and pins are release 1.0's"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hos_top_1g0.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hos_top_1g0.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "hos_lane"
+lef = "$layout/hos_lane/final/hos_lane.lef"
+gds = "$layout/hos_lane/final/hos_lane.gds"
+lib = { SS = "$layout/hos_lane/final/hos_lane_SS.lib", TT = "$layout/hos_lane/final/hos_lane_TT.lib", FF = "$layout/hos_lane/final/hos_lane_FF.lib" }
+report = "build/signoff/hos_lane_1g0/report.json"
+
+# Scan shift keeps the functional budgets on the functional ports. The lane inputs still count from the clock pin,
+# since lane_rclkN reaches no register of the top's own.
+[[timing.port]]
+name = ["lane*_data", "lane*_valid"]
+modes = ["shift"]
+input_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = ["dmd_frame_start", "dmd_symcount"]
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["dmd_data", "dmd_valid"]
+modes = ["shift"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["reg_req", "reg_we", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# A fifth of each chain's period: 2 ns in shift
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+input_pct = [20, 20]
+output_pct = [20, 20]
+
+# A centring that lands on a marker word, then four missing markers: every lane must unlock at the fourth
+[[extra_bench]]
+top = "hos_markers_tb"
+files = ["tb/hos_model_pkg.sv", "tests/markers/hos_markers_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=centring"]
+
+# Release 1.2's power target for the top's own logic: release 2.2's 10.26 mW scaled to 1.0 GHz is about 8.55 mW.
+# The partitions and the SRAMs, with the power that the limits add to them, are macros and count toward it not at all.
+[[goal]]
+figure = "own_logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 9.5
+
+# Power over the workload's steady window, which the bench marks
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan, and the RTL ties the scan outputs low"
+
+# Register port crossings between reg_clk and core_clk, and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_front.req_flag"]
+reason = "request flag, a level of the four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.done"]
+reason = "done flag, a level of the four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_front.req_we", "u_reg_front.req_addr", "u_reg_front.req_wdata"]
+reason = "held request, copied in the core only once the synchronized request flag is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.rdata"]
+reason = "read data, held by the core while done is high and taken by the front end on the synchronized done flag"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+reason = "asynchronous resets, each released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["lane_rst_n0", "lane_rst_n1", "lane_rst_n2", "lane_rst_n3"]
+reason = "lane resets go straight to the partitions, whose own runs check the reset synchronizer behind each pin"
+
+# The handover reaches the demodulator at edge 14 or 15 from the registered frame start, which holds the lanes'
+# swap to at most 5 cycles after the pin
+[[goal]]
+figure = "bench_handover_output_cycles_max"
+max = 15
+
+# The cancel of release 1.1: the default draw of mutants may miss its few lines, so three faults in it must each
+# fail the bench
+[[fault]]
+patch = "tests/faults/cancel_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/cancel_keeps_next.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/cancel_late_error.patch"
+fails = "bench"
