@@ -1,6 +1,7 @@
 # Runs beside the design benches: the marker bench and the hand-made mutations, included after tb/bench.mk
 
-.PHONY: markers-bench markers-fault cancel-mutations case-cancel-mutations
+.PHONY: markers-bench markers-fault cancel-mutations case-cancel-mutations handover-load-proof \
+  case-handover-load-proof
 
 # One simulator thread a run and four runs at once
 EXTRA_JOBS ?= 4
@@ -58,3 +59,24 @@ case-cancel-mutations:
 	    $(CANCEL_CASES)/bench.out && grep -q '^  8 patched runs left out' $(CANCEL_CASES)/bench.out; then \
 	    echo "case cancel-mutations, broken bench: failed as it must"; \
 	  else echo "case cancel-mutations, broken bench: NOT FAILED"; exit 1; fi
+
+# Handover load: the lane's phasor banks behind mutant 7 of the top's sign-off draw, proved equal to those behind the
+# unchanged handover by the formal tools, and a handover that drops its pending load, which must fail the same proof
+
+HANDOVER_LOAD_OUT := build/tests/handover_load
+HANDOVER_LOAD_TIMEOUT ?= 3600
+
+# $(call handover_load_proof,PATCH NAME)
+handover_load_proof = python3 tests/handover_load/load_proof.py --patch tests/handover_load/$(1).patch \
+  --out $(HANDOVER_LOAD_OUT)/$(1) --timeout $(HANDOVER_LOAD_TIMEOUT)
+
+handover-load-proof:
+	@$(call handover_load_proof,load_request_stuck)
+
+case-handover-load-proof:
+	@mkdir -p $(HANDOVER_LOAD_OUT)
+	@status=0; $(call handover_load_proof,pending_dropped) > $(HANDOVER_LOAD_OUT)/case.out 2>&1 || status=$$?; \
+	  cat $(HANDOVER_LOAD_OUT)/case.out; \
+	  if [ $$status -ne 0 ] && grep -q 'NOT PROVED, counterexample in ' $(HANDOVER_LOAD_OUT)/case.out; then \
+	    echo "case handover-load-proof: failed as it must"; \
+	  else echo "case handover-load-proof: NOT FAILED"; exit 1; fi
