@@ -53,7 +53,8 @@ ci-tools:
 ci-function-hos_lane ci-function-hos_top: ci-function-%:
 	signoff run signoff/$*.toml --only $(CI_FUNCTION) -j $(CI_THREADS) --out $(CI_OUT)/function_$*
 
-# 3. Partition through placement, then its constraints, macros and supplies in each mode
+# 3. Release 1.1's partition (rtl/release_1.1, build/hos_lane) through placement, then its constraints, macros and
+#    supplies in each mode. The grades' partitions are built from the head's RTL and are not placed here.
 
 ci-place-hos_lane: hos_lane-place ci-place-rules-func ci-place-rules-shift ci-place-cases
 
@@ -96,7 +97,8 @@ $(CI_NETLIST): $(CI_PLACED)
 ci-equiv-hos_lane: EQUIV_NETLIST := $(CI_NETLIST)
 ci-equiv-hos_lane: $(CI_NETLIST) equiv-hos_lane
 
-# 5. Constraints and taps before routing: the placed partition, and the top from synthesis on the partition's views
+# 5. Constraints and taps before routing, on release 1.1's levels: the placed partition, and the top from synthesis
+#    on the partition's views
 
 ci-early-hos_lane: $(CI_PLACED)
 	signoff run signoff/hos_lane.toml --early $(BUILD)/hos_lane/4_place.def -j $(CI_THREADS) \

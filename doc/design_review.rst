@@ -6,8 +6,8 @@ and pin counts against the floorplan, timing budgets across the boundaries and c
 the design's own hazards. A second reading of the plan added cases D1 to D3, and a reading of the first signed-off
 layouts against the requirements added D4 to D8. C1 to C5 are the cases of the handover cancel of release 1.1, and
 G1 to G5 those of the 1.2 GHz grade (specification, "1.2 GHz grade"), P1 to P5 those of release 2.1's power
-recovery (specification, "Power recovery"), and Q1 to Q5 those of release 2.2 (specification, "Release 2.2"). Each row gives the failing case, its
-severity, what the design does about it, and the test or run that covers it. Bench runs are named by their plusargs
+recovery (specification, "Power recovery"), Q1 to Q5 those of release 2.2 (specification, "Release 2.2"), and L1 that of release 1.2 (specification, "Release
+1.2"). Each row gives the failing case, its severity, what the design does about it, and the test or run that covers it. Bench runs are named by their plusargs
 (``+test=NAME``) in the top-level testbench unless the partition bench is named.
 
 .. list-table::
@@ -322,3 +322,12 @@ severity, what the design does about it, and the test or run that covers it. Ben
      - serious
      - One set of settings stays in the tree. Each attempt is a commit of its own.
      - ``runs/power_2.2.rst`` (attempts N1 at 7678199 and N2 at 8555037)
+   * - L1
+     - The plan scaled the top's own logic to 1.0 GHz as (10.26 - 1.06) / 1.2 + 1.06 = 8.7 mW, taking the 1.06 mW of
+       leakage in release 2.2's run N3 as the top's. That leakage is the SRAMs' and lies in ``macro_power_mw``: the
+       top's own logic is exactly its sequential, clock and combinational power (4.930 + 2.290 + 3.038 mW). The
+       partition's margin is thinner, about 3% to 5%, if it keeps the 1.0 GHz grade's BUFx12 tree.
+     - low
+     - The estimate is 8.55 mW, so the 9.5 mW target has about 11% to spare. The partition's tree of BUFx6f cells
+       over 30-sink clusters is one of the power settings that both grades read.
+     - the goals ``own_logic_power_mw`` of ``hos_top_1g0`` and ``partition_power_mw`` of ``hos_lane_1g0`` (run V1)

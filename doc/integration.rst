@@ -177,18 +177,19 @@ workload's activity, with each SRAM at its Liberty view's power plus the 2.5 mW 
 and what was not checked").
 
 Sign-off's power of the block by part, at TT over the workload's window, in mW (``flow/power_parts.py`` on each
-run's sign-off reports, ``runs/power_1.1_R9.txt``, ``runs/power_2.0_baseline.txt`` and ``runs/power_2.2_N3.txt``):
+run's sign-off reports, ``runs/power_1.1_R9.txt``, ``runs/power_1.2_V1.txt``, ``runs/power_2.0_baseline.txt`` and
+``runs/power_2.2_N3.txt``):
 
-=================================== ============== ============== ============== ==============
-Part                                Release 1.1    Release 2.0    Release 2.1    Release 2.2
-                                    (run R9)       (run B1)       (run R7)       (run N3)
-=================================== ============== ============== ============== ==============
-top's own logic                     12.16          14.84          10.45          10.26
-four partitions                     18.41          22.63          21.66          19.18
-eight SRAMs, Liberty views          22.58          26.93          4.43           4.43
-eight SRAMs, figure of the limits   20.00          24.00          24.00          24.00
-block                               73.15          88.40          60.54          57.86
-=================================== ============== ============== ============== ==============
+=================================== ============== ============== ============== ============== ==============
+Part                                Release 1.1    Release 1.2    Release 2.0    Release 2.1    Release 2.2
+                                    (run R9)       (run V1)       (run B1)       (run R7)       (run N3)
+=================================== ============== ============== ============== ============== ==============
+top's own logic                     12.16          8.35           14.84          10.45          10.26
+four partitions                     18.41          15.95          22.63          21.66          19.18
+eight SRAMs, Liberty views          22.58          3.86           26.93          4.43           4.43
+eight SRAMs, figure of the limits   20.00          20.00          24.00          24.00          24.00
+block                               73.15          48.15          88.40          60.54          57.86
+=================================== ============== ============== ============== ============== ==============
 
 Keep-out
 --------
@@ -203,8 +204,8 @@ obstructions no longer cover it.
 
 In releases 1.1, 2.0 and 2.1, ``hos_top.lef`` obstructs M1 to M7 over the whole die, the keep-out included, and its
 footprint is the whole rectangle. A placer or router that reads it as it stands sees the corner as taken, so the
-obstruction has to be cut back to the keep-out's edge before the PLL is placed there. From release 2.2 the grade's
-abstract does this itself. Its obstructions cover the die less the corner, and an ``OVERLAP`` shape in its ``OBS``
+obstruction has to be cut back to the keep-out's edge before the PLL is placed there. The abstracts of releases 2.2
+and 1.2 do this themselves. Their obstructions cover the die less the corner, and an ``OVERLAP`` shape in the ``OBS``
 gives the block's footprint as the die less the corner, written after every other layer. The ASAP7 technology LEF
 has no ``OVERLAP`` layer, so OpenROAD drops the footprint with a warning (ODB-0176) and a placer that reads it so
 takes the whole ``SIZE`` rectangle as the block's. It also drops every obstruction that follows an unknown layer,
@@ -423,6 +424,23 @@ drop is 0.15% in a partition and 0.65% at the top.
 The top's clock tree holds no SLVT cell, and its trees behind the clock gates are built from LVT BUFx6f cells. The
 clock network draws 2.29 mW at the top (2.65 mW in release 2.1). The grade's abstract leaves the PLL corner free
 (see Keep-out), so the chip's placer and router must keep every net but the PLL's off M1 to M7 there.
+
+Release 1.2 power
+~~~~~~~~~~~~~~~~~
+
+Release 1.2 is the 1.0 GHz grade on release 2.2's RTL and power settings, and drops into a chip made for release 1.1:
+the same ports, pins, pin order and outline at both levels, the same clocks at 1.0 GHz, 250 MHz and 100 MHz, the same
+budgets, and the same function cycle for cycle. Unlike release 1.1, it is laid out anew at both levels, so the chip
+replaces the GDS, LEF, netlists, SPEF, Liberty views and constraints of both, from ``make handoff-1g0``
+(``build/1g0/handoff``). As in release 2.2, the SPEF and timing views come from the sign-off tools' extractor, and the
+top's abstract leaves the PLL corner free (see Keep-out), so the chip's placer and router must keep every net but the
+PLL's off M1 to M7 there.
+
+At TT over the workload, sign-off counts 3.99 mW a partition and 48.15 mW for the top with its partitions and SRAMs
+(run V1), against release 1.1's 4.60 and 73.15 mW. Of the top's figure, 8.35 mW is its own logic, 15.95 mW the four
+partitions, 3.86 mW the SRAMs' Liberty views and 20.0 mW the figure of the limits. The static IR drop is 0.19% in a
+partition and 0.55% at the top. The clock gates, the gated SRAM clocks and what they mean for the chip's memories are
+as described for release 2.1.
 
 Estimates and what was not checked
 ----------------------------------

@@ -12,8 +12,12 @@ Release 2.0 is commit 43dbde2. From a clone of it with an empty build folder, ``
 on its layouts, and ran the sign-off command with its release bars: SIGNOFF PASS for ``hos_lane_1g2`` and
 ``hos_top_1g2`` in both modes, the top with ``frozen``, ``levels`` and its power goal passing, and every project
 check passed, flat timing included, with the flat timing agreeing with the top's sign-off report in every group
-(run R6). From a clone of commit 1c7491c, which differs from it in the grade's hand-off set and in documents,
-``make release`` still gives release 1.1 with SIGNOFF PASS at both levels (run R5).
+(run R6, ``runs/grade_1g2.rst``). From a clone of commit 1c7491c, which differs from it in the grade's hand-off set
+and in documents, ``make release`` still gives release 1.1 with SIGNOFF PASS at both levels (run R5).
+
+Release 2.0 was built again at commit c99c396, the head of its documents, with ``make release-1g2`` (run B1). It gave
+SIGNOFF PASS at the release bars, with its record check passing against release 2.0's figures, and its sign-off
+reports are release 2.1's baseline (power by part in ``runs/power_2.0_baseline.txt``).
 
 .. image:: hos_top_1g2.png
    :alt: routed top of the 1.2 GHz grade: four lane partitions along the north edge, SRAMs and top logic in the
@@ -41,8 +45,11 @@ What changed
   sign-off tools use, so it holds sign-off's wire capacitance. The timing views come from the flow's extraction,
   which reads about 10% more, and are a little pessimistic against it.
 - Build: ``make hos_lane_1g2``, ``hos_top_1g2``, ``handoff-1g2``, ``checks-1g2``, ``signoff-1g2`` and
-  ``release-1g2`` work in ``build/1g2``. ``make first-timing-1g2`` and ``classes-1g2`` time layouts by path class.
-  The model self-test and the grade's bench runs have make targets and CI steps.
+  ``release-1g2`` work in ``build/1g2``. ``make first-timing-1g2`` times release 1.1's layouts at the grade's
+  clocks by path class, and ``classes-1g2`` the grade's own layouts.
+- Benches: the grade's benches run every test of release 1.1's lists at ``+period_ns=0.832`` (``make bench-1g2``,
+  with ``bench-1g2-short`` as CI's cut), and the reference model's self-test has a make target (``make
+  model-selftest``) and a CI step (testbench README).
 
 Figures
 -------
@@ -55,6 +62,7 @@ Item                                    Partition                Top
 setup at SS / worst corner              +56.4 ps / +23.7 ps      +23.9 ps / +23.9 ps
 hold at FF                              +9.8 ps                  +12.1 ps
 power at TT (goal)                      5.66 mW (6.07)           88.4 mW (96.6)
+top's own logic, SRAMs' Liberty views   -                        14.84 mW, 26.93 mW
 static IR drop (limit)                  0.18% (1%)               1.23% (2%)
 utilization (ceiling)                   57.8% (58%)              51.7% (52%)
 SLVT / LVT share of cells               6.9% / 16.8%             5.5% / 10.3% (own logic)
@@ -71,7 +79,18 @@ Over the top and its partitions together (the project's flat timing and clock ch
 - SLVT share 6.4% and LVT share 14.8% of all cells
 
 The partition's worst setup at any corner is a lane capture path at FF, and the top's is the path from
-``dmd_symcount`` at SS, which has 258 ps inside the block.
+``dmd_symcount`` at SS (the demodulator's 550 ps input budget), which has 258 ps inside the block. The top's own
+logic and the SRAMs' figures are run B1's power by part.
+
+As in release 1.1, the dies are 4,068.9 and 31,157 um2 in the same outline, with a keep-out of 34.3 um, the
+partitions stand 2.16 um apart, and the levels route on M2 to M6 and M2 to M7. The lane input, demodulator and
+register port budgets are met, the demodulator gets 0.5 samples a cycle at ``dmd_data``, and the lane stress runs of
+three seeds are bit-exact over 40,831 to 40,840 cycles. Sign-off's DRC finds no marker in the judged rules at either
+level. The partition's own bench catches 30 of 30 mutants and 20 of 20 in control logic with 100% of lines and
+branches covered, and the top's catches 29 of 30 and 18 of 20 with 99.6% of lines and 98.6% of branches.
+
+Synthesis gives 11,657 cells a partition and 20,970 in the top's own logic, against release 1.0's 11,190 and
+20,429.
 
 Known limits
 ------------

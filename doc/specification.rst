@@ -715,3 +715,39 @@ release 2.1's top came to hold 197 SLVT BUFx12f cells.
 
 The grade's hand-off abstract of ``hos_top`` leaves the PLL corner free: its obstructions cover the die less the
 keep-out, and its ``OVERLAP`` footprint is the die less the keep-out (integration notes, "Keep-out").
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 brings the 1.0 GHz grade onto release 2.2's RTL and power settings. It is a drop-in for release 1.1:
+clocks, limits, outline, ports, pins, pin order and the function at the ports, cycle for cycle, are release 1.1's.
+Both grades now build from one RTL, the head's, and release 1.1 alone keeps its partition RTL and SRAM wrappers in
+``rtl/release_1.1``. Its targets are sign-off goals of the configurations ``hos_lane_1g0`` and ``hos_top_1g0``,
+which include the 1.0 GHz grade's limits unchanged:
+
+=================================================== ============= ===========
+Item                                                Release 1.1   Target
+=================================================== ============= ===========
+partition, ``power_mw`` of ``hos_lane_1g0``         4.60 mW       4.2 mW
+top's own logic, ``power_mw - macro_power_mw``      12.16 mW      9.5 mW
+=================================================== ============= ===========
+
+The targets follow from release 2.2's figures. Dynamic power scales with the clock and leakage does not, so the
+partition comes to about (4.79 - 0.01) / 1.2 + 0.01 = 4.0 mW and the top's own logic to about (10.26 - 0.02) / 1.2
++ 0.02 = 8.55 mW. The top's 1.06 mW of leakage is the SRAMs' and lies in ``macro_power_mw``. As in release 2.1, the
+SRAMs' Liberty power and the figure that the limits add to each SRAM count toward neither target.
+
+The core-run crossing starts where the RTL in use has it, whatever the clock: at ``core_run`` with the head's RTL and
+at ``srst_n`` with release 1.1's. Each mode's constraint file names its RTL (``hos_rtl``) beside its grade
+(``hos_grade``), and the sign-off configuration's crossing entry names the same flop.
+
+The power settings are kept once for each level and read by both grades: the clock gate cell, 8 to 32 bits a gate and
+the registers without one (specification, "Power recovery"), the partition's tree of LVT BUFx6f cells over clusters
+of 30 sinks, the top's trees behind the gates built first from LVT BUFx6f cells towards a 60 ps slew and held while
+the tap's tree is built, no SLVT cell in the top's trees, and RVT first. Everything else is the 1.0 GHz grade's own:
+synthesis at 1.0 ns, the lane capture on the falling edge of ``lane_rclk`` with no delay line as in release 1.1, the
+tree targets, and hold repair with buffers. Release 2.2's values are unchanged, so its layouts rebuild bit for
+bit, and release 1.1 uses none of them.
+
+The hand-off set of release 1.2 is written as release 2.2's is: the SPEF and timing views come from the sign-off
+tools' extractor, and the top's abstract leaves the PLL corner to the chip (integration notes, "Keep-out").
