@@ -495,10 +495,15 @@ release: handoff hos_top-synth check-lane-1.0
 	$(MAKE) --no-print-directory check-timing-signoff-func check-timing-signoff-shift || status=1; \
 	exit $$status
 
-# Release 2.2's layouts must be run N4's, file for file, whatever changed around them since
-.PHONY: check-release-2.2
+# Each grade's release layouts must be those of its release run, file for file, whatever changed around them since:
+# run N4's for release 2.2, run V1's for release 1.2
+release_sums_1g2 := runs/release_2.2.sums
+release_sums_1g0 := runs/release_1.2.sums
+.PHONY: check-release-2.2 check-release-1.2
 check-release-2.2: hos_top_1g2
-	python3 flow/layout_sum.py --check runs/release_2.2.sums --root $(BUILD)
+	python3 flow/layout_sum.py --check $(release_sums_1g2) --root $(BUILD)
+check-release-1.2: hos_top_1g0
+	python3 flow/layout_sum.py --check $(release_sums_1g0) --root $(BUILD)
 
 # Sign-off of a grade: its hand-off set, the project checks on its layouts, the sign-off command on the partition and
 # then on the top, whose levels check reads the partition's verdict, and the flat timing held against the top's
@@ -513,8 +518,8 @@ $(addprefix signoff-,$(GRADES)): signoff-%: handoff-%
 	exit $$status
 
 # Release of a grade: the same with the release bars, each level's wall time in the log. The top's frozen table
-# starts from release 1.0's top, which the base target holds to its record. release-1g2 builds release 2.2, whose
-# layouts must then be run N4's, and release-1g0 release 1.2.
+# starts from release 1.0's top, which the base target holds to its record. release-1g2 builds release 2.2 and
+# release-1g0 release 1.2, whose layouts must then be those of their release runs.
 $(addprefix release-,$(GRADES)): release-%: base handoff-%
 	status=0; \
 	$(checks_make) checks-$* || status=1; \
@@ -524,7 +529,7 @@ $(addprefix release-,$(GRADES)): release-%: base handoff-%
 	  echo "release-$*: $$level sign-off $$(( $$(date +%s) - start )) s"; \
 	done; \
 	$(checks_make) $(call grade_checks,$*) check-timing-signoff-func check-timing-signoff-shift || status=1; \
-	$(if $(filter 1g2,$*),$(MAKE) --no-print-directory check-release-2.2 || status=1;) \
+	python3 flow/layout_sum.py --check $(release_sums_$*) --root $(BUILD) || status=1; \
 	exit $$status
 
 # Worst setup slack at the clock gates' enable pins of a level's routed layout, at both corners
