@@ -24,6 +24,12 @@ of its steps in 1,402 s at ``CI_THREADS=4``, beside run N4, and from a clone of 
 threads. Up to commit cfe68ac, the commits after a8c65fa change documents, run records, one report script (``make
 gate-enables-LEVEL``) and a comment of ``flow/handoff_spef.tcl`` only.
 
+Release 1.2 moved these power settings into files of their own that both grades read, and made the core-run
+crossing follow the RTL in use rather than the grade, with the same values for release 2.2. From a clone of 400d877,
+``make release-1g2`` rebuilt release 2.2 with run N4's final views, 16 of 16 files (``runs/release_2.2.sums``), and
+SIGNOFF PASS at the release bars on both levels, and ended with status 0 after 3,209 s (run V3,
+``runs/release_2.2_V3.txt``). The target now checks its views against those sums.
+
 The specification's section "Release 2.2" describes the changes, and the design review's cases Q1 to Q5 cover them.
 The run record of the power attempts (``runs/power_2.2.rst``) gives the cause (run K1) and the two attempts, N1 and
 N2.

@@ -68,6 +68,10 @@ N2      8555037  hos_top   power, slack        +27.4    0      +9.7     -       
 N3      7b90c62  both      sign-off, PASS      +18.1    0      +9.7     -         0     -            ``power_2.2.rst``
 N4      a8c65fa  both      release 2.2, PASS   +18.1    0      +9.7     -         0     -            ``release_2.2_N4.txt``
 N5      a8c65fa  both      release 1.1, PASS   +45.6    0      +9.6     -         0     -            ``release_1.1_N5.txt``
+V1      fa47fb0  both      sign-off, PASS      +42.3    0      +9.4     -         0     -            ``power_1.2.rst``
+V4      fa47fb0  both      release 1.1, PASS   +45.6    0      +9.6     -         0     -            ``release_1.1_V4.txt``
+V2      244215e  both      release 1.2, PASS   +42.3    0      +9.4     -         0     -            ``release_1.2_V2.txt``
+V3      400d877  both      release 2.2, PASS   +18.1    0      +9.7     -         0     -            ``release_2.2_V3.txt``
 ======= ======== ========= =================== ======== ====== ======== ========= ===== ============ ===========================
 
 R2 gave SIGNOFF PASS at both levels and passed every project check, but stopped at its last step, the flat timing
@@ -104,4 +108,12 @@ which N2's tree closed. N3 ran whole sign-off runs with ``--record`` on N2's lay
 levels. N4 is ``make release-1g2`` from a clone of a8c65fa, with SIGNOFF PASS at the release bars on both
 levels and N3's layouts bit for bit, and N5 is ``make release`` from the same commit, which rebuilt release 1.1 to
 release 1.0's sums with SIGNOFF PASS at the release bars on both levels.
+
+V1 to V4 are release 1.2, the 1.0 GHz grade on the head's RTL and release 2.2's power settings. V1 ran whole
+sign-off runs with ``--record`` on the layouts of commit fa47fb0, the one attempt, and gave SIGNOFF PASS at both
+levels with both power targets met. V2 is ``make release-1g0`` from a clone of 244215e, with SIGNOFF PASS at the
+release bars on both levels and V1's layouts bit for bit, and V4 is ``make release`` from a clone of fa47fb0, which
+rebuilt release 1.1 to release 1.0's sums with SIGNOFF PASS at the release bars on both levels. V3 is ``make release-1g2`` from a clone of
+400d877, which rebuilt release 2.2 with run N4's layouts, 16 of 16 files, and SIGNOFF PASS at the release bars on
+both levels.
 
