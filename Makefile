@@ -538,3 +538,36 @@ gate-enables-%:
 	@LEVEL=$* OUT=$(dir_$*) SDC=constraints/$*.func.sdc $(PNR_RUN) $(dir_$*)/logs/gate_enables.log \
 	  flow/gate_enables.tcl > /dev/null 2>&1 || { tail -20 $(dir_$*)/logs/gate_enables.log; exit 1; }
 	@grep '^gate_enables' $(dir_$*)/logs/gate_enables.log
+
+# Hold cells of a routed level by the cause of their path, at FF
+.PHONY: hold-classes case-hold-classes
+HOLD_THREADS := 4
+hold_log = $(basename $(REPORT)).log
+
+# make hold-classes LEVEL_CFG=hos_top_1g0 ODB=X.odb SPEF=X.spef SDC=constraints/hos_top_1g0.func.sdc REPORT=DIR/X.txt,
+# where LEVEL_CFG names the level's settings and BLOCK_VIEWS may name a folder whose block LEF and FF Liberty files
+# replace the settings' own. The session log and the cells one a line (.cells.tsv) go beside the report.
+hold-classes:
+	@test -n "$(LEVEL_CFG)" -a -n "$(ODB)" -a -n "$(SPEF)" -a -n "$(SDC)" -a -n "$(REPORT)" || \
+	  { echo "hold-classes: give LEVEL_CFG, ODB, SPEF, SDC and REPORT"; exit 1; }
+	@mkdir -p $(dir $(REPORT))
+	@start=$$(date +%s); \
+	  LEVEL=$(LEVEL_CFG) ODB=$(ODB) SPEF=$(SPEF) SDC=$(SDC) REPORT=$(REPORT) BLOCK_VIEWS=$(BLOCK_VIEWS) \
+	    $(PNR) -exit -no_splash -threads $(HOLD_THREADS) flow/hold_classes.tcl > $(hold_log) 2>&1 || \
+	    { grep -v '^read ' $(hold_log) | tail -20; exit 1; }; \
+	  sed -n '/^Hold cells of /,$$p' $(hold_log); echo "hold-classes: $$(( $$(date +%s) - start )) s"
+
+# Bad input: release 1.2's partition with its first hold cell's output unconnected, which leaves that cell with no
+# endpoint. HOLD_CASE_FINAL may point at a frozen copy of the partition's final views.
+HOLD_CASE_FINAL ?= $(dir_hos_lane_1g0)/final
+HOLD_CASES ?= $(CHECKS_OUT)/cases/hold
+
+# expect_message keeps its log in METAL_CASES
+case-hold-classes: METAL_CASES = $(HOLD_CASES)
+case-hold-classes:
+	@mkdir -p $(HOLD_CASES)
+	ODB=$(HOLD_CASE_FINAL)/hos_lane.odb CASE_ODB=$(HOLD_CASES)/hos_lane_open_hold.odb \
+	  $(PNR) -exit -no_splash -threads 1 tests/cases/hold/open_output.tcl | grep '^open_output'
+	$(call expect_message,hold-classes-open-output,LEVEL=hos_lane_1g0 ODB=$(HOLD_CASES)/hos_lane_open_hold.odb \
+	  SPEF=$(HOLD_CASE_FINAL)/hos_lane.spef SDC=constraints/hos_lane_1g0.func.sdc REPORT=$(HOLD_CASES)/hos_lane.txt \
+	  $(PNR) -exit -no_splash -threads $(HOLD_THREADS) flow/hold_classes.tcl,FAIL (hold cell .* drives no net))

@@ -49,6 +49,13 @@ figure = "partition_power_mw"
 value = "power_mw"
 max = 4.2
 
+# Release 1.3's area goal, fixed from the hold cells of release 1.2's layout (run V1: 2,188.74 um2) before any change:
+# less 80% of the scan-input class's area and 80% of HB1's saving of 0.0146 um2 on every other hold buffer,
+# 2,188.74 - 0.8 x 60.94 - 0.8 x 0.0146 x 227 = 2,137.3, rounded down
+[[goal]]
+figure = "cell_area_um2"
+max = 2137
+
 # Power over the workload's steady window, which the bench marks
 [power]
 workload = "test=workload"

@@ -83,6 +83,13 @@ figure = "own_logic_power_mw"
 value = "power_mw - macro_power_mw"
 max = 9.5
 
+# Release 1.3's area goal, fixed from the hold cells of release 1.2's layout (run V1: 3,717.17 um2) before any change:
+# less 80% of the scan-input class's area and 80% of HB1's saving of 0.0146 um2 on every other hold buffer,
+# 3,717.17 - 0.8 x 102.09 - 0.8 x 0.0146 x 1,242 = 3,621.0, rounded down
+[[goal]]
+figure = "cell_area_um2"
+max = 3620
+
 # Power over the workload's steady window, which the bench marks
 [power]
 workload = "test=workload"
