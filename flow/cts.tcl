@@ -76,6 +76,9 @@ if {[llength $cts_delayed_sinks]} {
   }
 }
 
+# Scan chains along the trees, ahead of repair
+if {$cts_scan_restitch} { source flow/scan_restitch.tcl }
+
 # Port budgets now count from the tree's mean arrival, so the constraints are read again
 set ::clock_tree_built 1
 read_constraints
@@ -86,6 +89,9 @@ if {$cts_trunk_port ne ""} {
   detailed_placement
 }
 estimate_parasitics -placement
+
+# Slews and loads of the new chain wires, where a chain steps from one branch of a tree to the next
+if {$cts_scan_restitch} { repair_design }
 report_clock_skew -setup > $out/reports/cts_skew.rpt
 report_clock_latency > $out/reports/cts_latency.rpt
 

@@ -83,6 +83,8 @@ set cts_rvt_first 0
 set cts_setup_margin 0
 # Cells that hold repair may add beside the buffers, in this and the later stages
 set cts_hold_cells {}
+# Scan chains stitched again along the built trees (0: the placement's chains stay)
+set cts_scan_restitch 0
 # Registers clocked late on purpose: {pattern driver {delay cells}}, or none
 set cts_delayed_sinks {}
 set cts_trunk_port {}

@@ -6,6 +6,11 @@ set rtl_files [string map {rtl/release_1.1/ rtl/} $rtl_files]
 
 source flow/hos_lane.power.tcl
 
+# Clock tree: scan chains stitched again leaf by leaf once the trees stand, so that a shift path crosses no gated
+# branch, and HB1 delay cells for hold, which give a BUFx2's delay in 80% of its area
+set cts_scan_restitch 1
+set cts_hold_cells {HB1xp67_ASAP7_75t_R}
+
 # Floorplan: the chip keeps release 1.0's partition outline, and its pins stay where release 1.0 has them
 set floorplan_die {49.248 82.620}
 set floorplan_pins_def build/base_1.0/build/hos_lane/final/hos_lane.def

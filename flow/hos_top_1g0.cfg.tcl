@@ -14,6 +14,11 @@ set synth_inputs $block_libs_ss
 
 source flow/hos_top.power.tcl
 
+# Clock tree: scan chains stitched again leaf by leaf once the trees stand, so that a shift path crosses no gated
+# branch, and HB1 delay cells for hold, which give a BUFx2's delay in 80% of its area
+set cts_scan_restitch 1
+set cts_hold_cells {HB1xp67_ASAP7_75t_R}
+
 # Floorplan: the chip keeps release 1.0's outline and pins
 set floorplan_die {206.064 151.200}
 set floorplan_pins_def build/base_1.0/build/hos_top/final/hos_top.def
