@@ -110,11 +110,11 @@ $(dir_$(1))/4_place.sum: $(dir_$(1))/3_scan.odb FORCE
 	$$(call stamp,$$< $$(SDC_FILES) flow/place.tcl flow/scan_chains.tcl flow/spare_cells.tcl flow/common.tcl,\
 	  $$(call settings,$(1),scan) $$(call settings,$(1),place) $$(THREADS))
 $(dir_$(1))/5_cts.sum: $(dir_$(1))/4_place.odb FORCE
-	$$(call stamp,$$< $$(SDC_FILES) flow/cts.tcl flow/clock_trunk.tcl flow/scan_restitch.tcl flow/common.tcl,$$(call settings,$(1),cts) $$(THREADS))
+	$$(call stamp,$$< $$(SDC_FILES) flow/cts.tcl flow/clock_trunk.tcl flow/scan_restitch.tcl flow/common.tcl $(STAGE_HOOKS)/repair_hold.tcl,$$(call settings,$(1),cts) $$(THREADS))
 $(dir_$(1))/6_route.sum: $(dir_$(1))/5_cts.odb FORCE
-	$$(call stamp,$$< $$(SDC_FILES) flow/route.tcl flow/common.tcl,$$(call settings,$(1),route) $$(THREADS))
+	$$(call stamp,$$< $$(SDC_FILES) flow/route.tcl flow/common.tcl $(STAGE_HOOKS)/repair_hold.tcl,$$(call settings,$(1),route) $$(THREADS))
 $(dir_$(1))/7_eco.sum: $(dir_$(1))/6_route.odb FORCE
-	$$(call stamp,$$< $$(SDC_FILES) flow/eco.tcl flow/gds.py flow/common.tcl,\
+	$$(call stamp,$$< $$(SDC_FILES) flow/eco.tcl flow/gds.py flow/common.tcl $(STAGE_HOOKS)/repair_hold.tcl,\
 	  $$(call settings,$(1),route) $$(call settings,$(1),eco) $$(THREADS))
 $(dir_$(1))/8_views.sum: $(dir_$(1))/7_eco.odb FORCE
 	$$(call stamp,$$< $$(SDC_FILES) flow/views.tcl flow/common.tcl $(if $(filter $(1),$(GRADE_LEVELS)),flow/handoff_spef.tcl) \

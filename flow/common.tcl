@@ -58,7 +58,9 @@ proc read_constraints {} {
 # take a delay cell for a buffer
 proc repair_hold {margin} {
   if {[llength $::cts_hold_cells]} { unset_dont_use $::cts_hold_cells }
-  repair_timing -hold -hold_margin $margin
+  set ::hold_repair_options {}
+  run_hook repair_hold
+  repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
   if {[llength $::cts_hold_cells]} { set_dont_use $::cts_hold_cells }
 }
 

@@ -83,6 +83,9 @@ set cts_rvt_first 0
 set cts_setup_margin 0
 # Cells that hold repair may add beside the buffers, in this and the later stages
 set cts_hold_cells {}
+# Hold repair pads only the ends that miss its margin (0: the tool set's own choice, which also pads ends that meet
+# it narrowly)
+set cts_hold_missed_only 0
 # Scan chains stitched again along the built trees (0: the placement's chains stay)
 set cts_scan_restitch 0
 # Registers clocked late on purpose: {pattern driver {delay cells}}, or none

@@ -11,6 +11,11 @@ source flow/hos_lane.power.tcl
 set cts_scan_restitch 1
 set cts_hold_cells {HB1xp67_ASAP7_75t_R}
 
+# Hold repair pads only the ends that miss the 10 ps margin. Left to itself it also padded ends that met the margin
+# by a few ps, at the top up to 40 ps past it, which put about 1,270 hold cells on the partitions' outputs and the
+# SRAMs' inputs in the routing stage
+set cts_hold_missed_only 1
+
 # Floorplan: the chip keeps release 1.0's partition outline, and its pins stay where release 1.0 has them
 set floorplan_die {49.248 82.620}
 set floorplan_pins_def build/base_1.0/build/hos_lane/final/hos_lane.def
