@@ -8,8 +8,9 @@ EQUIV_WALL_S := 1200
 EQUIV_LIBS = $(shell printf 'source flow/platform.tcl\nputs [cell_libs SS {RVT LVT SLVT}]\n' | \
   PLATFORM_DIR=$(PLATFORM_DIR) tclsh)
 
-# The lane alone: the top would need the partition and the SRAMs as boxes
-EQUIV_LEVELS := hos_lane
+# The lane alone, release 1.1's and the 1.0 GHz grade's: the top would need the partition and the SRAMs as boxes.
+# A level's settings name its sources and its build folder holds the synthesis stages.
+EQUIV_LEVELS := hos_lane hos_lane_1g0
 
 .PHONY: $(addprefix equiv-,$(EQUIV_LEVELS))
 
@@ -19,14 +20,14 @@ EQUIV_LEVELS := hos_lane
 $(addprefix equiv-,$(EQUIV_LEVELS)): equiv-%:
 	@test -n "$(EQUIV_NETLIST)" || { echo "equiv $*: EQUIV_NETLIST is not set"; exit 1; }
 	@test -s $(EQUIV_NETLIST) || { echo "equiv $*: no netlist $(EQUIV_NETLIST)"; exit 1; }
-	@test -d $(BUILD)/$*/synth/stages || { echo "equiv $*: no synthesis stages in $(BUILD)/$*/synth"; exit 1; }
+	@test -d $(dir_$*)/synth/stages || { echo "equiv $*: no synthesis stages in $(dir_$*)/synth"; exit 1; }
 	@rm -rf $(EQUIV_OUT)/$*
 	@mkdir -p $(EQUIV_OUT)/$*/in
 	@echo "equiv $*: reference from the RTL, netlist $(EQUIV_NETLIST)"
-	@$(SYNTH) ref --top $* $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	@$(SYNTH) ref --top $(design_$*) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  --findings $(EQUIV_OUT)/$*/in/ref.findings -o $(EQUIV_OUT)/$*/in/ref.v \
 	  $(call setting,$*,rtl_files) > $(EQUIV_OUT)/$*/ref.log 2>&1 || { cat $(EQUIV_OUT)/$*/ref.log; exit 1; }
-	@cp -r $(BUILD)/$*/synth/stages $(EQUIV_OUT)/$*/in/stages
+	@cp -r $(dir_$*)/synth/stages $(EQUIV_OUT)/$*/in/stages
 	@python3 tools/equiv_job.py --design designs/$*.json --netlist $(EQUIV_NETLIST) --folder $(EQUIV_OUT)/$* \
 	  $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out --const scan_en=0 --hints in/stages \
 	  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S)
