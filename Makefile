@@ -24,8 +24,10 @@ KLAYOUT ?= klayout
 LEVELS := hos_lane hos_top
 STAGES := synth floorplan scan place cts route eco views
 
-# Settings of a level, read from its Tcl file: $(call setting,LEVEL,NAME)
-setting = $(shell printf 'source flow/platform.tcl\nsource flow/%s.cfg.tcl\nputs [set %s]\n' $(1) $(2) | PLATFORM_DIR=$(PLATFORM_DIR) tclsh)
+# Settings of a level, read from its Tcl file: $(call setting,LEVEL,NAME), or $(call setting,LEVEL,NAME,DEFAULT) for
+# a setting that a level may leave out
+setting = $(shell printf 'source flow/platform.tcl\nsource flow/%s.cfg.tcl\n%s\nputs [set %s]\n' $(1) \
+  '$(if $(3),if {![info exists $(2)]} {set $(2) $(3)})' $(2) | PLATFORM_DIR=$(PLATFORM_DIR) tclsh)
 
 # Settings of a stage: every variable of the level's file that starts with the prefix
 settings = $(shell printf 'source flow/platform.tcl\nsource flow/%s.cfg.tcl\nforeach v [lsort [info globals %s_*]] { puts "$$v=[set $$v]" }\n' $(1) $(2) | PLATFORM_DIR=$(PLATFORM_DIR) tclsh | sha256sum)

@@ -12,8 +12,12 @@ PARTITION_PATHS := u_lane0 u_lane1 u_lane2 u_lane3
 # The latest layout is the final one where it exists, else the placed one. FLOORPLAN_DEF_<level> picks another.
 CHECKS_VIEWS ?= build
 final = $(CHECKS_VIEWS)/$(1)/final/$(1)
-chains = $(CHECKS_VIEWS)/$(1)/reports/scan_chains.rpt
 latest_def = $(firstword $(wildcard $(call final,$(1)).def) $(CHECKS_VIEWS)/$(1)/4_place.def)
+
+# A level whose settings have cts_scan_restitch at 1 stitches its chains again in the clock-tree stage, and its chains
+# are those of that stage's report. Otherwise they are the placement's.
+restitched = $(filter 1,$(call setting,$(call check_settings,$(1)),cts_scan_restitch,0))
+chains = $(CHECKS_VIEWS)/$(1)/reports/scan_chains$(if $(call restitched,$(1)),_cts).rpt
 
 # A grade's checks read its own settings and constraints (flow/hos_top_1g2.cfg.tcl, constraints/hos_top_1g2.func.sdc)
 # on views that keep the design names: $(call check_settings,LEVEL)

@@ -1,4 +1,4 @@
-# Netlist of a saved layout stage, for checks that read Verilog
+# Netlist of a saved layout stage, for checks that read Verilog, and its DEF where DEF is set
 
 source flow/platform.tcl
 source flow/$::env(LEVEL).cfg.tcl
@@ -8,3 +8,4 @@ foreach name $macro_names { read_lef [macro_lef $name] }
 foreach lef $block_lefs { read_lef $lef }
 read_db $::env(DB)
 write_verilog $::env(NETLIST)
+if {[info exists ::env(DEF)]} { write_def $::env(DEF) }
