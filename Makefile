@@ -198,26 +198,48 @@ TECH_LEF = $(shell printf 'source flow/platform.tcl\nputs $$tech_lef\n' | PLATFO
 base: $(BASE)/base.sum
 metal: $(METAL_TOP)/8_views.done
 
-# The grades keep release 1.0's pins, read from the base's views
-$(foreach grade,$(GRADES),$(dir_hos_lane_$(grade))/2_floorplan.sum $(dir_hos_top_$(grade))/2_floorplan.sum): $(BASE)/base.sum
+# The grades keep release 1.0's pins, read from the base's views. A partition reads the base partition's DEF alone,
+# so it waits on that level of the base, and a top on the whole base.
+$(foreach grade,$(GRADES),$(dir_hos_lane_$(grade))/2_floorplan.sum): $(BASE)/hos_lane.sum
+$(foreach grade,$(GRADES),$(dir_hos_top_$(grade))/2_floorplan.sum): $(BASE)/base.sum
 
-# The base is built again only where its layouts miss the record's sums, by its own make at its own thread count
+# The base's levels are built again only where their layouts miss the record's sums, by release 1.0's own make at
+# its own thread count. The sources are unpacked again and each level that misses is removed first, while a level
+# that matches is kept, so that the top can be built on a partition that is already there:
+# $(call base_build,LEVELS)
+define base_build
+@mkdir -p $(BASE)
+@missing=""; \
+for level in $(1); do \
+  python3 flow/layout_sum.py --check $(BASE_SUMS) --root $(BASE)/build --only $$level/ > $(BASE)/sums_$$level.txt \
+    2>&1 || missing="$$missing $$level"; \
+done; \
+if [ -z "$$missing" ]; then \
+  echo "base: the layouts of release 1.0's $(1) match their record"; \
+else \
+  git cat-file -e $(BASE_COMMIT)^{commit} 2> /dev/null || \
+    { echo "base: commit $(BASE_COMMIT) of release 1.0 is not in this clone's history"; exit 1; }; \
+  echo "== base: release 1.0's$$missing from commit $(BASE_COMMIT)"; \
+  find $(BASE) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +; \
+  for level in $$missing; do rm -rf $(BASE)/build/$$level; done; \
+  git archive $(BASE_COMMIT) | tar -x -C $(BASE); \
+  start=$$(date +%s); \
+  env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u THREADS make --no-print-directory -C $(BASE) $(1) \
+    > $(BASE)/build.log 2>&1 || { tail -20 $(BASE)/build.log; exit 1; }; \
+  echo "base: built in $$(( $$(date +%s) - start )) s"; \
+  for level in $(1); do \
+    python3 flow/layout_sum.py --check $(BASE_SUMS) --root $(BASE)/build --only $$level/ | \
+      tee $(BASE)/sums_$$level.txt; \
+  done; \
+fi
+$(call stamp,$(BASE_SUMS),$(BASE_COMMIT) $(1))
+endef
+
 $(BASE)/base.sum: FORCE
-	@mkdir -p $(BASE)
-	@if python3 flow/layout_sum.py --check $(BASE_SUMS) --root $(BASE)/build > $(BASE)/sums.txt 2>&1; then \
-	  echo "base: release 1.0 layouts match their record"; \
-	else \
-	  git cat-file -e $(BASE_COMMIT)^{commit} 2> /dev/null || \
-	    { echo "base: commit $(BASE_COMMIT) of release 1.0 is not in this clone's history"; exit 1; }; \
-	  echo "== base: release 1.0 from commit $(BASE_COMMIT)"; \
-	  rm -rf $(BASE) && mkdir -p $(BASE) && git archive $(BASE_COMMIT) | tar -x -C $(BASE); \
-	  start=$$(date +%s); \
-	  env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u THREADS make --no-print-directory -C $(BASE) hos_lane hos_top \
-	    > $(BASE)/build.log 2>&1 || { tail -20 $(BASE)/build.log; exit 1; }; \
-	  echo "base: built in $$(( $$(date +%s) - start )) s"; \
-	  python3 flow/layout_sum.py --check $(BASE_SUMS) --root $(BASE)/build | tee $(BASE)/sums.txt; \
-	fi
-	$(call stamp,$(BASE_SUMS),$(BASE_COMMIT))
+	$(call base_build,hos_lane hos_top)
+
+$(BASE)/hos_lane.sum: FORCE
+	$(call base_build,hos_lane)
 
 # The current partition must be release 1.0's, since the base top was built on it
 .PHONY: check-lane-1.0
