@@ -493,68 +493,68 @@ $(addprefix abstract-read-,$(GRADES)): abstract-read-%:
 	  done ) > $(BUILD)/$*/handoff/abstract_read.txt 2>&1 || { cat $(BUILD)/$*/handoff/abstract_read.txt; exit 1; }
 	tail -1 $(BUILD)/$*/handoff/abstract_read.txt
 
+# Sign-off runs, a target for each level: signoff-run-LEVEL, and release-run-LEVEL with the release bars and the
+# run's wall time in the log
+SIGNOFF_LEVELS := $(LEVELS) $(GRADE_LEVELS)
+.PHONY: $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) $(addprefix release-run-,$(SIGNOFF_LEVELS))
+$(addprefix signoff-run-,$(SIGNOFF_LEVELS)): signoff-run-%:
+	signoff run signoff/$*.toml
+
+$(addprefix release-run-,$(SIGNOFF_LEVELS)): release-run-%:
+	start=$$(date +%s); status=0; \
+	signoff run signoff/$*.toml --release || status=$$?; \
+	echo "release$(if $(grade_$*),-$(grade_$*)): $* sign-off $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# The sign-off and release targets hand their steps to a sub-make with -k, so that every step goes ahead even if
+# one before it fails. Note that make -n still runs a recipe line that starts a sub-make, so such a line starts
+# nothing else, and the sub-make then only prints its steps.
+
 # Sign-off of release 1.1: the partition from its sources, the top from release 1.0's with the metal-only change,
 # the project checks on those layouts, then the sign-off command on the partition and on the top, whose levels
-# check reads the partition's verdict, and the flat timing held against the top's report.
-# Every step goes ahead even if one before it fails.
+# check reads the partition's verdict, and the flat timing held against the top's report
 .PHONY: signoff
 signoff: handoff hos_top-synth check-lane-1.0
 	$(MAKE) --no-print-directory checks CHECKS_VIEWS=$(METAL)
-	status=0; \
-	signoff run signoff/hos_lane.toml || status=1; \
-	signoff run signoff/hos_top.toml || status=1; \
-	$(MAKE) --no-print-directory check-timing-signoff-func check-timing-signoff-shift || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k signoff-run-hos_lane signoff-run-hos_top check-timing-signoff-func \
+	  check-timing-signoff-shift
 
-# Release: the same from a clean build folder, with the release bars, each level's wall time in the log
+# Release: the same from a clean build folder, with the release bars
 .PHONY: release
 release: handoff hos_top-synth check-lane-1.0
 	$(MAKE) --no-print-directory checks CHECKS_VIEWS=$(METAL)
-	status=0; \
-	for level in hos_lane hos_top; do \
-	  start=$$(date +%s); \
-	  signoff run signoff/$$level.toml --release || status=1; \
-	  echo "release: $$level sign-off $$(( $$(date +%s) - start )) s"; \
-	done; \
-	$(MAKE) --no-print-directory check-timing-signoff-func check-timing-signoff-shift || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k release-run-hos_lane release-run-hos_top check-timing-signoff-func \
+	  check-timing-signoff-shift
 
 # Each grade's release layouts must be those of its release run, file for file, whatever changed around them since:
 # run N4's for release 2.2, run V1's for release 1.2
 release_sums_1g2 := runs/release_2.2.sums
 release_sums_1g0 := runs/release_1.2.sums
-.PHONY: check-release-2.2 check-release-1.2
-check-release-2.2: hos_top_1g2
-	python3 flow/layout_sum.py --check $(release_sums_1g2) --root $(BUILD)
-check-release-1.2: hos_top_1g0
-	python3 flow/layout_sum.py --check $(release_sums_1g0) --root $(BUILD)
+.PHONY: check-release-2.2 check-release-1.2 $(addprefix release-sums-,$(GRADES))
+check-release-2.2: hos_top_1g2 release-sums-1g2
+check-release-1.2: hos_top_1g0 release-sums-1g0
+
+$(addprefix release-sums-,$(GRADES)): release-sums-%:
+	python3 flow/layout_sum.py --check $(release_sums_$*) --root $(BUILD)
+
+# Flat timing of a grade's layouts against its top's sign-off report
+.PHONY: $(addprefix timing-signoff-,$(GRADES))
+$(addprefix timing-signoff-,$(GRADES)): timing-signoff-%:
+	$(checks_make) $(call grade_checks,$*) check-timing-signoff-func check-timing-signoff-shift
 
 # Sign-off of a grade: its hand-off set, the project checks on its layouts, the sign-off command on the partition and
 # then on the top, whose levels check reads the partition's verdict, and the flat timing held against the top's
-# report. Every step after the hand-off set goes ahead even if one before it fails.
+# report
 .PHONY: $(addprefix signoff-,$(GRADES)) $(addprefix release-,$(GRADES))
 $(addprefix signoff-,$(GRADES)): signoff-%: handoff-%
-	status=0; \
-	$(checks_make) checks-$* || status=1; \
-	signoff run signoff/hos_lane_$*.toml || status=1; \
-	signoff run signoff/hos_top_$*.toml || status=1; \
-	$(checks_make) $(call grade_checks,$*) check-timing-signoff-func check-timing-signoff-shift || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k checks-$* signoff-run-hos_lane_$* signoff-run-hos_top_$* timing-signoff-$*
 
-# Release of a grade: the same with the release bars, each level's wall time in the log. The top's frozen table
-# starts from release 1.0's top, which the base target holds to its record. release-1g2 builds release 2.2 and
-# release-1g0 release 1.2, whose layouts must then be those of their release runs.
+# Release of a grade: the same with the release bars. The top's frozen table starts from release 1.0's top, which
+# the base target holds to its record. release-1g2 builds release 2.2 and release-1g0 release 1.2, whose layouts
+# must then be those of their release runs.
 $(addprefix release-,$(GRADES)): release-%: base handoff-%
-	status=0; \
-	$(checks_make) checks-$* || status=1; \
-	for level in hos_lane_$* hos_top_$*; do \
-	  start=$$(date +%s); \
-	  signoff run signoff/$$level.toml --release || status=1; \
-	  echo "release-$*: $$level sign-off $$(( $$(date +%s) - start )) s"; \
-	done; \
-	$(checks_make) $(call grade_checks,$*) check-timing-signoff-func check-timing-signoff-shift || status=1; \
-	python3 flow/layout_sum.py --check $(release_sums_$*) --root $(BUILD) || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k checks-$* release-run-hos_lane_$* release-run-hos_top_$* timing-signoff-$* \
+	  release-sums-$*
 
 # Worst setup slack at the clock gates' enable pins of a level's routed layout, at both corners
 .PHONY: gate-enables-%

@@ -55,11 +55,11 @@ CHECKS := check-floorplan-hos_lane check-gray-hos_lane check-slvt-hos_lane check
 CHECK_CASES := case-floorplan-pins case-floorplan-chain case-floorplan-keepout case-floorplan-sram case-floorplan-sparse \
                case-gray \
                case-slvt case-timing case-scan-netlist case-scan-report case-xprop \
-               case-metal-spare case-metal-diff case-metal-sums case-handoff-lef case-handoff-spef
+               case-metal-spare case-metal-diff case-metal-sums case-handoff-lef case-handoff-spef case-dry-run
 
 .PHONY: checks checks-1g2 checks-1g0 check-cases sim-tools $(CHECKS) $(CHECK_CASES) check-timing check-timing-signoff-func \
   check-timing-signoff-shift case-timing-func case-timing-clocks case-timing-manifest case-timing-signoff \
-  case-timing-handoff
+  case-timing-handoff dry-run-check
 
 checks_make = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory
 
@@ -154,6 +154,17 @@ check-xprop: sim-tools
 sim-tools:
 	@test -n "$(SIM_RUN)" || { echo "checks: SIM_RUN is not set by the tool set's include"; exit 1; }
 
+# 7. Dry runs: make -n on the sign-off, release and hand-off targets prints their steps and starts none of them. Each
+#    runs in a copy of the project with an empty build folder and stand-ins for the commands that build or sign off.
+
+DRY_RUN_TARGETS := signoff release signoff-1g0 release-1g0 signoff-1g2 release-1g2 handoff handoff-1g0 handoff-1g2
+DRY_RUN_COMMANDS = signoff $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(OPENROAD) $(STA) $(KLAYOUT) yosys verilator python3 git
+# $(call dry_run,NAME,MAKEFILE,TARGETS)
+dry_run = bash checks/dry_run.sh $(CHECKS_OUT)/dry_run/$(1) $(2) "$(DRY_RUN_COMMANDS)" $(3)
+
+dry-run-check:
+	$(call run_check,dry_run-project,$(call dry_run,project,Makefile,$(DRY_RUN_TARGETS)))
+
 # Bad inputs, each of which its check must fail
 
 case_level_pins := hos_lane
@@ -221,6 +232,13 @@ case-scan-report: sim-tools
 	  --top hos_lane --netlist $(call final,hos_lane).v --chains $(CHECKS_OUT)/cases/wrong_length.rpt \
 	  --out $(CHECKS_OUT)/cases/scan_wrong && $(SIM_RUN) -f $(CHECKS_OUT)/cases/scan_wrong/files.f \
 	  $(SIM_TOP) scan_shift_tb $(SIM_GATES))
+
+# A makefile whose sub-make lines also start the sign-off command and write into the build folder
+case-dry-run:
+	$(call expect_fail,dry_run-recursive,$(call dry_run,recursive,tests/cases/dry_run/recursive.mk,signoff stamp))
+	@grep -Eq '^  signoff .* signoff \(1\) +unchanged +FAIL$$' $(CHECKS_OUT)/cases/dry_run-recursive.log && \
+	  grep -Eq '^  stamp .* none +[0-9]+ changed +FAIL$$' $(CHECKS_OUT)/cases/dry_run-recursive.log || \
+	  { echo "case dry_run-recursive: not failed on both targets for their own reasons"; exit 1; }
 
 case-xprop: sim-tools
 	@mkdir -p $(CHECKS_OUT)/cases/xprop
