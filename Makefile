@@ -293,7 +293,9 @@ metal-picture: $(METAL_TOP)/8_views.done
 # and a release 1.0 view unlike its record. Each must fail with its own message.
 .PHONY: case-metal-spare case-metal-diff case-metal-sums
 METAL_CASES := $(BUILD)/checks/cases/metal
-METAL_CASE_DEF ?= $(BUILD)/hos_lane/final/hos_lane.def
+# The partition's final views, release 1.1's by default. Release 1.0's are the same files (check-lane-1.0).
+METAL_CASE_VIEWS ?= $(BUILD)/hos_lane/final
+METAL_CASE_DEF ?= $(METAL_CASE_VIEWS)/hos_lane.def
 
 define expect_message
 @mkdir -p $(METAL_CASES)
@@ -317,7 +319,7 @@ case-metal-diff:
 
 case-metal-sums:
 	@mkdir -p $(METAL_CASES)/sums/hos_lane/final
-	cp $(BUILD)/hos_lane/final/hos_lane.{gds,v,lef,spef} $(BUILD)/hos_lane/final/hos_lane_{SS,TT,FF}.lib \
+	cp $(METAL_CASE_VIEWS)/hos_lane.{gds,v,lef,spef} $(METAL_CASE_VIEWS)/hos_lane_{SS,TT,FF}.lib \
 	  $(METAL_CASES)/sums/hos_lane/final/
 	python3 tests/cases/metal/move_wire.py $(METAL_CASE_DEF) $(METAL_CASES)/sums/hos_lane/final/hos_lane.def
 	$(call expect_message,metal-sums,python3 flow/layout_sum.py --check $(BASE_SUMS) --root $(METAL_CASES)/sums \

@@ -8,17 +8,24 @@ CI_OUT := $(BUILD)/ci
 CI_THREADS ?= 8
 EQUIV_THREADS := $(CI_THREADS)
 TB_THREADS := $(CI_THREADS)
-CI_NETLIST := $(CI_OUT)/hos_lane/4_place.v
-CI_PLACED := $(BUILD)/hos_lane/4_place.odb
+
+# The 1.0 GHz grade's levels on the head's RTL, built in build/1g0
+CI_GRADE := 1g0
+CI_LANE := hos_lane_$(CI_GRADE)
+CI_TOP := hos_top_$(CI_GRADE)
+CI_LANE_DIR := $(dir_$(CI_LANE))
+CI_PLACED := $(CI_LANE_DIR)/4_place.odb
+CI_STAGES := $(CI_OUT)/$(CI_LANE)
 
 # Mutants since the bench first passed, coverage since RTL freeze
 CI_FUNCTION := lock,design,bench,mutants,coverage
 
-CI_STEPS := ci-tools ci-function-hos_lane ci-function-hos_top ci-place-hos_lane ci-equiv-hos_lane \
-            ci-early-hos_lane ci-early-hos_top ci-checks-hos_lane ci-metal-cases ci-model-selftest ci-bench-1g2 \
-            ci-sram-gate ci-bench-extra ci-lane-equiv ci-handoff-lef-corner
+CI_STEPS := ci-tools ci-function-$(CI_LANE) ci-function-$(CI_TOP) ci-place-$(CI_LANE) ci-equiv-$(CI_LANE) \
+            ci-early-$(CI_LANE) ci-early-$(CI_TOP) ci-checks-$(CI_LANE) ci-metal-cases ci-model-selftest ci-bench-1g2 \
+            ci-sram-gate ci-bench-extra ci-lane-equiv ci-handoff-lef-corner ci-dry-run
 
-.PHONY: ci $(CI_STEPS) ci-place-rules-func ci-place-rules-shift ci-place-cases ci-floorplan-hos_lane ci-scan-hos_lane
+.PHONY: ci $(CI_STEPS) ci-place-rules-func ci-place-rules-shift ci-place-cases ci-floorplan-$(CI_LANE) \
+  ci-scan-$(CI_LANE)
 
 # Every step runs, whatever the ones before it gave, and each is timed
 ci:
@@ -50,19 +57,19 @@ ci-tools:
 
 # 2. Design description and bench of each level
 
-ci-function-hos_lane ci-function-hos_top: ci-function-%:
+ci-function-$(CI_LANE) ci-function-$(CI_TOP): ci-function-%:
 	signoff run signoff/$*.toml --only $(CI_FUNCTION) -j $(CI_THREADS) --out $(CI_OUT)/function_$*
 
-# 3. Release 1.1's partition (rtl/release_1.1, build/hos_lane) through placement, then its constraints, macros and
-#    supplies in each mode. The grades' partitions are built from the head's RTL and are not placed here.
+# 3. The grade's partition through placement, then its constraints, macros and supplies in each mode. Its floorplan
+#    reads release 1.0's partition, which is built from release 1.0's commit where it misses its sums.
 
-ci-place-hos_lane: hos_lane-place ci-place-rules-func ci-place-rules-shift ci-place-cases
+ci-place-$(CI_LANE): $(CI_LANE)-place ci-place-rules-func ci-place-rules-shift ci-place-cases
 
-place_rules = PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=hos_lane OUT=$(CHECKS_OUT) $(CHECKS_PNR) checks/ci/place_rules.tcl
+place_rules = PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=$(CI_LANE) OUT=$(CHECKS_OUT) $(CHECKS_PNR) checks/ci/place_rules.tcl
 
 ci-place-rules-func ci-place-rules-shift: CHECKS_OUT := $(CI_OUT)/checks
 ci-place-rules-func ci-place-rules-shift: ci-place-rules-%: $(CI_PLACED)
-	$(call run_check,place_rules-hos_lane-$*,DEF=$(BUILD)/hos_lane/4_place.def SDC=constraints/hos_lane.$*.sdc \
+	$(call run_check,place_rules-$(CI_LANE)-$*,DEF=$(CI_LANE_DIR)/4_place.def SDC=constraints/$(CI_LANE).$*.sdc \
 	  $(place_rules))
 
 # Bad inputs: each must fail on its own rule
@@ -76,58 +83,63 @@ endef
 ci-place-cases: CHECKS_OUT := $(CI_OUT)/checks
 ci-place-cases: $(CI_PLACED)
 	@mkdir -p $(CHECKS_OUT)/cases
-	$(call expect_rule,stray_constraint,DEF=$(BUILD)/hos_lane/4_place.def SDC=tests/cases/ci/stray_constraint.sdc \
+	$(call expect_rule,stray_constraint,DEF=$(CI_LANE_DIR)/4_place.def SDC=tests/cases/ci/stray_constraint.sdc \
 	  $(place_rules),constraint messages)
-	$(call expect_rule,open_output,DEF=$(BUILD)/hos_lane/4_place.def SDC=tests/cases/ci/open_output.sdc \
+	$(call expect_rule,open_output,DEF=$(CI_LANE_DIR)/4_place.def SDC=tests/cases/ci/open_output.sdc \
 	  $(place_rules),unconstrained endpoints)
-	python3 tests/cases/ci/damage_def.py macro $(BUILD)/hos_lane/4_place.def $(CHECKS_OUT)/cases/macro.def
-	$(call expect_rule,macro,DEF=$(CHECKS_OUT)/cases/macro.def SDC=constraints/hos_lane.func.sdc \
+	python3 tests/cases/ci/damage_def.py macro $(CI_LANE_DIR)/4_place.def $(CHECKS_OUT)/cases/macro.def
+	$(call expect_rule,macro,DEF=$(CHECKS_OUT)/cases/macro.def SDC=constraints/$(CI_LANE).func.sdc \
 	  EXTRA_LEFS=$(CHECKS_PLATFORM)/lef/fakeram7_128x64.lef $(place_rules),illegal macros)
-	python3 tests/cases/ci/damage_def.py supply $(BUILD)/hos_lane/4_place.def $(CHECKS_OUT)/cases/supply.def
-	$(call expect_rule,supply,DEF=$(CHECKS_OUT)/cases/supply.def SDC=constraints/hos_lane.func.sdc \
+	python3 tests/cases/ci/damage_def.py supply $(CI_LANE_DIR)/4_place.def $(CHECKS_OUT)/cases/supply.def
+	$(call expect_rule,supply,DEF=$(CHECKS_OUT)/cases/supply.def SDC=constraints/$(CI_LANE).func.sdc \
 	  $(place_rules),unconnected supply pins)
 
-# 4. Placed netlist, scan stitched, against the RTL
-
-$(CI_NETLIST): $(CI_PLACED)
+# Netlist and DEF of a stage of the grade's partition, written from its database
+$(CI_STAGES)/%.v: $(CI_LANE_DIR)/%.odb
 	@mkdir -p $(@D)
-	@PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=hos_lane DB=$< NETLIST=$@ $(CHECKS_PNR) checks/ci/write_netlist.tcl \
-	  > $(CI_OUT)/hos_lane/write_netlist.log 2>&1 || { tail -20 $(CI_OUT)/hos_lane/write_netlist.log; exit 1; }
+	@PLATFORM_DIR=$(CHECKS_PLATFORM) LEVEL=$(CI_LANE) DB=$< NETLIST=$@ DEF=$(@:.v=.def) $(CHECKS_PNR) \
+	  checks/ci/write_netlist.tcl > $(@:.v=.log) 2>&1 || { tail -20 $(@:.v=.log); exit 1; }
 
-ci-equiv-hos_lane: EQUIV_NETLIST := $(CI_NETLIST)
-ci-equiv-hos_lane: $(CI_NETLIST) equiv-hos_lane
+# 4. Placed netlist, scan stitched, against the head's RTL
 
-# 5. Constraints and taps before routing, on release 1.1's levels: the placed partition, and the top from synthesis
-#    on the partition's views
+ci-equiv-$(CI_LANE): EQUIV_NETLIST := $(CI_STAGES)/4_place.v
+ci-equiv-$(CI_LANE): $(CI_STAGES)/4_place.v equiv-$(CI_LANE)
 
-ci-early-hos_lane: $(CI_PLACED)
-	signoff run signoff/hos_lane.toml --early $(BUILD)/hos_lane/4_place.def -j $(CI_THREADS) \
-	  --out $(CI_OUT)/early_hos_lane
+# 5. Constraints and taps before routing: the placed partition, and the top from synthesis on the partition's views
 
-ci-early-hos_top: hos_lane hos_top-synth
-	signoff run signoff/hos_top.toml --early $(BUILD)/hos_top/synth/1_synth.v -j $(CI_THREADS) \
-	  --out $(CI_OUT)/early_hos_top
+ci-early-$(CI_LANE): $(CI_PLACED)
+	signoff run signoff/$(CI_LANE).toml --early $(CI_LANE_DIR)/4_place.def -j $(CI_THREADS) \
+	  --out $(CI_OUT)/early_$(CI_LANE)
 
-# 6. Floorplan and scan rules on the placed partition
+ci-early-$(CI_TOP): $(CI_TOP)-synth
+	signoff run signoff/$(CI_TOP).toml --early $(dir_$(CI_TOP))/synth/1_synth.v -j $(CI_THREADS) \
+	  --out $(CI_OUT)/early_$(CI_TOP)
 
-ci-checks-hos_lane: ci-floorplan-hos_lane ci-scan-hos_lane
+# 6. Floorplan and chain rules, and the scan shift, on the partition after the clock tree, whose stage may stitch
+#    the chains again. The chain report is the one that the level's settings name (checks/checks.mk).
 
-ci-floorplan-hos_lane ci-scan-hos_lane: CHECKS_OUT := $(CI_OUT)/checks
+ci-checks-$(CI_LANE): ci-floorplan-$(CI_LANE) ci-scan-$(CI_LANE)
 
-ci-floorplan-hos_lane: FLOORPLAN_DEF_hos_lane := $(BUILD)/hos_lane/4_place.def
-ci-floorplan-hos_lane: $(CI_PLACED) check-floorplan-hos_lane
+ci-floorplan-$(CI_LANE) ci-scan-$(CI_LANE): CHECKS_OUT := $(CI_OUT)/checks
+ci-floorplan-$(CI_LANE) ci-scan-$(CI_LANE): CHECKS_GRADE := $(CI_GRADE)
+ci-floorplan-$(CI_LANE) ci-scan-$(CI_LANE): CHECKS_VIEWS := $(BUILD)/$(CI_GRADE)
 
-ci-scan-hos_lane: $(CI_NETLIST) sim-tools
+ci-floorplan-$(CI_LANE): FLOORPLAN_DEF_hos_lane := $(CI_STAGES)/5_cts.def
+ci-floorplan-$(CI_LANE): $(CI_STAGES)/5_cts.v check-floorplan-hos_lane
+
+ci-scan-$(CI_LANE): $(CI_STAGES)/5_cts.v sim-tools
 	@mkdir -p $(CHECKS_OUT)
-	$(call run_check,scan_shift-hos_lane,PLATFORM_DIR=$(CHECKS_PLATFORM) python3 checks/scan_shift.py --top hos_lane \
-	  --netlist $(CI_NETLIST) --chains $(BUILD)/hos_lane/reports/scan_chains.rpt --out $(CHECKS_OUT)/scan_hos_lane && \
-	  $(SIM_RUN) -f $(CHECKS_OUT)/scan_hos_lane/files.f $(SIM_TOP) scan_shift_tb $(SIM_GATES))
+	$(call run_check,scan_shift-$(CI_LANE),PLATFORM_DIR=$(CHECKS_PLATFORM) python3 checks/scan_shift.py --top hos_lane \
+	  --netlist $(CI_STAGES)/5_cts.v --chains $(call chains,hos_lane) --out $(CHECKS_OUT)/scan_$(CI_LANE) && \
+	  $(SIM_RUN) -f $(CHECKS_OUT)/scan_$(CI_LANE)/files.f $(SIM_TOP) scan_shift_tb $(SIM_GATES))
 
-# 7. The metal-only change's own checks on bad inputs made from the partition's final views
+# 7. The metal-only change's own checks on bad inputs made from the partition's final views. Release 1.1's partition
+#    is release 1.0's, file for file, so the views of the base that the grade's floorplan reads serve.
 
 .PHONY: ci-metal-cases
-ci-metal-cases: hos_lane
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) case-metal-diff case-metal-sums
+ci-metal-cases: $(BASE)/hos_lane.sum
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) case-metal-diff case-metal-sums \
+	  METAL_CASE_VIEWS=$(BASE)/build/hos_lane/final
 
 # 8. Reference model self-test, and the short bench runs of the 1.2 GHz grade on the RTL, each with its bad input
 
@@ -159,3 +171,8 @@ ci-lane-equiv:
 
 .PHONY: ci-handoff-lef-corner
 ci-handoff-lef-corner: case-handoff-lef-corner
+
+# 13. Dry runs of the sign-off, release and hand-off targets, and the dry-run check's bad input
+
+.PHONY: ci-dry-run
+ci-dry-run: dry-run-check case-dry-run
