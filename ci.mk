@@ -36,7 +36,7 @@ ci:
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $$step; then \
 	    result=passed; passed=$$((passed + 1)); else result=FAILED; failed=$$((failed + 1)); fi; \
-	  printf '%-22s %-7s %6d s\n' $$step $$result $$(( $$(date +%s) - start )) | tee -a $(CI_OUT)/steps.txt; \
+	  printf '%-26s %-7s %6d s\n' $$step $$result $$(( $$(date +%s) - start )) | tee -a $(CI_OUT)/steps.txt; \
 	done; \
 	echo "==== summary"; cat $(CI_OUT)/steps.txt; \
 	echo "$$passed passed, $$failed failed"; \
