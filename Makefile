@@ -529,12 +529,13 @@ release: handoff hos_top-synth check-lane-1.0
 	  check-timing-signoff-shift
 
 # Each grade's release layouts must be those of its release run, file for file, whatever changed around them since:
-# run N4's for release 2.2, run V1's for release 1.2
+# run N4's for release 2.2, run Y1's for release 1.3. Release 1.2 is built at its own commit, whose release-1g0 holds
+# its layouts to runs/release_1.2.sums
 release_sums_1g2 := runs/release_2.2.sums
-release_sums_1g0 := runs/release_1.2.sums
-.PHONY: check-release-2.2 check-release-1.2 $(addprefix release-sums-,$(GRADES))
+release_sums_1g0 := runs/release_1.3.sums
+.PHONY: check-release-2.2 check-release-1.3 $(addprefix release-sums-,$(GRADES))
 check-release-2.2: hos_top_1g2 release-sums-1g2
-check-release-1.2: hos_top_1g0 release-sums-1g0
+check-release-1.3: hos_top_1g0 release-sums-1g0
 
 $(addprefix release-sums-,$(GRADES)): release-sums-%:
 	python3 flow/layout_sum.py --check $(release_sums_$*) --root $(BUILD)
@@ -552,7 +553,7 @@ $(addprefix signoff-,$(GRADES)): signoff-%: handoff-%
 	$(MAKE) --no-print-directory -k checks-$* signoff-run-hos_lane_$* signoff-run-hos_top_$* timing-signoff-$*
 
 # Release of a grade: the same with the release bars. The top's frozen table starts from release 1.0's top, which
-# the base target holds to its record. release-1g2 builds release 2.2 and release-1g0 release 1.2, whose layouts
+# the base target holds to its record. release-1g2 builds release 2.2 and release-1g0 release 1.3, whose layouts
 # must then be those of their release runs.
 $(addprefix release-,$(GRADES)): release-%: base handoff-%
 	$(MAKE) --no-print-directory -k checks-$* release-run-hos_lane_$* release-run-hos_top_$* timing-signoff-$* \

@@ -15,7 +15,7 @@ gds = "$layout/hos_lane/final/hos_lane.gds"
 [frozen]
 start = "build/base_1.0/build/hos_lane/final/hos_lane.def"
 keep = ["ports", "outline"]
-reason = "release 1.2 is a drop-in for release 1.1, whose partition is release 1.0's"
+reason = "releases 1.2 and 1.3 are drop-ins for release 1.1, whose partition is release 1.0's"
 
 [[mode]]
 name = "func"

@@ -15,7 +15,7 @@ gds = "$layout/hos_top/final/hos_top.gds"
 [frozen]
 start = "build/base_1.0/build/hos_top/final/hos_top.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 is a drop-in for release 1.1, whose outline and pins are release 1.0's"
+reason = "releases 1.2 and 1.3 are drop-ins for release 1.1, whose outline and pins are release 1.0's"
 
 [[mode]]
 name = "func"
