@@ -23,21 +23,21 @@ hos_lane_1g0,bench_serving_cycles,6000
 hos_lane_1g0,bench_serving_samples,3000
 hos_lane_1g0,bench_window_end_ns,7184
 hos_lane_1g0,bench_window_start_ns,1184
-hos_lane_1g0,cell_area_um2,2188.74
+hos_lane_1g0,cell_area_um2,2120.53
 hos_lane_1g0,core_area_um2,3945.23
 hos_lane_1g0,die_area_um2,4068.87
 hos_lane_1g0,excepted_endpoints,196
 hos_lane_1g0,exceptions,11
-hos_lane_1g0,hold_slack_ns,0.010091
+hos_lane_1g0,hold_slack_ns,0.010283
 hos_lane_1g0,max_delays_ns,1.8
-hos_lane_1g0,partition_power_mw,3.98656
+hos_lane_1g0,partition_power_mw,3.96653
 hos_lane_1g0,period_ns,1
-hos_lane_1g0,power_mw,3.98656
+hos_lane_1g0,power_mw,3.96653
 hos_lane_1g0,serving_rate,0.5
-hos_lane_1g0,setup_slack_ns,0.049737
+hos_lane_1g0,setup_slack_ns,0.039665
 hos_lane_1g0,synth_cells,10876
 hos_lane_1g0,timed_endpoints,12264
-hos_lane_1g0,wire_length_um,72368.4
+hos_lane_1g0,wire_length_um,75073.1
 hos_lane_1g2,bench_cycles,7200
 hos_lane_1g2,bench_serving_cycles,6000
 hos_lane_1g2,bench_serving_samples,3000
@@ -90,21 +90,21 @@ hos_top_1g0,bench_serving_cycles,6000
 hos_top_1g0,bench_serving_samples,3000
 hos_top_1g0,bench_window_end_ns,16481
 hos_top_1g0,bench_window_start_ns,10481
-hos_top_1g0,cell_area_um2,3717.17
+hos_top_1g0,cell_area_um2,3531.49
 hos_top_1g0,core_area_um2,30545.2
 hos_top_1g0,die_area_um2,31156.9
 hos_top_1g0,excepted_endpoints,348
 hos_top_1g0,exceptions,11
-hos_top_1g0,hold_slack_ns,0.00942
+hos_top_1g0,hold_slack_ns,0.005255
 hos_top_1g0,max_delays_ns,1
-hos_top_1g0,own_logic_power_mw,8.34938
+hos_top_1g0,own_logic_power_mw,8.12064
 hos_top_1g0,period_ns,1
-hos_top_1g0,power_mw,48.1537
+hos_top_1g0,power_mw,47.8446
 hos_top_1g0,serving_rate,0.5
-hos_top_1g0,setup_slack_ns,0.042313
-hos_top_1g0,synth_cells,18200
+hos_top_1g0,setup_slack_ns,0.065131
+hos_top_1g0,synth_cells,18129
 hos_top_1g0,timed_endpoints,22794
-hos_top_1g0,wire_length_um,173704
+hos_top_1g0,wire_length_um,174416
 hos_top_1g2,bench_cycles,16881
 hos_top_1g2,bench_doppler_settle_refreshes,14
 hos_top_1g2,bench_handover_output_cycles_max,15
