@@ -6,8 +6,8 @@ and pin counts against the floorplan, timing budgets across the boundaries and c
 the design's own hazards. A second reading of the plan added cases D1 to D3, and a reading of the first signed-off
 layouts against the requirements added D4 to D8. C1 to C5 are the cases of the handover cancel of release 1.1, and
 G1 to G5 those of the 1.2 GHz grade (specification, "1.2 GHz grade"), P1 to P5 those of release 2.1's power
-recovery (specification, "Power recovery"), Q1 to Q5 those of release 2.2 (specification, "Release 2.2"), and L1 that of release 1.2 (specification, "Release
-1.2"). Each row gives the failing case, its severity, what the design does about it, and the test or run that covers it. Bench runs are named by their plusargs
+recovery (specification, "Power recovery"), Q1 to Q5 those of release 2.2 (specification, "Release 2.2"), L1 that of release 1.2 (specification, "Release
+1.2"), and A1 to A5 those of release 1.3 (specification, "Release 1.3"). Each row gives the failing case, its severity, what the design does about it, and the test or run that covers it. Bench runs are named by their plusargs
 (``+test=NAME``) in the top-level testbench unless the partition bench is named.
 
 .. list-table::
@@ -331,3 +331,46 @@ recovery (specification, "Power recovery"), Q1 to Q5 those of release 2.2 (speci
      - The estimate is 8.55 mW, so the 9.5 mW target has about 11% to spare. The partition's tree of BUFx6f cells
        over 30-sink clusters is one of the power settings that both grades read.
      - the goals ``own_logic_power_mw`` of ``hos_top_1g0`` and ``partition_power_mw`` of ``hos_lane_1g0`` (run V1)
+   * - A1
+     - The top's area goal assumed that release 1.2 pads as many paths as release 2.2 (about 4,500 buffers). Release
+       1.2's top has more synthesized cells and 121 um2 less cell area, which fits about 2,500. Removing every
+       scan-input cell and moving the rest to HB1 would then save about 110 um2 against the 117 um2 asked, so the
+       goal could be missed with the fix working.
+     - serious
+     - The hold cells are counted by class on release 1.2's layouts first, and each goal is release 1.2's cell area
+       less 80% of the scan-input class's area and of HB1's saving on the other hold buffers, committed before any
+       change.
+     - the cause run G1 (``runs/hold``, ``runs/area_1.3.rst``); the goals ``cell_area_um2`` of ``hos_lane_1g0`` and
+       ``hos_top_1g0`` (runs Y1 and Y3)
+   * - A2
+     - Moving CI to ``hos_lane_1g0`` pulls in release 1.0's whole rebuild, since every grade floorplan waited on it,
+       which takes CI to about 1,200 to 1,360 s against its 1,200 s.
+     - medium
+     - A grade's partition floorplan waits only on release 1.0's partition, which is all that it reads, held to its
+       sums. CI builds nothing else of release 1.0, and is timed alone at 8 threads.
+     - CI's step times (README, "Continuous integration")
+   * - A3
+     - If the clock-tree stage stitches the chains again, a chain rule and scan shift simulation that read the placed
+       netlist and the placement's chain report check chains that never ship, or compare a column chain with a
+       leaf-built report.
+     - medium
+     - The clock-tree stage writes its own chain report. The checks pick the report by the level's
+       ``cts_scan_restitch`` setting, and CI's chain rule and scan shift read a netlist written from the clock-tree
+       stage.
+     - ``check-floorplan`` and ``check-scan`` of both levels (run Y3); ``ci-checks-hos_lane`` in CI
+   * - A4
+     - Whole-leaf balancing changes chain lengths. A chain of 374 flops with inverting outputs that becomes 375
+       flips its polarity, and shift latency and the chip's test time change, so the drop-in fails in shift.
+     - low
+     - Every chain keeps release 1.2's clock, length and falling-edge count exactly, and a leaf is split where a
+       chain ends.
+     - the scan shift simulation through all 44 chains (run Y3); the chain reports against release 1.2's
+       (``runs/area_1.3.rst``)
+   * - A5
+     - The clock-tree stage's stamp holds only ``cts_*`` settings and its own scripts. A re-stitch under a ``scan_*``
+       setting or in another file would rerun placement, which gives the same database, and leave the clock-tree
+       stage as it was, so an attempt's record would not match a clean rebuild.
+     - low
+     - The settings are ``cts_*`` (``cts_scan_restitch``, ``cts_hold_cells``, ``cts_hold_missed_only``), and the
+       re-stitch script and the hold repair hook are inputs of the clock-tree stage.
+     - the clean rebuild of run Y3, whose views equal run Y1's (``runs/release_1.3.sums``)

@@ -230,7 +230,8 @@ Chains                     Clock           Flops         Notes
 33 to 43                   ``core_clk``    459 to 469
 ========================== =============== ============= =============================================================
 
-Chain lengths are those of the flow's chain reports for the current layouts. The kit's scan flop has an inverting
+Chain lengths are those of the flow's chain reports for the current layouts. The order of each chain is given for
+release 1.3 below (Release 1.3 scan chains). The kit's scan flop has an inverting
 output, so some chains hand their bits out inverted. The project's scan shift check reports each chain's polarity.
 While ``scan_en`` is high the clock gates are open and the SRAMs are disabled, so shift neither writes nor reads them.
 The reset synchronizers are not on the chains, so every reset must be held high through shift and capture. Since
@@ -441,6 +442,44 @@ At TT over the workload, sign-off counts 3.99 mW a partition and 48.15 mW for th
 partitions, 3.86 mW the SRAMs' Liberty views and 20.0 mW the figure of the limits. The static IR drop is 0.19% in a
 partition and 0.55% at the top. The clock gates, the gated SRAM clocks and what they mean for the chip's memories are
 as described for release 2.1.
+
+Release 1.3 scan chains
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is release 1.2 with less area, and drops into a chip made for release 1.2 or 1.1 in the same way. Its
+function at the ports, clocks, budgets, pins and outline are release 1.2's, and it has the same 44 chains on the same
+clocks with the same lengths and falling-edge counts, so shift latency and polarity are unchanged. The order of the
+flops on each chain has changed: the flow now stitches the chains after the clock trees are built, leaf by leaf, so
+that neighbours on a chain share a clock buffer or gate. Test patterns must be generated again from release 1.3's
+netlists. The chains of release 1.3, from the clock-tree stage's chain reports of run Y1's layouts, with N the lane:
+
+====== ============== ================ ===================================================== =====================================================
+Chain  Clock          Flops            First flop                                            Last flop
+====== ============== ================ ===================================================== =====================================================
+8N     ``lane_rclkN`` 368 (29 falling) ``u_input.capture_data[19]$_DFF_N_``                  ``u_buffer.g_entry[11].stored[22]$_DFF_P_``
+8N + 1 ``lane_rclkN`` 367 (12 falling) ``u_input.capture_data[22]$_DFF_N_``                  ``u_buffer.g_entry[5].stored[17]$_DFF_P_``
+8N + 2 ``core_clk``   377              ``u_nco.table_addr[0]$_DFF_P_``                       ``u_deskew.g_entry[26].stored_word[29]$_DFF_P_``
+8N + 3 ``core_clk``   377              ``u_deskew.g_entry[26].stored_word[30]$_DFF_P_``      ``u_deskew.g_entry[4].stored_word[14]$_DFF_P_``
+8N + 4 ``core_clk``   377              ``u_deskew.g_entry[4].stored_word[1]$_DFF_P_``        ``u_deskew.g_entry[17].stored_marker$_DFF_P_``
+8N + 5 ``core_clk``   377              ``u_deskew.g_entry[17].stored_word[22]$_DFF_P_``      ``u_buffer.rd_word[0]$_DFFE_PP_``
+8N + 6 ``core_clk``   377              ``u_buffer.rd_word[10]$_DFFE_PP_``                    ``u_regs.spacing[7]$_SDFFE_PP0P_``
+8N + 7 ``core_clk``   373              ``u_regs.spacing[11]$_SDFFE_PP0P_``                   ``u_cmul.y[4]$_DFF_P_``
+32     ``reg_clk``    81               ``u_reg_front.reg_rdata[13]$_DFFE_PP_``               ``u_reg_front.req_addr[1]$_DFFE_PP_``
+33     ``core_clk``   469              ``u_trk_tgt.g_corr[0].u_corr.hold_out[31]$_DFFE_PP_`` ``u_trk_tgt.u_feed.shadow[6][5]$_DFFE_PP_``
+34     ``core_clk``   469              ``u_trk_tgt.u_feed.shadow[6][7]$_DFFE_PP_``           ``u_trk_tgt.u_feed.queue[3][45]$_DFFE_PP_``
+35     ``core_clk``   469              ``u_trk_tgt.u_feed.queue[3][39]$_DFFE_PP_``           ``u_trk_tgt.g_corr[3].u_corr.hold_out[8]$_DFFE_PP_``
+36     ``core_clk``   469              ``u_trk_tgt.g_corr[3].u_corr.hold_out[9]$_DFFE_PP_``  ``u_combiner.pair_q[29]$_DFF_P_``
+37     ``core_clk``   469              ``u_combiner.pair_q[11]$_DFF_P_``                     ``u_trk_tgt.u_lag1.rdata[2]$_DFF_P_``
+38     ``core_clk``   469              ``u_trk_tgt.u_lag1.rdata[3]$_DFF_P_``                 ``u_trk_srv.u_regs.reg_rdata[10]$_SDFFE_PP0P_``
+39     ``core_clk``   469              ``u_trk_srv.u_regs.delay[11]$_SDFFE_PP0P_``           ``u_trk_srv.u_hist0.rdata[18]$_DFF_P_``
+40     ``core_clk``   469              ``u_trk_srv.u_hist1.rdata[47]$_DFF_P_``               ``u_combiner.serving_s1$_SDFF_PP0_``
+41     ``core_clk``   469              ``slot[0]$_SDFF_PP0_``                                ``u_trk_srv.g_corr[3].u_corr.hold_out[25]$_DFFE_PP_``
+42     ``core_clk``   469              ``u_trk_srv.g_corr[3].u_corr.hold_out[26]$_DFFE_PP_`` ``u_trk_srv.u_feed.shadow[4][15]$_DFFE_PP_``
+43     ``core_clk``   459              ``u_trk_srv.u_feed.shadow[4][7]$_DFFE_PP_``           ``u_trk_srv.u_feed.shadow[10][11]$_DFFE_PP_``
+====== ============== ================ ===================================================== =====================================================
+
+Names are those of the netlists, where synthesis adds the ``$_DFF_P_`` suffixes. Falling-edge flops lead the lane
+chains as before, and no chain ends on a synchronizer's first stage.
 
 Estimates and what was not checked
 ----------------------------------

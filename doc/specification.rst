@@ -751,3 +751,45 @@ bit, and release 1.1 uses none of them.
 
 The hand-off set of release 1.2 is written as release 2.2's is: the SPEF and timing views come from the sign-off
 tools' extractor, and the top's abstract leaves the PLL corner to the chip (integration notes, "Keep-out").
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is release 1.2 with less cell area, and it is a drop-in for release 1.2: the same RTL (the head's),
+clocks, limits, outline, ports, pins, pin order, function at the ports and power goals, and scan chains of the same
+count, clocks, lengths and falling-edge counts. Only the order of the flops on each chain changes (integration
+notes, "Release 1.3 scan chains").
+
+Most of the area that clock gating added went into hold cells. Release 1.2's top held 2,500 of them (205.90 um2), and
+half sat on scan inputs. The chains were stitched after the first global placement, in columns that knew nothing
+of the clock gates, so two flops next to each other on a chain often hung from different leaves behind different
+gates, and the SI path between them took the skew and the derate of every clock cell that they did not share.
+
+Release 1.3 takes the area back at its cause, with settings of the clock-tree stage of the 1.0 GHz grade alone:
+
+- the scan chains are stitched again once the trees are built and before hold repair. Each chain takes whole
+  leaves (the clock buffer or gate that drives its flops), leaves in tree order with each node's children nearest
+  first, and each flop of a leaf followed by the nearest one left. Every chain keeps release 1.2's clock, length and
+  falling-edge count, so a leaf is split where a chain ends. Falling-edge flops still lead the lane chains, and no
+  chain ends on a synchronizer's first stage. The stage writes the chain report that the checks read, and repairs
+  the slews of the new chain wires;
+- hold repair may take HB1 delay cells at both levels, for hold repair alone, as at the 1.2 GHz grade's top;
+- hold repair pads only the ends that miss its margin. Left to itself, the tool set's repair also padded ends that
+  met the margin by a few ps, up to 40 ps past it, which cost the top about 1,270 cells in the routing stage.
+
+The margins do not move: 10 ps of hold uncertainty, 5% derate, and hold repair to 10 ps in the clock-tree stage and
+the ECO. The goals were fixed from a count of release 1.2's hold cells by cause, before any change
+(``runs/area_1.3.rst``):
+
+=================================================== ============= ==============
+Item                                                Release 1.2   Target
+=================================================== ============= ==============
+``cell_area_um2`` of ``hos_lane_1g0``               2,188.74 um2  2,137 um2
+``cell_area_um2`` of ``hos_top_1g0``                3,717.17 um2  3,620 um2
+scan-input hold cells, each level                   836 / 1,258   at most 20% of release 1.2's
+power, partition / top's own logic                  3.99 / 8.35   at most 4.2 / 9.5 mW
+=================================================== ============= ==============
+
+Each area goal is release 1.2's cell area less 80% of the scan-input class's area and 80% of HB1's saving of
+0.0146 um2 on every other hold buffer, rounded down to 1 um2. Release 2.2's and release 1.1's settings keep the
+re-stitch and the new hold repair off, so their layouts rebuild bit for bit.
