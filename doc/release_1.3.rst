@@ -27,8 +27,8 @@ bit but failed the ``record`` check at both levels, because that commit's ``runs
 From a clone of cf7c217, ``make release-1g2`` still gives release 2.2, with SIGNOFF PASS at the release bars on both
 levels (29 and 32 items), all 12 project checks and the flat timing passing and its final views equal to run N4's, 16
 of 16 files, and ended with status 0 after 2,691 s (run Y4, ``runs/release_2.2_Y4.txt``). ``make release`` (release
-1.1) from a clone of the same commit was started as run Y5 and had not ended when these notes were written; the
-README gives its state. CI (``.ci/run``) passed all 16 of its steps from a clone of cf7c217 in 881 s, alone on the
+1.1) from a clone of the same commit gave SIGNOFF PASS at the release bars on both levels, all 12 project checks
+passing, and ended with status 0 after 2,711 s (run Y5, ``runs/release_1.1_Y5.txt``). CI (``.ci/run``) passed all 16 of its steps from a clone of cf7c217 in 881 s, alone on the
 machine at its own 8 threads (``runs/ci_1.3.txt``). The commits after cf7c217 add run records and documents.
 
 Release 1.2 stays buildable at its own commit: ``make release-1g0`` in a clone of f123ae2 builds release 1.2 and

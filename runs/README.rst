@@ -81,6 +81,7 @@ Y1      6c5e870  both      sign-off, PASS      +39.7    0      +5.3     -       
 Y2      29e7eda  both      release 1.3, FAIL*  +39.7    0      +5.3     -         0     2,121/3,531  ``release_1.3_Y2.txt``
 Y3      cf7c217  both      release 1.3, PASS   +39.7    0      +5.3     -         0     2,121/3,531  ``release_1.3_Y3.txt``
 Y4      cf7c217  both      release 2.2, PASS   +18.1    0      +9.7     -         0     -            ``release_2.2_Y4.txt``
+Y5      cf7c217  both      release 1.1, PASS   +45.6    0      +9.6     -         0     -            ``release_1.1_Y5.txt``
 ======= ======== ========= =================== ======== ====== ======== ========= ===== ============ ===========================
 
 R2 gave SIGNOFF PASS at both levels and passed every project check, but stopped at its last step, the flat timing
@@ -126,7 +127,7 @@ rebuilt release 1.1 to release 1.0's sums with SIGNOFF PASS at the release bars 
 400d877, which rebuilt release 2.2 with run N4's layouts, 16 of 16 files, and SIGNOFF PASS at the release bars on
 both levels.
 
-G1 to Y3 are release 1.3, the 1.0 GHz grade's area recovered at the cause of its hold cells. G1 counted the hold
+G1 to Y5 are release 1.3, the 1.0 GHz grade's area recovered at the cause of its hold cells. G1 counted the hold
 cells of release 1.2's and release 1.1's routed layouts by class (``flow/hold_classes.tcl``, ``runs/hold``) before
 any change, and fixed the two area goals. E1 to E4 are the attempts at the flow's final layouts, each a commit or a
 short diff given in the record; their area is the partition's and the top's, and E1 to E3's slacks were not copied
@@ -139,6 +140,6 @@ item passed, with Y1's layouts bit for bit. Y3 is the same target from a clone o
 SIGNOFF PASS at the release bars on both levels, all 12 project checks and the flat timing passing, and Y1's layouts
 bit for bit.
 Y4 is ``make release-1g2`` from a clone of cf7c217, which rebuilt release 2.2 with run N4's layouts, 16 of 16 files,
-and SIGNOFF PASS at the release bars on both levels. Y5, ``make release`` (release 1.1) from a clone of the same
-commit, was still running when this table was last written. CI passed from a clone of cf7c217 in 881 s
+and SIGNOFF PASS at the release bars on both levels. Y5 is ``make release`` (release 1.1) from a clone of the same
+commit, with SIGNOFF PASS at the release bars on both levels. CI passed from a clone of cf7c217 in 881 s
 (``ci_1.3.txt``).
