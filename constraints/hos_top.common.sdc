@@ -128,6 +128,7 @@ set_false_path -hold -from $req_held -to $req_copy
 set_max_delay $core_func_period -ignore_clock_latency -from $done_flag -to $done_meta
 set_false_path -hold -from $done_flag -to $done_meta
 
-# Read data, held by the core while done is high and registered by the front end only after the synchronized done
+# Read data, held by the core while done is high, through a core reset too, and registered by the front end only
+# after the synchronized done
 set_max_delay $core_func_period -ignore_clock_latency -from $core_rdata -to $port_rdata
 set_false_path -hold -from $core_rdata -to $port_rdata

@@ -195,7 +195,8 @@ module hos_elastic_buffer (
 
   // Centring step, tagged on the next word read
   // A centring in RUN moves the read pointer by a few words. The lock machine adds the same step to its word count,
-  // so a locked lane stays locked through it.
+  // so a locked lane stays locked through it. Two centrings can land before the next read, so their steps add up,
+  // and a centring in a read slot leaves out the word read in that slot.
   logic [4:0] skip_pending;
 
   always_ff @(posedge core_clk) begin
@@ -206,8 +207,10 @@ module hos_elastic_buffer (
       if (read_slot) begin
         rd_skip <= skip_pending;
       end
-      if (state == RUN && centre) begin
-        skip_pending <= centred - rptr - {4'd0, read_slot};
+      if (state == RUN && centre && read_slot) begin
+        skip_pending <= centred - rptr - 5'd1;
+      end else if (state == RUN && centre) begin
+        skip_pending <= skip_pending + centred - rptr;
       end else if (read_slot) begin
         skip_pending <= '0;
       end

@@ -1,7 +1,7 @@
 // Marker search and lock. Every word read in RUN is compared with the marker in the slot after the read, and the
 // lock machine counts words since the last marker against the marker spacing in the slot after that. Three good
 // markers in a row lock the lane, four missed markers in a row unlock it, and leaving RUN clears everything. A marker
-// is reported for the deskew only when the lane was locked before that word.
+// is reported for the deskew only when the lane was locked before that word and its count expects the marker there.
 module hos_lane_lock (
   input  logic        clk,
   input  logic        srst_n,
@@ -68,7 +68,7 @@ module hos_lane_lock (
     if (!srst_n || !running) begin
       report <= 1'b0;
     end else if (slot == 2'd2) begin
-      report <= is_marker && locked;
+      report <= is_marker && locked && at_place;
     end
   end
 

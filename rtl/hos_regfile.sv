@@ -1,8 +1,9 @@
 // Core-side register file and bus master.
 // A request from the register port is seen through a synchronizer, its held address and data are copied, and the
 // access is made in the top's own registers, on a tracker's bus or on the lane bus. The read data is held and the done
-// flag raised until the request drops. A request that drops before its access ends (a reset of the port) is finished
-// without raising done, so its result never answers a later request.
+// flag raised until the request drops, through a core reset too, so that a finished access is never made again. A
+// request that drops before its access ends (a reset of the port) is finished without raising done, so its result
+// never answers a later request.
 module hos_regfile (
   input  logic             clk,
   input  logic             srst_n,
@@ -188,7 +189,6 @@ module hos_regfile (
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       state       <= IDLE;
-      done        <= 1'b0;
       aborted     <= 1'b0;
       cfg_sel     <= '0;
       trk_srv_sel <= 1'b0;
@@ -227,7 +227,6 @@ module hos_regfile (
         DONE: begin
           if (!req_sync) begin
             state <= IDLE;
-            done  <= 1'b0;
           end
         end
         default: state <= IDLE;
@@ -238,9 +237,18 @@ module hos_regfile (
           state <= IDLE;
         end else begin
           state <= DONE;
-          done  <= 1'b1;
         end
       end
+    end
+  end
+
+  // Done flag, kept through a core reset while the request stands. A core reset would otherwise let the same request
+  // start again once it ends, and load the read data while the front end takes it.
+  always_ff @(posedge clk) begin
+    if (!req_sync) begin
+      done <= 1'b0;
+    end else if (srst_n && finish && !aborted) begin
+      done <= 1'b1;
     end
   end
 

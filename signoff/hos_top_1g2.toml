@@ -114,7 +114,7 @@ reason = "held request, copied in the core only once the synchronized request fl
 [[crossing]]
 scheme = "qualified"
 from = ["u_regfile.rdata"]
-reason = "read data, held by the core while done is high and taken by the front end on the synchronized done flag"
+reason = "read data, held by the core while done is high, through a core reset too, and taken by the front end on the synchronized done flag"
 
 [[crossing]]
 scheme = "reset"
