@@ -126,10 +126,12 @@ Reset               Pin                      What it resets
 =================== ======================== ================================================================
 
 The resets may be applied and released in any order, and each one alone leaves the others' domains working, as the
-specification describes in section "Resets". At power-up all six are held low until the clocks run. Then ``core_rst_n``
-and ``reg_rst_n`` are released, and each lane's reset once its PHY clock is stable. Software then programs
-each lane's marker and spacing and only then enables the lane in ``CTRL``. A lane reset later on drops that lane
-alone, and it rejoins through a new deskew round.
+specification describes in section "Resets". ``core_rst_n`` must stay low for at least 8 ``core_clk`` cycles (two
+``lane_rclk`` periods), the least that every lane's write side is sure to see. A shorter core reset may go unseen
+there, and words sent before its release can then be read after it. At power-up all six are held low until the clocks
+run. Then ``core_rst_n`` and ``reg_rst_n`` are released, and each lane's reset once its PHY clock is stable. Software
+then programs each lane's marker and spacing and only then enables the lane in ``CTRL``. A lane reset later on drops
+that lane alone, and it rejoins through a new deskew round.
 
 Port budgets
 ------------

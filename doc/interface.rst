@@ -55,7 +55,8 @@ Port                         Dir   Clock         Meaning
 ``smp_data[31:0]``           out   ``core_clk``  derotated sample, serving in even cycles, target in odd cycles
 ``smp_valid``                out   ``core_clk``  the sample comes from a valid deskew entry
 ``smp_marker``               out   ``core_clk``  the sample belongs to a marker word (and is zero)
-``dsk_marker``               out   ``core_clk``  a marker word entered the deskew line while locked (pulse)
+``dsk_marker``               out   ``core_clk``  a marker word entered the deskew line where the locked lane's
+                                                 count expects it (pulse)
 ``dsk_ready``                out   ``core_clk``  buffer running and lane locked
 ``dsk_go``                   in    ``core_clk``  load ``dsk_delay``
 ``dsk_delay[4:0]``           in    ``core_clk``  deskew delay in words, 1 to 32, 32 coded 0
@@ -99,7 +100,7 @@ Address   Name            Type  Fields
 ``0x006`` ``HO_ARM``      RW    write ``[15:0]``: arm a handover at that frame; write ``[31]`` set: cancel the
                                 armed handover (``[15:0]`` ignored; release 1.1); read ``[15:0]`` frame of the last
                                 accepted arm, ``[16]`` armed
-``0x007`` ``HO_COUNT``    RO    ``[15:0]`` handovers done
+``0x007`` ``HO_COUNT``    RO    ``[15:0]`` handovers done modulo 2^16
 ========= =============== ===== ==================================================================================
 
 Tracker registers, at ``0x010`` for the serving tracker and ``0x020`` for the target tracker:
@@ -112,8 +113,9 @@ Offset     Name              Type  Fields
 ``+0x2``   ``TRK_DELAY``     RW    ``[15:0]`` delay estimate ``D``, reset ``0x1000`` (64 samples)
 ``+0x3``   ``TRK_DOP``       RW    ``[31:0]`` Doppler word; a write loads the lanes
 ``+0x4``   ``TRK_PEAK``      RO    ``[6:0]`` peak lag of the last loop run, ``[31:16]`` refreshes done
-``+0x5``   ``TRK_PROMPT_I``  RO    I of the last prompt
-``+0x6``   ``TRK_PROMPT_Q``  RO    Q of the last prompt
+                                   modulo 2^16
+``+0x5``   ``TRK_PROMPT_I``  RO    I sum of lag 64 at the last loop run, before ``sat16``
+``+0x6``   ``TRK_PROMPT_Q``  RO    Q sum of lag 64 at the last loop run, before ``sat16``
 ``+0x7``   ``TRK_LAG_Q``     RO    Q half latched by the last lag read
 ========== ================= ===== ===============================================================================
 
@@ -126,8 +128,9 @@ Lane registers: lane ``N``'s register ``A`` is at ``0x400 + 0x100*N + A``.
 ======== ==================== ===== ====================================================================================
 Address  Name                 Type  Fields
 ======== ==================== ===== ====================================================================================
-``0x00`` ``LANE_STATUS``      RO    ``[0]`` locked, ``[1]`` running, ``[2]`` sel, ``[12:8]`` observed occupancy,
-                                    ``[20:16]`` deskew delay
+``0x00`` ``LANE_STATUS``      RO    ``[0]`` locked, ``[1]`` running, ``[2]`` sel, ``[12:8]`` observed occupancy (a
+                                    cycle behind ``running``, without meaning outside ``RUN``), ``[20:16]`` deskew
+                                    delay
 ``0x01`` ``LANE_ERR``         RW1C  ``[0]`` overflow, ``[1]`` underflow
 ``0x02`` ``MARKER_LO``        RW    ``[31:0]`` marker bits 31 to 0
 ``0x03`` ``MARKER_HI``        RW    ``[7:0]`` marker bits 39 to 32
@@ -152,4 +155,5 @@ Where requests meet
   as it stands in that cycle. Software should not write steering phases in the five cycles after a frame start that
   fires a handover.
 - A register write to a tracker in the cycle of a handover transfer: the serving tracker takes the target's state, and the
-  write to either tracker lands after it.
+  write to either tracker lands after it. The target tracker's loop write-back in that cycle also lands after the
+  transfer, so the serving tracker takes the target's state from before it.

@@ -83,7 +83,4 @@ Known limits
   extraction, since the kit has no LVS deck. Crosstalk, dynamic drop, electromigration and antennas were not checked.
 - The reference model's lock machine does not model the centring step or the wrap. The benches check both at the
   pins.
-- A two-cycle core reset can end before the lane side sees it, and up to two words sent before its release are then
-  read after it. The read pointer also moves on the read that finds an underflow or overflow. The specification does
-  not say what either should do.
 - Survivors of the release draws are listed with their reasons in the testbench README.

@@ -90,7 +90,8 @@ State       Behaviour
 In ``RUN`` the observed occupancy ``occ = (wptr_sync - rptr) mod 32`` is checked before every read. ``occ = 0`` or
 ``occ >= 24`` is an underflow, and ``15 <= occ <= 23`` an overflow. Either one sets its sticky bit in ``LANE_ERR`` and
 sends the buffer back to ``FILL``, which drops the lane from the combiner, centres it again and, once it is locked and
-ready, starts a new deskew round for all lanes. A pulse on ``dsk_centre`` in ``RUN`` loads the read pointer with the
+ready, starts a new deskew round for all lanes. The read that finds the error still steps the read pointer, which
+costs nothing, since ``FILL`` centres it again. A pulse on ``dsk_centre`` in ``RUN`` loads the read pointer with the
 synchronized write pointer minus 8 in that cycle. ``FILL`` and ``STOP`` ignore it.
 
 Reset state crosses both ways. The lane side keeps a stop flag, set while its own reset or the synchronized core reset
@@ -113,11 +114,14 @@ words since the last marker (``since``, 1 on the word after a marker) against ``
 - A centring in ``RUN`` moves the read pointer by a word or two, because wander leaves each buffer a little off its
   centre. The step is added to ``since`` with the first word read after it, so a locked lane stays locked and its
   markers stay where the count expects them. Without this, every centring of the running lanes (see "Deskew
-  controller") would cost them their lock, and their relock would start the next centring.
+  controller") would cost them their lock, and their relock would start the next centring. The steps of centrings that
+  land before the same read add up (a centring in a read slot counts from the word after that slot's).
 - A locked lane counts modulo ``S``. A forward step that carries the count past ``S`` skipped the marker's place, so
   the count goes on from that place (``since - S``) and the miss count is left as it is. A backward step that takes
   the count to 0 or below reads the last marker or words before it again, so ``S`` is added. Without the wrap the
   count would never meet ``S`` again, and a lane whose markers stop would stay locked.
+- A ``MARKER_SPACING`` write takes effect from the next word, and a locked lane's count then runs modulo the new
+  ``S``, one ``S`` taken off at each word while the count exceeds it.
 
 Deskew line
 ~~~~~~~~~~~
@@ -128,8 +132,9 @@ the same slot, so the index is the same in all four lanes. An entry is read in i
 output word at delay ``d`` is the one written ``d`` slots earlier, with ``d`` from 1 to 32 (32 is coded as 0 on
 ``dsk_delay``). ``dsk_go`` loads ``dsk_delay`` into the lane's delay register.
 
-``dsk_marker`` pulses for one cycle when a marker word is written while the lane is locked. The top time-stamps the
-pulse with its own slot count, which equals the write index of every lane.
+``dsk_marker`` pulses for one cycle when a marker word is written at the place where the locked lane's count expects its
+marker, by the lock machine's own test (``since = S`` with the centring step and the wrap). A marker word elsewhere
+gives no pulse. The top time-stamps the pulse with its own slot count, which equals the write index of every lane.
 
 NCO and phasors
 ~~~~~~~~~~~~~~~
@@ -196,8 +201,8 @@ aligned lanes are summed.
   32`` and ``dsk_go``. All reported lanes then join the aligned set in the same cycle. Their markers leave the deskew
   lines in the same slot.
 
-Input skew of up to 30 words, plus one word from slot rounding and lane phase, gives report spreads of up to 31 slots and
-delays of 1 to 32, which the line covers.
+Input skew of up to 30 words when the round is taken, wander included, plus one word from slot rounding and lane phase,
+gives report spreads of up to 31 slots and delays of 1 to 32, which the line covers.
 
 Combiner
 ~~~~~~~~
@@ -235,8 +240,8 @@ lag write bank during the next pass. The lag banks swap one pipeline depth after
 writes are done.
 
 *Window.* ``W = D_int - 64``, where ``D_int = D[15:6]`` is the integer part of the delay estimate ``D`` (unsigned, 6
-fraction bits). ``D`` is held between ``64*64`` and ``(W_max + 64)*64``, ``W_max = N - 255``. ``W`` is taken at the start
-of the refresh in which the bank is correlated.
+fraction bits). ``D`` is held between ``64*64`` and ``(W_max + 64)*64``, ``W_max = N - 255``, and software must write
+``TRK_DELAY`` within that range. ``W`` is taken at the start of the refresh in which the bank is correlated.
 
 *Loops.* After each lag-bank swap, the loop engine reads the 128 lag words of the read bank. With the magnitude ``m[L] =
 |lag_I[L]| + |lag_Q[L]|``, the peak ``P`` is the first lag of the largest ``m``, ``E = m[P-1]`` (0 at ``P = 0``) and
@@ -248,9 +253,10 @@ of the refresh in which the bank is correlated.
   ``sat16``, ``x = cQ*pI - cI*pQ`` and ``dop <= dop + (x >>> KF)`` modulo 2^32. The current prompt then becomes the
   previous one. The first prompt after reset, or after a write of ``TRK_DOP``, only sets the previous prompt.
 
-The loops update only while ``TRK_CTRL.loop_en`` is set. A new ``dop`` is sent to the lanes with ``nco_load``, the
-serving tracker's on ``nco_dop_srv`` and the target's on ``nco_dop_tgt``. A write of ``TRK_DELAY`` or ``TRK_DOP`` sets
-the value directly.
+The loops update only while ``TRK_CTRL.loop_en`` is set. The previous prompt moves at every run whether it is set or
+not, except at the first run after reset or a transfer, whose lags come from no whole refresh and which changes no loop
+state. A new ``dop`` is sent to the lanes with ``nco_load``, the serving tracker's on ``nco_dop_srv`` and the target's
+on ``nco_dop_tgt``. A write of ``TRK_DELAY`` or ``TRK_DOP`` sets the value directly.
 
 The Doppler word is a phase step per beam sample. If the beam turns by ``f`` cycles per sample, the prompt turns by
 ``2*pi*f*N`` per refresh, so the loop can pull in Doppler offsets up to ``1/(2N)`` cycles per sample.
@@ -285,7 +291,8 @@ The transferred state is ``D``, ``dop``, the loop settings, and the previous pro
 pending loop write-back and restarts the serving tracker's refresh and history writer. The serving loops then hold their
 transferred values (the lane NCOs keep running) until the first lag results computed from samples taken after the swap.
 ``nco_load`` is held off from the swap pulse until ``sel`` has flipped, so the lanes never load one bank with the other
-beam's word.
+beam's word. The transfer itself sends the Doppler words to the lanes with ``nco_load`` once ``sel`` has flipped, so
+that the target bank carries the target tracker's word.
 
 Cancel
 ^^^^^^
@@ -331,9 +338,14 @@ synchronizer. Every other flop takes a synchronous reset from the synchronizer o
 Reset alone         Effect
 =================== ===============================================================================================
 ``core_rst_n``      The top and all four partitions' core logic: slot counters, buffers' read side, deskew, NCOs,
-                    trackers, handover, register file. Every lane's write side sees the core stop and stops accepting
-                    words. ``dmd_valid`` is low and ``dmd_frame_start`` is ignored. A register request waits, and is
-                    made once the reset has ended.
+                    trackers, handover, register file. If ``core_rst_n`` is low for at least 8 ``core_clk`` cycles
+                    (two ``lane_rclk`` periods), every lane's write side sees the core stop and stops accepting
+                    words. ``dmd_valid`` is low from the third ``core_clk`` edge after ``core_rst_n`` falls, or the
+                    fourth if the fall comes too late for the first, and ``dmd_frame_start`` is ignored. The core
+                    keeps its done flag through the reset while the request stands, so an access that it has
+                    finished is not made again and its read data stays held until the front end has taken it. A
+                    request that waits during the reset, or whose access the reset cut off, is made once the reset
+                    has ended.
 ``lane_rst_nN``     Lane ``N``'s ``lane_rclk`` logic. The lane stops accepting words, its buffer goes to ``STOP``, and
                     it leaves the combiner. The other lanes keep running. After the reset, the lane fills, centres,
                     locks and rejoins through a new deskew round, in which all enabled lanes are centred again.
