@@ -53,12 +53,12 @@ FORCE:
 .PHONY: FORCE all handoff $(LEVELS) $(GRADE_LEVELS) \
   $(foreach l,$(LEVELS) $(GRADE_LEVELS),$(addprefix $(l)-,$(STAGES) picture clean)) tool-versions
 
-all: hos_lane hos_top
+all: hos_top_1g0 hos_top_1g2
 
 tool-versions:
 	@$(TOOL_VERSIONS)
 
-# Levels of the grades on the head's RTL, 1.2 GHz (release 2.2) and 1.0 GHz (release 1.2): the same designs, built
+# Levels of the grades on the head's RTL, 1.2 GHz (release 2.3) and 1.0 GHz (release 1.4): the same designs, built
 # from their own settings and constraints, which source release 1.1's, each grade in a folder of its own. GRADE is
 # the 1.2 GHz grade, whose first timing and bad-input cases came first.
 GRADES := 1g2 1g0
@@ -173,30 +173,19 @@ for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
 cat $(4)/$(3).*.txt; test $$status -eq 0
 endef
 
-# Release 1.1's layouts, unchanged, at the 1.2 GHz grade's clocks; the top sees release 1.1's partition views
-.PHONY: first-timing-$(GRADE) $(addprefix classes-,$(GRADES))
-first-timing-$(GRADE): check-lane-1.0 metal
-	$(call path_classes,hos_lane,$(BUILD)/hos_lane/final/hos_lane,hos_lane,$(BUILD)/$(GRADE)/first_timing,$(GRADE))
-	$(call path_classes,hos_top,$(METAL_TOP)/final/hos_top,hos_top,$(BUILD)/$(GRADE)/first_timing,$(GRADE))
-
+.PHONY: $(addprefix classes-,$(GRADES))
 $(addprefix classes-,$(GRADES)): classes-%: hos_top_%
 	$(call path_classes,hos_lane_$*,$(dir_hos_lane_$*)/final/hos_lane,hos_lane,$(BUILD)/$*/classes,$*)
 	$(call path_classes,hos_top_$*,$(dir_hos_top_$*)/final/hos_top,hos_top,$(BUILD)/$*/classes,$*)
 
-# Release 1.1 is release 1.0's top with the handover cancel made in metal and vias alone. Release 1.0 is rebuilt
-# whole from its commit in a folder of its own, and its layouts must match the sums of its record; the change then
-# runs on that top, and only the partition of the current sources, which must match release 1.0's too, is used.
+# Release 1.0, rebuilt whole from its commit in a folder of its own, whose layouts must match the sums of its
+# record. The grades take their pins from it, and the tops' frozen tables start from its top.
 BASE_COMMIT := a358993dc9493189f15273b720e661632d22619f
 BASE := $(BUILD)/base_1.0
 BASE_SUMS := runs/release_1.0.sums
-METAL := $(BUILD)/metal
-METAL_TOP := $(METAL)/hos_top
-METAL_PATCH := flow/hos_top.cancel.tcl
-TECH_LEF = $(shell printf 'source flow/platform.tcl\nputs $$tech_lef\n' | PLATFORM_DIR=$(PLATFORM_DIR) tclsh)
 
-.PHONY: base metal
+.PHONY: base
 base: $(BASE)/base.sum
-metal: $(METAL_TOP)/8_views.done
 
 # The grades keep release 1.0's pins, read from the base's views. A partition reads the base partition's DEF alone,
 # so it waits on that level of the base, and a top on the whole base.
@@ -241,105 +230,29 @@ $(BASE)/base.sum: FORCE
 $(BASE)/hos_lane.sum: FORCE
 	$(call base_build,hos_lane)
 
-# The current partition must be release 1.0's, since the base top was built on it
-.PHONY: check-lane-1.0
-check-lane-1.0: hos_lane
-	python3 flow/layout_sum.py --check $(BASE_SUMS) --root $(BUILD) --only hos_lane/
-
-$(METAL_TOP)/metal_eco.sum: $(BASE)/base.sum $(BUILD)/hos_lane/8_views.done FORCE
-	$(call stamp,$(BASE)/build/hos_top/final/hos_top.def $(METAL_PATCH) flow/metal_eco.tcl flow/metal_eco_route.tcl \
-	  flow/metal_eco_final.tcl flow/metal_eco_def.py flow/metal_eco_diff.py flow/gds.py flow/common.tcl \
-	  $(STAGE_HOOKS)/metal_eco_route.tcl $(wildcard constraints/hos_top.*.sdc) $(BUILD)/hos_lane/final/hos_lane.lef,\
-	  $(call settings,hos_top,metal) $(call settings,hos_top,floorplan_routing))
-
-$(METAL_TOP)/%: LEVEL := hos_top
-$(METAL_TOP)/%: OUT := $(METAL_TOP)
-metal_env = LEVEL=hos_top OUT=$(METAL_TOP) SDC=constraints/hos_top.func.sdc BASE=$(BASE)/build/hos_top \
-  PATCH=$(METAL_PATCH) KLAYOUT=$(KLAYOUT)
-
-$(METAL_TOP)/7_eco.odb: $(METAL_TOP)/metal_eco.sum
-	rm -rf $(METAL_TOP)/final && mkdir -p $(METAL_TOP)/final $(METAL_TOP)/reports
-	ln -sfn ../hos_lane $(METAL)/hos_lane
-	cp $(BASE)/build/hos_top/reports/scan_chains.rpt $(METAL_TOP)/reports/
-	$(call run_stage,7_metal_edit,$(metal_env) $(PNR_RUN) $(METAL_TOP)/logs/7_metal_edit.log flow/metal_eco.tcl)
-	python3 flow/metal_eco_def.py hold $(METAL_TOP)/metal_eco_open.def $(METAL_TOP)/eco_nets.txt $(TECH_LEF) \
-	  $(METAL_TOP)/metal_eco_held.def
-	$(call run_stage,7_metal_route,$(metal_env) $(PNR_RUN) $(METAL_TOP)/logs/7_metal_route.log flow/metal_eco_route.tcl)
-	python3 flow/metal_eco_def.py splice $(METAL_TOP)/metal_eco_open.def $(METAL_TOP)/metal_eco_routed.def \
-	  $(METAL_TOP)/eco_nets.txt $(METAL_TOP)/final/hos_top.def
-	python3 flow/metal_eco_diff.py $(BASE)/build/hos_top/final/hos_top.def $(METAL_TOP)/final/hos_top.def \
-	  $(METAL_TOP)/eco_nets.txt $(TECH_LEF) > $(METAL_TOP)/reports/metal_eco_diff.rpt || \
-	  { cat $(METAL_TOP)/reports/metal_eco_diff.rpt; exit 1; }
-	$(call run_stage,7_metal_final,$(metal_env) $(PNR_RUN) $(METAL_TOP)/logs/7_metal_final.log flow/metal_eco_final.tcl)
-	cat $(METAL_TOP)/reports/metal_eco.rpt
-
-# The top's views, each corner in a session of its own. The abstract that they write must hold release 1.0's pins
-# and obstructions, and release 1.0's own file is then handed off.
-$(METAL_TOP)/8_views.done: $(METAL_TOP)/7_eco.odb
-	$(call run_stage,8_views_SS,$(metal_env) CORNER=SS $(PNR_RUN) $(METAL_TOP)/logs/8_views_SS.log flow/views.tcl)
-	$(call run_stage,8_views_TT,$(metal_env) CORNER=TT $(PNR_RUN) $(METAL_TOP)/logs/8_views_TT.log flow/views.tcl)
-	$(call run_stage,8_views_FF,$(metal_env) CORNER=FF $(PNR_RUN) $(METAL_TOP)/logs/8_views_FF.log flow/views.tcl)
-	python3 flow/layout_sum.py --check $(BASE_SUMS) --root $(METAL) --only hos_top/final/hos_top.lef
-	cp $(BASE)/build/hos_top/final/hos_top.lef $(METAL_TOP)/final/hos_top.lef
-	touch $@
-
-# Picture of the change: the new nets highlighted on M2 and M3 around their pins
-.PHONY: metal-picture
-metal-picture: $(METAL_TOP)/8_views.done
-	QT_QPA_PLATFORM=offscreen LEVEL=hos_top DEF=$(METAL_TOP)/final/hos_top.def NETS=$(METAL_TOP)/eco_nets.txt \
-	  IMAGE=$(METAL_TOP)/metal_change.png $(OPENROAD) -gui -exit -no_splash -no_init flow/metal_picture.tcl
-
-# Bad inputs of the metal-only change: a patch that names a cell that is no spare, a wire moved outside the change,
-# and a release 1.0 view unlike its record. Each must fail with its own message.
-.PHONY: case-metal-spare case-metal-diff case-metal-sums
-METAL_CASES := $(BUILD)/checks/cases/metal
-# The partition's final views, release 1.1's by default. Release 1.0's are the same files (check-lane-1.0).
-METAL_CASE_VIEWS ?= $(BUILD)/hos_lane/final
-METAL_CASE_DEF ?= $(METAL_CASE_VIEWS)/hos_lane.def
-
+# $(call expect_message,NAME,COMMAND,MESSAGE): a bad input must make COMMAND fail with MESSAGE in its log
+MESSAGE_CASES ?= $(BUILD)/checks/cases
 define expect_message
-@mkdir -p $(METAL_CASES)
-@status=0; ( $(2) ) > $(METAL_CASES)/$(1).log 2>&1 || status=$$?; \
-  grep -h -m 3 -- '$(3)' $(METAL_CASES)/$(1).log || true; \
-  if [ $$status -ne 0 ] && grep -q -- '$(3)' $(METAL_CASES)/$(1).log; then echo "case $(1): failed as it must"; \
+@mkdir -p $(MESSAGE_CASES)
+@status=0; ( $(2) ) > $(MESSAGE_CASES)/$(1).log 2>&1 || status=$$?; \
+  grep -h -m 3 -- '$(3)' $(MESSAGE_CASES)/$(1).log || true; \
+  if [ $$status -ne 0 ] && grep -q -- '$(3)' $(MESSAGE_CASES)/$(1).log; then echo "case $(1): failed as it must"; \
   else echo "case $(1): NOT FAILED (exit status $$status)"; exit 1; fi
 endef
 
-case-metal-spare: $(BASE)/base.sum
-	$(call expect_message,metal-spare,mkdir -p $(METAL_CASES)/spare/reports && LEVEL=hos_top OUT=$(METAL_CASES)/spare \
-	  SDC=constraints/hos_top.func.sdc BASE=$(BASE)/build/hos_top PATCH=tests/cases/metal/not_a_spare.tcl \
-	  $(PNR_RUN) $(METAL_CASES)/spare.pnr.log flow/metal_eco.tcl,is not a spare: refused)
-
-case-metal-diff:
-	@mkdir -p $(METAL_CASES)
-	python3 tests/cases/metal/move_wire.py $(METAL_CASE_DEF) $(METAL_CASES)/moved.def
-	: > $(METAL_CASES)/no_nets.txt
-	$(call expect_message,metal-diff,python3 flow/metal_eco_diff.py $(METAL_CASE_DEF) $(METAL_CASES)/moved.def \
-	  $(METAL_CASES)/no_nets.txt $(TECH_LEF),but is not one of the change.s nets)
-
-case-metal-sums:
-	@mkdir -p $(METAL_CASES)/sums/hos_lane/final
-	cp $(METAL_CASE_VIEWS)/hos_lane.{gds,v,lef,spef} $(METAL_CASE_VIEWS)/hos_lane_{SS,TT,FF}.lib \
-	  $(METAL_CASES)/sums/hos_lane/final/
-	python3 tests/cases/metal/move_wire.py $(METAL_CASE_DEF) $(METAL_CASES)/sums/hos_lane/final/hos_lane.def
-	$(call expect_message,metal-sums,python3 flow/layout_sum.py --check $(BASE_SUMS) --root $(METAL_CASES)/sums \
-	  --only hos_lane/,DIFFERS   hos_lane/final/hos_lane.def)
-
 # Views for chip integration, rebuilt whole from the final views of both levels, with constraints that stand alone,
-# the Gray-bus and lane stress reports, a README and a manifest: release 1.1's set in build/handoff, each grade's in
-# build/GRADE/handoff. Each set keeps its work files in a folder beside it.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := $(HANDOFF)_work
+# the Gray-bus and lane stress reports, a README and a manifest, each grade's in build/GRADE/handoff. Each set keeps
+# its work files in a folder beside it.
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 STA ?= sta
 STRESS_SEEDS := 1 2 3
 
 # The values of one set: $(call handoff_set,TARGET,VIEWS,GRADE,OUT,PERIOD,SPEF) gives TARGET the final views in
-# VIEWS with the settings and constraints of GRADE (none for release 1.1), the output folder OUT, lane stress runs at
-# a core_clk period of PERIOD ns, and its SPEF files copied from the flow (SPEF=copy) or extracted again from the
-# routed DEF by OpenROAD, the sign-off command's extractor (SPEF=extract). Release 1.1 copies, since its set holds
-# release 1.0's partition files. A grade's settings, constraints and reports carry its name, its views the design's.
+# VIEWS with the settings and constraints of GRADE, the output folder OUT, lane stress runs at a core_clk period of
+# PERIOD ns, and its SPEF files copied from the flow (SPEF=copy) or extracted again from the routed DEF by OpenROAD,
+# the sign-off command's extractor (SPEF=extract). A grade's settings, constraints and reports carry its name, its
+# views the design's.
 define handoff_set
 $(1): handoff_views := $(2)
 $(1): handoff_suffix := $(if $(3),_$(3))
@@ -355,13 +268,12 @@ endef
 handoff_env = LEVEL=$(handoff_level) MODE=$$mode HANDOFF=$(handoff_out) WORK=$(handoff_out)_work \
   FINAL=$(handoff_views)/$$level/final PLATFORM_DIR=$(PLATFORM_DIR)
 
-.PHONY: handoff-views $(addprefix handoff-views-,$(GRADES))
-$(eval $(call handoff_set,handoff-views,$(METAL),,$(HANDOFF),1,copy))
+.PHONY: $(addprefix handoff-views-,$(GRADES))
 $(foreach grade,$(GRADES),$(eval $(call handoff_set,handoff-views-$(grade),$(BUILD)/$(grade),$(grade),\
   $(BUILD)/$(grade)/handoff,$(grade_period_$(grade)),extract)))
 
 # What every set holds
-handoff-views $(addprefix handoff-views-,$(GRADES)):
+$(addprefix handoff-views-,$(GRADES)):
 	rm -rf $(handoff_out) $(handoff_out)_work
 	mkdir -p $(handoff_out) $(handoff_out)_work
 	for level in $(LEVELS); do \
@@ -402,18 +314,6 @@ handoff-views $(addprefix handoff-views-,$(GRADES)):
 	done
 	$(handoff_py) stress $(foreach seed,$(STRESS_SEEDS),$(handoff_out)_work/stress_$(seed).log) \
 	  > $(handoff_out)/lane_stress.txt
-
-# Release 1.1: the partition of release 1.0 and the top with the metal-only change, which the set shows against
-# release 1.0's sums
-handoff-views: metal
-handoff: handoff-views
-	cp $(METAL_TOP)/reports/metal_eco.rpt $(HANDOFF)/metal_change.txt
-	{ python3 flow/layout_sum.py --check $(BASE_SUMS) --root $(METAL) --only hos_lane/ && \
-	  python3 flow/layout_sum.py --check $(BASE_SUMS) --root $(METAL) --only hos_top/final/hos_top.lef; } \
-	  > $(HANDOFF)/release_1.0_sums.txt || { cat $(HANDOFF)/release_1.0_sums.txt; exit 1; }
-	python3 flow/handoff.py readme > $(HANDOFF)/README.rst
-	python3 flow/handoff.py manifest $(HANDOFF) > $(HANDOFF)/manifest.txt
-	cat $(HANDOFF)/manifest.txt
 
 # A grade's set: both levels from build/GRADE, the clock trees, and the top's abstract held to release 1.1's, which
 # is release 1.0's file. The set is written whole even where the abstract or the clock trees fail, so that the
@@ -512,30 +412,18 @@ $(addprefix release-run-,$(SIGNOFF_LEVELS)): release-run-%:
 # one before it fails. Note that make -n still runs a recipe line that starts a sub-make, so such a line starts
 # nothing else, and the sub-make then only prints its steps.
 
-# Sign-off of release 1.1: the partition from its sources, the top from release 1.0's with the metal-only change,
-# the project checks on those layouts, then the sign-off command on the partition and on the top, whose levels
-# check reads the partition's verdict, and the flat timing held against the top's report
-.PHONY: signoff
-signoff: handoff hos_top-synth check-lane-1.0
-	$(MAKE) --no-print-directory checks CHECKS_VIEWS=$(METAL)
-	$(MAKE) --no-print-directory -k signoff-run-hos_lane signoff-run-hos_top check-timing-signoff-func \
-	  check-timing-signoff-shift
+# The 1.0 GHz grade is the block's own clock: make signoff, release and handoff run its targets
+.PHONY: signoff release handoff
+signoff: signoff-1g0
+release: release-1g0
+handoff: handoff-1g0
 
-# Release: the same from a clean build folder, with the release bars
-.PHONY: release
-release: handoff hos_top-synth check-lane-1.0
-	$(MAKE) --no-print-directory checks CHECKS_VIEWS=$(METAL)
-	$(MAKE) --no-print-directory -k release-run-hos_lane release-run-hos_top check-timing-signoff-func \
-	  check-timing-signoff-shift
-
-# Each grade's release layouts must be those of its release run, file for file, whatever changed around them since:
-# run N4's for release 2.2, run Y1's for release 1.3. Release 1.2 is built at its own commit, whose release-1g0 holds
-# its layouts to runs/release_1.2.sums
-release_sums_1g2 := runs/release_2.2.sums
-release_sums_1g0 := runs/release_1.3.sums
-.PHONY: check-release-2.2 check-release-1.3 $(addprefix release-sums-,$(GRADES))
-check-release-2.2: hos_top_1g2 release-sums-1g2
-check-release-1.3: hos_top_1g0 release-sums-1g0
+# Each grade's release layouts must be those of its release run, file for file, whatever changed around them since
+release_sums_1g2 := runs/release_2.3.sums
+release_sums_1g0 := runs/release_1.4.sums
+.PHONY: check-release-2.3 check-release-1.4 $(addprefix release-sums-,$(GRADES))
+check-release-2.3: hos_top_1g2 release-sums-1g2
+check-release-1.4: hos_top_1g0 release-sums-1g0
 
 $(addprefix release-sums-,$(GRADES)): release-sums-%:
 	python3 flow/layout_sum.py --check $(release_sums_$*) --root $(BUILD)
@@ -553,7 +441,7 @@ $(addprefix signoff-,$(GRADES)): signoff-%: handoff-%
 	$(MAKE) --no-print-directory -k checks-$* signoff-run-hos_lane_$* signoff-run-hos_top_$* timing-signoff-$*
 
 # Release of a grade: the same with the release bars. The top's frozen table starts from release 1.0's top, which
-# the base target holds to its record. release-1g2 builds release 2.2 and release-1g0 release 1.3, whose layouts
+# the base target holds to its record. release-1g2 builds release 2.3 and release-1g0 release 1.4, whose layouts
 # must then be those of their release runs.
 $(addprefix release-,$(GRADES)): release-%: base handoff-%
 	$(MAKE) --no-print-directory -k checks-$* release-run-hos_lane_$* release-run-hos_top_$* timing-signoff-$* \
@@ -584,13 +472,12 @@ hold-classes:
 	    { grep -v '^read ' $(hold_log) | tail -20; exit 1; }; \
 	  sed -n '/^Hold cells of /,$$p' $(hold_log); echo "hold-classes: $$(( $$(date +%s) - start )) s"
 
-# Bad input: release 1.2's partition with its first hold cell's output unconnected, which leaves that cell with no
+# Bad input: the 1.0 GHz grade's partition with its first hold cell's output unconnected, which leaves that cell with no
 # endpoint. HOLD_CASE_FINAL may point at a frozen copy of the partition's final views.
 HOLD_CASE_FINAL ?= $(dir_hos_lane_1g0)/final
 HOLD_CASES ?= $(CHECKS_OUT)/cases/hold
 
-# expect_message keeps its log in METAL_CASES
-case-hold-classes: METAL_CASES = $(HOLD_CASES)
+case-hold-classes: MESSAGE_CASES = $(HOLD_CASES)
 case-hold-classes:
 	@mkdir -p $(HOLD_CASES)
 	ODB=$(HOLD_CASE_FINAL)/hos_lane.odb CASE_ODB=$(HOLD_CASES)/hos_lane_open_hold.odb \

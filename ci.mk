@@ -21,7 +21,7 @@ CI_STAGES := $(CI_OUT)/$(CI_LANE)
 CI_FUNCTION := lock,design,bench,mutants,coverage
 
 CI_STEPS := ci-tools ci-function-$(CI_LANE) ci-function-$(CI_TOP) ci-place-$(CI_LANE) ci-equiv-$(CI_LANE) \
-            ci-early-$(CI_LANE) ci-early-$(CI_TOP) ci-checks-$(CI_LANE) ci-metal-cases ci-model-selftest ci-bench-1g2 \
+            ci-early-$(CI_LANE) ci-early-$(CI_TOP) ci-checks-$(CI_LANE) ci-model-selftest ci-bench-1g2 \
             ci-sram-gate ci-bench-extra ci-lane-equiv ci-handoff-lef-corner ci-dry-run
 
 .PHONY: ci $(CI_STEPS) ci-place-rules-func ci-place-rules-shift ci-place-cases ci-floorplan-$(CI_LANE) \
@@ -133,46 +133,38 @@ ci-scan-$(CI_LANE): $(CI_STAGES)/5_cts.v sim-tools
 	  --netlist $(CI_STAGES)/5_cts.v --chains $(call chains,hos_lane) --out $(CHECKS_OUT)/scan_$(CI_LANE) && \
 	  $(SIM_RUN) -f $(CHECKS_OUT)/scan_$(CI_LANE)/files.f $(SIM_TOP) scan_shift_tb $(SIM_GATES))
 
-# 7. The metal-only change's own checks on bad inputs made from the partition's final views. Release 1.1's partition
-#    is release 1.0's, file for file, so the views of the base that the grade's floorplan reads serve.
-
-.PHONY: ci-metal-cases
-ci-metal-cases: $(BASE)/hos_lane.sum
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) case-metal-diff case-metal-sums \
-	  METAL_CASE_VIEWS=$(BASE)/build/hos_lane/final
-
-# 8. Reference model self-test, and the short bench runs of the 1.2 GHz grade on the RTL, each with its bad input
+# 7. Reference model self-test, and the short bench runs of the 1.2 GHz grade on the RTL, each with its bad input
 
 .PHONY: ci-model-selftest ci-bench-1g2
 ci-model-selftest: model-selftest case-model-selftest
 
 ci-bench-1g2: bench-1g2-short case-bench-1g2
 
-# 9. SRAM wrappers' clock gate against release 2.0's wrappers, and its bad input
+# 8. SRAM wrappers' clock gate against release 2.0's wrappers, and its bad input
 
 .PHONY: ci-sram-gate
 ci-sram-gate:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-gate case-sram-gate
 
-# 10. The marker bench against the late centring step, and the handover cancel's eight changes, with their bad inputs
+# 9. The marker bench against the late centring step, and the handover cancel's eight changes, with their bad inputs
 
 .PHONY: ci-bench-extra
 ci-bench-extra:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) markers-bench markers-fault cancel-mutations \
 	  case-cancel-mutations
 
-# 11. The grade's partition against release 2.1's, side by side at the ports, with its broken copies
+# 10. The grade's partition against release 2.1's, side by side at the ports, with its broken copies
 
 .PHONY: ci-lane-equiv
 ci-lane-equiv:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-rtl-equiv case-lane-rtl-equiv
 
-# 12. The grade's abstract check and corner cut on generated abstracts and layouts, with their bad inputs
+# 11. The grade's abstract check and corner cut on generated abstracts and layouts, with their bad inputs
 
 .PHONY: ci-handoff-lef-corner
 ci-handoff-lef-corner: case-handoff-lef-corner
 
-# 13. Dry runs of the sign-off, release and hand-off targets, and the dry-run check's bad input
+# 12. Dry runs of the sign-off, release and hand-off targets, and the dry-run check's bad input
 
 .PHONY: ci-dry-run
 ci-dry-run: dry-run-check case-dry-run

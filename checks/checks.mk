@@ -55,7 +55,7 @@ CHECKS := check-floorplan-hos_lane check-gray-hos_lane check-slvt-hos_lane check
 CHECK_CASES := case-floorplan-pins case-floorplan-chain case-floorplan-keepout case-floorplan-sram case-floorplan-sparse \
                case-gray \
                case-slvt case-timing case-scan-netlist case-scan-report case-xprop \
-               case-metal-spare case-metal-diff case-metal-sums case-handoff-lef case-handoff-spef case-dry-run
+               case-handoff-lef case-handoff-spef case-dry-run
 
 .PHONY: checks checks-1g2 checks-1g0 check-cases sim-tools $(CHECKS) $(CHECK_CASES) check-timing check-timing-signoff-func \
   check-timing-signoff-shift case-timing-func case-timing-clocks case-timing-manifest case-timing-signoff \
@@ -70,8 +70,9 @@ checks:
 checks-1g2 checks-1g0: checks-%:
 	@$(checks_make) checks $(call grade_checks,$*)
 
+# The bad inputs that need built views take them from the 1.0 GHz grade
 check-cases:
-	@failed=0; for case in $(CHECK_CASES); do $(checks_make) $$case || failed=$$((failed + 1)); done; \
+	@failed=0; for case in $(CHECK_CASES); do $(checks_make) $(call grade_checks,1g0) $$case || failed=$$((failed + 1)); done; \
 	  echo "check cases: $$failed of $(words $(CHECK_CASES)) targets not failed"; test $$failed -eq 0
 
 # 1. Floorplan and scan rules
@@ -212,7 +213,7 @@ case-timing-signoff:
 
 # Hand-off constraints of the partition with one input budget changed, read back against the flow's at SS
 case-timing-handoff:
-	python3 tests/cases/timing/damage_handoff.py sdc $(HANDOFF_VIEWS) $(HANDOFF_WORK) $(CHECKS_OUT)/cases/timing_handoff
+	python3 tests/cases/timing/damage_handoff.py sdc $(HANDOFF_VIEWS) $(HANDOFF_VIEWS)_work $(CHECKS_OUT)/cases/timing_handoff
 	$(call expect_fail,handoff_sdc-changed-budget,LEVEL=hos_lane MODE=func ROLE=load CORNER=SS \
 	  HANDOFF=$(CHECKS_OUT)/cases/timing_handoff WORK=$(CHECKS_OUT)/cases/timing_handoff FINAL=- \
 	  PLATFORM_DIR=$(CHECKS_PLATFORM) $(STA) -no_splash -exit flow/handoff_sdc.tcl)
