@@ -55,10 +55,11 @@ proc read_constraints {} {
 }
 
 # Hold repair, with the level's hold cells freed from the don't-use list for it alone, since setup repair must not
-# take a delay cell for a buffer
-proc repair_hold {margin} {
+# take a delay cell for a buffer. A setup margin keeps that much setup slack at the ends that it pads.
+proc repair_hold {margin {setup_margin 0}} {
   if {[llength $::cts_hold_cells]} { unset_dont_use $::cts_hold_cells }
   set ::hold_repair_options {}
+  if {$setup_margin > 0} { lappend ::hold_repair_options -setup_margin $setup_margin }
   run_hook repair_hold
   repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
   if {[llength $::cts_hold_cells]} { set_dont_use $::cts_hold_cells }

@@ -115,7 +115,7 @@ if {$cts_rvt_first} {
 }
 
 repair_timing -setup -repair_tns 100 {*}[expr {$cts_setup_margin ? [list -setup_margin $cts_setup_margin] : {}}]
-repair_hold $cts_hold_margin
+repair_hold $cts_hold_margin $cts_hold_setup_margin
 
 detailed_placement
 check_placement

@@ -50,7 +50,7 @@ remove_fillers
 global_route -start_incremental
 if {$limit_misses} { repair_design }
 if {min($setup_slow, $setup_fast) < $eco_setup_margin} { repair_timing -setup -setup_margin $eco_setup_margin }
-if {min($hold_slow, $hold_fast) < $eco_hold_margin} { repair_hold $eco_hold_margin }
+if {min($hold_slow, $hold_fast) < $eco_hold_margin} { repair_hold $eco_hold_margin $cts_hold_setup_margin }
 
 # Only new and resized cells move in legalization
 set block [ord::get_db_block]

@@ -106,6 +106,8 @@ set cts_hold_margin 10
 set cts_cluster_size 0
 set cts_rvt_first 0
 set cts_setup_margin 0
+# Setup slack in ps that hold repair keeps at the ends that it pads, in this and the later stages (0: none)
+set cts_hold_setup_margin 0
 # Cells that hold repair may add beside the buffers, in this and the later stages
 set cts_hold_cells {}
 # Hold repair pads only the ends that miss its margin (0: the tool set's own choice, which also pads ends that meet

@@ -26,3 +26,8 @@ set cts_hold_cells {HB1xp67_ASAP7_75t_R}
 # Views: the chip places its core PLL in the keep-out, a square of a sixth of the die width at the south-west
 # corner, so the abstract leaves that square free
 set views_lef_cutout {0 0 34.344 34.344}
+
+# Hold repair keeps 15 ps of setup slack. Sign-off takes the demodulator inputs' budgets from a flop at the mean clock
+# arrival of each corner, while the flow, with both corners loaded, takes one flop for both: its hold repair padded
+# those inputs about 7 ps past sign-off's hold margin and left them 1 to 6 ps short of setup at SS.
+set cts_hold_setup_margin 15

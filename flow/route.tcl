@@ -9,7 +9,7 @@ load_stage 5_cts
 global_route -congestion_report_file $out/reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
-repair_hold $cts_hold_margin
+repair_hold $cts_hold_margin $cts_hold_setup_margin
 detailed_placement
 check_placement
 global_route -congestion_report_file $out/reports/route_congestion.rpt -verbose
