@@ -15,7 +15,7 @@ gds = "$layout/hos_lane/final/hos_lane.gds"
 [frozen]
 start = "build/base_1.0/build/hos_lane/final/hos_lane.def"
 keep = ["ports", "outline"]
-reason = "releases 1.2 and 1.3 are drop-ins for release 1.1, whose partition is release 1.0's"
+reason = "releases 1.2 to 1.4 are drop-ins for release 1.1, whose partition is release 1.0's"
 
 [[mode]]
 name = "func"
@@ -93,3 +93,12 @@ reason = "buffer entries, read by the core side only after the synchronized writ
 scheme = "reset"
 from = ["lane_rst_n"]
 reason = "asynchronous lane reset, released through its own two-flop synchronizer"
+
+# The repairs of the centring step and the marker report: each old rule must fail the bench
+[[fault]]
+patch = "tests/faults/centring_step_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/marker_out_of_place.patch"
+fails = "bench"

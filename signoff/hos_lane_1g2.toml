@@ -86,3 +86,12 @@ reason = "buffer entries, read by the core side only after the synchronized writ
 scheme = "reset"
 from = ["lane_rst_n"]
 reason = "asynchronous lane reset, released through its own two-flop synchronizer"
+
+# The repairs of the centring step and the marker report: each old rule must fail the bench
+[[fault]]
+patch = "tests/faults/centring_step_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/marker_out_of_place.patch"
+fails = "bench"

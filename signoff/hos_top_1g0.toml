@@ -15,7 +15,7 @@ gds = "$layout/hos_top/final/hos_top.gds"
 [frozen]
 start = "build/base_1.0/build/hos_top/final/hos_top.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "releases 1.2 and 1.3 are drop-ins for release 1.1, whose outline and pins are release 1.0's"
+reason = "releases 1.2 to 1.4 are drop-ins for release 1.1, whose outline and pins are release 1.0's"
 
 [[mode]]
 name = "func"
@@ -151,4 +151,9 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/cancel_late_error.patch"
+fails = "bench"
+
+# The register file's repair: a done flag that a core reset clears must fail the bench
+[[fault]]
+patch = "tests/faults/access_made_again.patch"
 fails = "bench"

@@ -145,3 +145,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/cancel_late_error.patch"
 fails = "bench"
+
+# The register file's repair: a done flag that a core reset clears must fail the bench
+[[fault]]
+patch = "tests/faults/access_made_again.patch"
+fails = "bench"
