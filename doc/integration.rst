@@ -260,7 +260,9 @@ A metal-only change keeps every cell where it is and changes wires and vias only
    The router otherwise shifts neighbouring wires to make room.
 4. Extract, time the block with the hand-off constraints at SS and FF, and run the sign-off again on the new GDS.
 
-The flow's metal-only stage, which made release 1.1, takes these steps by script (next section).
+The flow's metal-only stage, which made release 1.1, takes these steps by script (next section). Its scripts stay
+in the repository and run with ``make release`` at commit 8c8eec1. Later commits no longer call them, since the
+repaired RTL of releases 1.4 and 2.3 no longer describes release 1.1's layouts.
 
 Release 1.1 change
 ------------------
@@ -385,8 +387,8 @@ top, at that power.
 
 A chip that holds release 1.1 takes the grade by replacing the GDS, LEF, netlists, SPEF, Liberty views and
 constraints of both levels. The top's LEF keeps release 1.0's size and pins, so the chip's floorplan and its
-connections to the block stay as they are. The targets ``hos_lane``, ``hos_top``, ``handoff`` and the rest of
-release 1.1 keep building the 1.0 GHz block, and ``make handoff`` still writes release 1.1's set.
+connections to the block stay as they are. Release 1.1 itself is built at commit 8c8eec1, whose ``make handoff``
+writes its set. At later commits ``make handoff`` writes the 1.0 GHz grade's set (``make handoff-1g0``).
 
 Release 2.1 power
 ~~~~~~~~~~~~~~~~~
@@ -530,9 +532,10 @@ comparison had missed its 10 ps by 2.9 ps in the crossing bound group (run R4).
 Hand-off set
 ------------
 
-``make handoff`` writes the set into ``build/handoff`` from the final views of both levels, the top being release
-1.0's with the metal-only change, and rebuilds it whole each time. Its README describes each file, and its manifest
-gives every file's size and SHA-256.
+``make handoff-1g0`` (which ``make handoff`` runs) and ``make handoff-1g2`` write each grade's set into
+``build/GRADE/handoff`` from the final views of both levels, and rebuild it whole each time. Release 1.1's set, whose
+top is release 1.0's with the metal-only change, is written by ``make handoff`` at commit 8c8eec1 into
+``build/handoff``. Each set's README describes each file, and its manifest gives every file's size and SHA-256.
 
 ================================ =====================================================================================
 Files                            Contents
@@ -546,8 +549,8 @@ Files                            Contents
                                  against the flow's constraints on the routed layout
 ``gray_bus.txt``                 delay and spread of the elastic buffers' Gray pointer bits at SS
 ``lane_stress.txt``              three stress runs of the top-level testbench, each over 40,000 cycles
-``metal_change.txt``             log of the metal-only change of release 1.1
-``release_1.0_sums.txt``         the files kept from release 1.0, checked against its record
+``metal_change.txt``             log of the metal-only change (release 1.1's set only)
+``release_1.0_sums.txt``         the files kept from release 1.0, checked against its record (release 1.1's set only)
 ``README.rst``, ``manifest.txt`` what the set holds, with sizes and sums
 ================================ =====================================================================================
 

@@ -805,3 +805,23 @@ power, partition / top's own logic                  3.99 / 8.35   at most 4.2 / 
 Each area goal is release 1.2's cell area less 80% of the scan-input class's area and 80% of HB1's saving of
 0.0146 um2 on every other hold buffer, rounded down to 1 um2. Release 2.2's and release 1.1's settings keep the
 re-stitch and the new hold repair off, so their layouts rebuild bit for bit.
+
+Releases 1.4 and 2.3
+~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.4 and 2.3 are releases 1.3 and 2.2, each laid out again once on RTL with three repairs. Each grade keeps
+its clocks, limits, goals, outline, ports, pins, pin order and settings, and at the ports each release behaves as
+the one before it except in the three cases below, where it follows the rules of this specification:
+
+- two centrings before a lane's next read add up their steps ("Marker search and lock"). Before, the second dropped
+  the first one's step, and the locked lane unlocked four marker periods later;
+- a locked lane reports a marker to the deskew round only at the place where its count expects one ("Deskew line").
+  Before, a data word equal to the marker was reported too, and the round could pair it with the other lanes'
+  markers and sum misaligned words;
+- a core reset keeps the done flag of a finished register access ("Resets"). Before, a reset while the CPU still
+  held ``reg_req`` after ``reg_ack`` made the access again once it ended (a write landed a second time, after the
+  reset), and the read data could be loaded again while the front end took it.
+
+Releases 1.0 to 1.3 and 2.0 to 2.2 carry all three faults. The 1.2 GHz grade's top also keeps 15 ps of setup slack
+in its hold repair, because the flow times the demodulator inputs from one reference flop for both corners, while
+sign-off takes one at each corner's mean clock arrival (``runs/repairs_1.4.rst``).

@@ -82,6 +82,14 @@ Y2      29e7eda  both      release 1.3, FAIL*  +39.7    0      +5.3     -       
 Y3      cf7c217  both      release 1.3, PASS   +39.7    0      +5.3     -         0     2,121/3,531  ``release_1.3_Y3.txt``
 Y4      cf7c217  both      release 2.2, PASS   +18.1    0      +9.7     -         0     -            ``release_2.2_Y4.txt``
 Y5      cf7c217  both      release 1.1, PASS   +45.6    0      +9.6     -         0     -            ``release_1.1_Y5.txt``
+Z1      f6848fc  1.0 GHz   route, ECO          +34.0    0      +10.4    0         0     2,114/3,554  ``repairs_1.4.rst``
+Z1      f6848fc  1.2 GHz   route, ECO          +1.4     0      +10.1    0         0     2,214/3,765  ``repairs_1.4.rst``
+Z2      -        hos_top   ECO (1.2 GHz)       +6.0     0      +9.8     -         -     -            ``repairs_1.4.rst``
+Z3      -        hos_top   ECO (1.2 GHz)       +6.0     0      +9.8     -         -     -            ``repairs_1.4.rst``
+Z4      c6ae931  hos_top   route, ECO (1.2)    +20.6    0      +7.8     0         0     3,767        ``repairs_1.4.rst``
+Z5      c6ae931  both      sign-off, PASS      +42.2    0      +9.2     -         0     2,114/3,554  ``repairs_1.4.rst``
+Z6      c6ae931  both      sign-off, PASS      +10.3    0      +9.5     -         0     2,214/3,767  ``repairs_1.4.rst``
+Z7      130901c  both      release 1.4, PASS   +42.2    0      +9.2     -         0     2,114/3,554  ``release_1.4_Z7.txt``
 ======= ======== ========= =================== ======== ====== ======== ========= ===== ============ ===========================
 
 R2 gave SIGNOFF PASS at both levels and passed every project check, but stopped at its last step, the flat timing
@@ -143,3 +151,15 @@ Y4 is ``make release-1g2`` from a clone of cf7c217, which rebuilt release 2.2 wi
 and SIGNOFF PASS at the release bars on both levels. Y5 is ``make release`` (release 1.1) from a clone of the same
 commit, with SIGNOFF PASS at the release bars on both levels. CI passed from a clone of cf7c217 in 881 s
 (``ci_1.3.txt``).
+
+Z1 to Z8 are releases 1.4 and 2.3, each grade's current release laid out again once on RTL with three repairs. Z1
+laid out both grades at f6848fc; its slacks are the flow's own after the ECO, the worse of the two levels. The
+1.0 GHz grade passed sign-off's logic, layout and timing groups on Z1's layouts, and the 1.2 GHz grade's top missed
+setup by 6.1 ps at SS on a demodulator input. Z2 and Z3 gave the 1.2 GHz top's ECO a setup margin of 10 and 20 ps,
+in settings that were not committed, and its sign-off slack check read -0.98 ps after Z2. Z4 keeps 15 ps of setup
+slack in that top's hold repair from the clock-tree stage on, and its sign-off slack check read +10.3 ps setup and
++12.7 ps hold. Z5 and Z6 ran whole sign-off runs with ``--record`` on Z4's layouts (the 1.0 GHz grade's equal to
+Z1's) and gave SIGNOFF PASS at all four levels; their slacks are the worse of the two levels. Z7 is ``make
+release-1g0`` from a clone of 130901c, with SIGNOFF PASS at the release bars on both levels, all 12 project checks
+and the flat timing passing, and Z5's layouts 16 of 16 files, in 1,626 s.
+
