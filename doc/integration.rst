@@ -261,7 +261,7 @@ A metal-only change keeps every cell where it is and changes wires and vias only
 4. Extract, time the block with the hand-off constraints at SS and FF, and run the sign-off again on the new GDS.
 
 The flow's metal-only stage, which made release 1.1, takes these steps by script (next section). Its scripts stay
-in the repository and run with ``make release`` at commit 8c8eec1. Later commits no longer call them, since the
+in the repository and run with ``make release`` at commit cf7c217. Later commits no longer call them, since the
 repaired RTL of releases 1.4 and 2.3 no longer describes release 1.1's layouts.
 
 Release 1.1 change
@@ -387,7 +387,7 @@ top, at that power.
 
 A chip that holds release 1.1 takes the grade by replacing the GDS, LEF, netlists, SPEF, Liberty views and
 constraints of both levels. The top's LEF keeps release 1.0's size and pins, so the chip's floorplan and its
-connections to the block stay as they are. Release 1.1 itself is built at commit 8c8eec1, whose ``make handoff``
+connections to the block stay as they are. Release 1.1 itself is built at commit cf7c217, whose ``make handoff``
 writes its set. At later commits ``make handoff`` writes the 1.0 GHz grade's set (``make handoff-1g0``).
 
 Release 2.1 power
@@ -534,7 +534,7 @@ Hand-off set
 
 ``make handoff-1g0`` (which ``make handoff`` runs) and ``make handoff-1g2`` write each grade's set into
 ``build/GRADE/handoff`` from the final views of both levels, and rebuild it whole each time. Release 1.1's set, whose
-top is release 1.0's with the metal-only change, is written by ``make handoff`` at commit 8c8eec1 into
+top is release 1.0's with the metal-only change, is written by ``make handoff`` at commit cf7c217 into
 ``build/handoff``. Each set's README describes each file, and its manifest gives every file's size and SHA-256.
 
 ================================ =====================================================================================

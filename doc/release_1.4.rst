@@ -15,11 +15,14 @@ list.
 
 Release 1.4 is commit 130901c. Run Z5 ran whole sign-off runs with ``--record`` on the layouts of commit c6ae931
 and gave SIGNOFF PASS at both levels, the partition with 29 items passed and the top with 31, ``frozen``,
-``levels``, ``rtl``, ``faults``, both power goals and both area goals among them. The release run Z7 (``make
-release-1g0`` from a clone of 130901c with an empty build folder) is recorded in ``runs/repairs_1.4.rst``. Its
-final views must be Z5's, 16 of 16 files (``runs/release_1.4.sums``), which the target checks itself.
+``levels``, ``rtl``, ``faults``, both power goals and both area goals among them. From a clone of 130901c with an
+empty build folder, ``make release-1g0`` rebuilt release 1.0's views for the ``frozen`` check, built both levels,
+the hand-off set and the project checks, and ran the sign-off command with its release bars on both levels (run Z7,
+``runs/release_1.4_Z7.txt``). Both levels gave SIGNOFF PASS in both modes, with 30 and 32 items passed, ``record``
+among them, all 12 project checks and the flat timing passed, and the target ended with status 0 after 1,626 s. Its
+final views are Z5's, 16 of 16 files (``runs/release_1.4.sums``), which the target checks itself.
 
-Release 1.3 stays buildable at commit 8c8eec1, whose ``make release-1g0`` holds its views to
+Release 1.3 is built at commit cf7c217 (run Y3), whose ``make release-1g0`` holds its views to
 ``runs/release_1.3.sums``. From 130901c on, the same target builds release 1.4.
 
 .. image:: hos_top_1.4.png
@@ -42,7 +45,7 @@ What changed
 - The flow's hold repair may keep a setup margin (``cts_hold_setup_margin``). The 1.0 GHz grade leaves it at 0, and
   its layouts are those of its release 1.3 settings on the new RTL.
 - ``make signoff``, ``release`` and ``handoff`` run the 1.0 GHz grade's targets. Release 1.1's metal-only change
-  leaves the build and CI, and runs at commit 8c8eec1.
+  leaves the build and CI, and runs at commit cf7c217.
 
 Figures
 -------

@@ -7,9 +7,10 @@ outlines, ports, pins and pin order, and the same function at the ports except i
 2.0 to 2.2 carry all three faults. One flow setting is new: the top's hold repair keeps 15 ps of setup slack.
 
 Release 2.3 is commit 130901c. Run Z6 ran whole sign-off runs with ``--record`` on the layouts of commit c6ae931
-and gave SIGNOFF PASS at both levels, with 29 and 31 items passed and nothing pending. The release run Z8 (``make
-release-1g2`` from a clone of 130901c) is recorded in ``runs/repairs_1.4.rst``, and its final views must be Z6's, 16
-of 16 files (``runs/release_2.3.sums``). Release 2.2 stays buildable at commit 8c8eec1.
+and gave SIGNOFF PASS at both levels, with 29 and 31 items passed and nothing pending. ``make release-1g2`` from a
+clone of 130901c gave SIGNOFF PASS at the release bars on both levels (30 and 32 items), all 12 project checks and
+the flat timing passing, and final views equal to Z6's, 16 of 16 files (``runs/release_2.3.sums``), and ended with
+status 0 after 1,737 s (run Z8, ``runs/release_2.3_Z8.txt``). Release 2.2 is built at commit cf7c217 (run Y4).
 
 .. image:: hos_top_2.3.png
    :alt: routed top of release 2.3: four lane partitions along the north edge, SRAMs and top logic in the south

@@ -90,6 +90,7 @@ Z4      c6ae931  hos_top   route, ECO (1.2)    +20.6    0      +7.8     0       
 Z5      c6ae931  both      sign-off, PASS      +42.2    0      +9.2     -         0     2,114/3,554  ``repairs_1.4.rst``
 Z6      c6ae931  both      sign-off, PASS      +10.3    0      +9.5     -         0     2,214/3,767  ``repairs_1.4.rst``
 Z7      130901c  both      release 1.4, PASS   +42.2    0      +9.2     -         0     2,114/3,554  ``release_1.4_Z7.txt``
+Z8      130901c  both      release 2.3, PASS   +10.3    0      +9.5     -         0     2,214/3,767  ``release_2.3_Z8.txt``
 ======= ======== ========= =================== ======== ====== ======== ========= ===== ============ ===========================
 
 R2 gave SIGNOFF PASS at both levels and passed every project check, but stopped at its last step, the flat timing
@@ -161,5 +162,6 @@ slack in that top's hold repair from the clock-tree stage on, and its sign-off s
 +12.7 ps hold. Z5 and Z6 ran whole sign-off runs with ``--record`` on Z4's layouts (the 1.0 GHz grade's equal to
 Z1's) and gave SIGNOFF PASS at all four levels; their slacks are the worse of the two levels. Z7 is ``make
 release-1g0`` from a clone of 130901c, with SIGNOFF PASS at the release bars on both levels, all 12 project checks
-and the flat timing passing, and Z5's layouts 16 of 16 files, in 1,626 s.
+and the flat timing passing, and Z5's layouts 16 of 16 files, in 1,626 s. Z8 is ``make release-1g2`` from a clone
+of the same commit, with the same outcome at the 1.2 GHz grade and Z6's layouts 16 of 16 files, in 1,737 s.
 

@@ -104,6 +104,12 @@ items passed, the top 32, ``record`` and ``faults`` among them), all 12 project 
 and the final views equal to Z5's, 16 of 16 files. It ended with status 0 after 1,626 s, the sign-off runs taking
 245 and 778 s of it.
 
+Z8 is ``make release-1g2`` from a clone of the same commit (``runs/release_2.3_Z8.txt``), with the same outcome at
+the 1.2 GHz grade: SIGNOFF PASS at both levels (30 and 32 items), 12 of 12 project checks, the flat timing within
+its allowance, and the final views equal to Z6's, 16 of 16 files. It ended with status 0 after 1,737 s (sign-off
+241 and 800 s). Z8 started while Z7's top sign-off was running, so the two overlapped in their build stages, not in
+their sign-off runs.
+
 What failed or went unchecked
 -----------------------------
 
