@@ -163,5 +163,6 @@ slack in that top's hold repair from the clock-tree stage on, and its sign-off s
 Z1's) and gave SIGNOFF PASS at all four levels; their slacks are the worse of the two levels. Z7 is ``make
 release-1g0`` from a clone of 130901c, with SIGNOFF PASS at the release bars on both levels, all 12 project checks
 and the flat timing passing, and Z5's layouts 16 of 16 files, in 1,626 s. Z8 is ``make release-1g2`` from a clone
-of the same commit, with the same outcome at the 1.2 GHz grade and Z6's layouts 16 of 16 files, in 1,737 s.
+of the same commit, with the same outcome at the 1.2 GHz grade and Z6's layouts 16 of 16 files, in 1,737 s. CI
+passed all 15 of its steps from a clone of 65757de in 684 s (``ci_1.4.txt``).
 

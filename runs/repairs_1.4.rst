@@ -110,6 +110,9 @@ its allowance, and the final views equal to Z6's, 16 of 16 files. It ended with 
 241 and 800 s). Z8 started while Z7's top sign-off was running, so the two overlapped in their build stages, not in
 their sign-off runs.
 
+CI (``.ci/run``) passed all 15 of its steps from a clone of 65757de, alone on the machine at its own 8 threads, in
+684 s (``runs/ci_1.4.txt``). It no longer runs the metal-only change's bad inputs, which belong to release 1.1.
+
 What failed or went unchecked
 -----------------------------
 
