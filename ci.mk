@@ -146,12 +146,13 @@ ci-bench-1g2: bench-1g2-short case-bench-1g2
 ci-sram-gate:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-gate case-sram-gate
 
-# 9. The marker bench against the late centring step, and the handover cancel's eight changes, with their bad inputs
+# 9. The marker bench against the late centring step, the handover cancel's eight changes with their bad inputs,
+#    and the reset-access bench against lane selects set in a core reset
 
 .PHONY: ci-bench-extra
 ci-bench-extra:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) markers-bench markers-fault cancel-mutations \
-	  case-cancel-mutations
+	  case-cancel-mutations reset-access-fault
 
 # 10. The grade's partition against release 2.1's, side by side at the ports, with its broken copies
 

@@ -1,7 +1,8 @@
-# Runs beside the design benches: the marker bench and the hand-made mutations, included after tb/bench.mk
+# Runs beside the design benches: the marker and reset-access benches and the hand-made mutations, included after
+# tb/bench.mk
 
-.PHONY: markers-bench markers-fault cancel-mutations case-cancel-mutations handover-load-proof \
-  case-handover-load-proof
+.PHONY: markers-bench markers-fault cancel-mutations case-cancel-mutations reset-access-bench reset-access-fault \
+  handover-load-proof case-handover-load-proof
 
 # One simulator thread a run and four runs at once
 EXTRA_JOBS ?= 4
@@ -59,6 +60,25 @@ case-cancel-mutations:
 	    $(CANCEL_CASES)/bench.out && grep -q '^  8 patched runs left out' $(CANCEL_CASES)/bench.out; then \
 	    echo "case cancel-mutations, broken bench: failed as it must"; \
 	  else echo "case cancel-mutations, broken bench: NOT FAILED"; exit 1; fi
+
+# Register accesses around core resets: the reset-access bench on the RTL, then on a copy whose register file sets the
+# lane selects in a core reset, which both runs must catch
+
+RESET_ACCESS_OUT := build/tests/reset_access
+RESET_ACCESS_DESIGN ?= designs/hos_top_1g0.json
+RESET_ACCESS_BENCH := --bench-top hos_reset_access_tb --bench-file tb/hos_model_pkg.sv \
+  --bench-file tests/reset_access/hos_reset_access_tb.sv
+RESET_ACCESS_RUNS := writes waiting
+
+reset-access-bench:
+	@status=0; for run in $(RESET_ACCESS_RUNS); do \
+	  $(call mutant_runs,$(RESET_ACCESS_DESIGN),$(RESET_ACCESS_OUT)/rtl_$$run,+test=$$run,,$(RESET_ACCESS_BENCH)) \
+	  || status=1; done; exit $$status
+
+reset-access-fault:
+	@status=0; for run in $(RESET_ACCESS_RUNS); do \
+	  $(call mutant_runs,$(RESET_ACCESS_DESIGN),$(RESET_ACCESS_OUT)/fault_$$run,+test=$$run,\
+	    tests/faults/lane_select_in_reset.patch,$(RESET_ACCESS_BENCH)) || status=1; done; exit $$status
 
 # Handover load: the lane's phasor banks behind mutant 7 of the top's sign-off draw, proved equal to those behind the
 # unchanged handover by the formal tools, and a handover that drops its pending load, which must fail the same proof
