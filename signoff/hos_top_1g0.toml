@@ -76,6 +76,14 @@ files = ["tb/hos_model_pkg.sv", "tests/markers/hos_markers_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=centring"]
 
+# Lane register writes just before a core reset, and lane writes that wait through one: no lane may take the last
+# access again as the reset ends
+[[extra_bench]]
+top = "hos_reset_access_tb"
+files = ["tb/hos_model_pkg.sv", "tests/reset_access/hos_reset_access_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=writes", "+test=waiting"]
+
 # Release 1.2's power target for the top's own logic: release 2.2's 10.26 mW scaled to 1.0 GHz is about 8.55 mW.
 # The partitions and the SRAMs, with the power that the limits add to them, are macros and count toward it not at all.
 [[goal]]
@@ -157,3 +165,10 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/access_made_again.patch"
 fails = "bench"
+
+# Lane selects set in a core reset, which makes every lane take the last access again as the reset ends, must fail
+# the reset-access bench
+[[fault]]
+patch = "tests/faults/lane_select_in_reset.patch"
+command = "make --no-print-directory reset-access-bench"
+says = "BENCH FAIL: writes: core reset of 8 cycles"
