@@ -91,6 +91,10 @@ Z5      c6ae931  both      sign-off, PASS      +42.2    0      +9.2     -       
 Z6      c6ae931  both      sign-off, PASS      +10.3    0      +9.5     -         0     2,214/3,767  ``repairs_1.4.rst``
 Z7      130901c  both      release 1.4, PASS   +42.2    0      +9.2     -         0     2,114/3,554  ``release_1.4_Z7.txt``
 Z8      130901c  both      release 2.3, PASS   +10.3    0      +9.5     -         0     2,214/3,767  ``release_2.3_Z8.txt``
+D1      462cb35  hos_top   function (1.0 GHz)  -        -      -        -         -     -            ``reset_access_D1_D2.txt``
+D2      462cb35  hos_top   function (1.2 GHz)  -        -      -        -         -     -            ``reset_access_D1_D2.txt``
+D3      462cb35  both      release 1.4, PASS   +42.2    0      +9.2     -         0     2,114/3,554  ``release_1.4_D3.txt``
+D4      462cb35  both      release 2.3, PASS   +10.3    0      +9.5     -         0     2,214/3,767  ``release_2.3_D4.txt``
 ======= ======== ========= =================== ======== ====== ======== ========= ===== ============ ===========================
 
 R2 gave SIGNOFF PASS at both levels and passed every project check, but stopped at its last step, the flat timing
@@ -165,4 +169,13 @@ release-1g0`` from a clone of 130901c, with SIGNOFF PASS at the release bars on 
 and the flat timing passing, and Z5's layouts 16 of 16 files, in 1,626 s. Z8 is ``make release-1g2`` from a clone
 of the same commit, with the same outcome at the 1.2 GHz grade and Z6's layouts 16 of 16 files, in 1,737 s. CI
 passed all 15 of its steps from a clone of 65757de in 684 s (``ci_1.4.txt``).
+
+D1 to D4 add the reset-access bench (``tests/reset_access``) as an extra bench of both tops, and a register file
+that sets its lane selects in a core reset as a sign-off fault of both. D1 and D2 ran the lock, faults, mutants and
+coverage groups with ``-v`` on the tops of the two grades, from a working tree whose benches, patch and
+configurations are those of 462cb35. Each passed, with the new fault caught by the bench's writes run and the draws
+at 28 of 30 and 19 of 20 with both extra benches. D3 and D4 are ``make release-1g0`` and ``make release-1g2`` from
+clones of 462cb35, with SIGNOFF PASS at the release bars on all four levels, five faults caught at each top, and
+Z5's and Z6's layouts 16 of 16 files, in 1,783 s and 1,646 s. CI passed all 15 of its steps from a clone of 462cb35
+in 654 s, the reset-access bench passing on the RTL and failing on the changed copy (``ci_1.4_D.txt``).
 
